@@ -1,0 +1,62 @@
+============================
+Goshenite-RFN design review
+============================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second reading added cases SR-1 to
+SR-4. Each finding below has its failing case, its severity, the fix that
+the specification now contains, and the test or run that covers it. Runs
+are named as in ``design.json`` (for example ``case=workload``).
+
+The findings are listed in the following table.
+
+===== ======================================================= ======== ============================================================ ==========================================
+Item  Failing case                                            Severity Fix                                                          Cover
+===== ======================================================= ======== ============================================================ ==========================================
+DR-1  Beats back to back. Bank A was released when group 33   serious  A bank is released after the last read of group 33, and both  assertion in snap_banks; entries 132 to
+      started on it, so the ingest overwrote snapshots that            halves of a snapshot are written together after beat 1.      135 checked in ``case=backtoback``
+      the lanes still read for entries 132 to 135.
+DR-2  The last burst of a stream, or an enabled burst before  serious  Holding registers drain in the four cycles after every group, ``case=dr_edges`` parts (a) and (b)
+      a disabled one. Entries 132 to 135 waited for a next             the tracker starts on "burst written", and the cov RAM
+      group that never came, or came 2,176 cycles late.                ping-pong advances on enabled bursts only.
+DR-3  Beats back to back. Burst n+1 was accepted long before  serious  Beat 127 is accepted only once the lanes are within 700      ``case=backtoback`` latency_cycles
+      the lanes could start it, so its latency was about               cycles of finishing their current burst.
+      5,500 cycles.
+DR-4  A host write to the subspace of the channel in step     serious  Host subspace writes go to the RAM after at most one tracker  ``test=host_race``; ``test=fabric_reset``
+      waited for the store, which backpressure can delay               window and cancel the step's store. A new request waits
+      without limit. A fabric reset in that wait let a stale           for the acknowledge to be seen low, after a fabric reset
+      acknowledge end the next access.                                 too.
+DR-5  An all-zero or rank-1 burst gave rsqrt(0) and stored a  serious  rsqrt(0) is defined, and a column below the floor stores     ``case=dr_edges`` parts (c) and (d)
+      zero subspace, so every later burst passed unprojected.          nothing and sets FLOOR (see also SR-1).
+DR-6  A saturated -2,048 whose conjugate is +2,048, from      moderate Every 12-bit result saturates to plus or minus 2,047.        ``case=dr_edges`` part (e)
+      element 0 at -8+7j for 36 snapshots, 1 for 27, 0 for
+      one, and element 1 at j times element 0 (k = 3).
+DR-7  A fabric reset while the core waited for the RAM        moderate The core captures address, data and direction when the      ``test=fabric_reset``
+      changed the address and data of the access.                      synchronized request rises.
+DR-8  The area budget left out ties, hold cells and growth.   moderate Ties and scan flops are counted at the floorplan, and growth first synthesis and floorplan run records
+                                                                       is carried separately.
+SR-1  A single interferer (every element +5 or -5) gives a    serious  A column below the floor is replaced by a unit vector        ``case=dr_edges`` part (g)
+      rank-1 covariance. Column 2 fell below the floor, so             orthogonal to the usable one (plan, section Gram-Schmidt
+      the step stored nothing and the interferer was never             and the floor, rules 6 and 7), so column 1 still tracks the
+      nulled.                                                          interferer.
+SR-2  A fabric reset asserted while the core's synchronizer   serious  Address, data, direction and read data sit in flops without  ``test=fabric_reset``; ``test=core_reset``
+      held the request cleared the payload under the core's            reset, loaded only at the start of an access.
+      capture, so a wrong word could be written.
+SR-3  Software could not tell when a disabled channel had     moderate BUSY counts each channel's bursts in flight, and the         ``case=host``
+      drained, so a subspace replaced in pieces could meet a           interface specifies the update sequence.
+      load.
+SR-4  The default fill after core reset could overwrite a     moderate Subspace accesses wait with hreadyout low until the fill     ``test=core_reset``
+      host write accepted during the fill.                             ends (256 cycles, within the stated wait bound).
+===== ======================================================= ======== ============================================================ ==========================================
+
+Budgets
+=======
+
+The tracker step, the latency, the pin counts on each edge, the SRAM read
+path, the register-file read and bypass path and the routing plan were
+recomputed and close. The figures that runs now give are in the README.

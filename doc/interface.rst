@@ -1,0 +1,238 @@
+=================================
+Goshenite-RFN interface
+=================================
+
+.. sectnum::
+
+Overview
+========
+
+Goshenite-RFN has two AXI4-Stream ports on ``core_clk``, an AHB-Lite slave on
+``fabric_clk``, two clocks, two resets and the scan ports. Every value that
+a verification environment needs is given here or in the plan (Goshenite-RFN
+interference spatial nuller, sections Number formats and rounding and
+Tracker step).
+
+Ports
+=====
+
+The ports are listed in the following table. Directions are seen from the
+block.
+
+======================= === ===== ========== ==============================================
+Port                    Dir Width Clock      Function
+======================= === ===== ========== ==============================================
+core_clk                in  1                core clock, 7.5 ns
+core_rst_n              in  1                core reset, active low
+fabric_clk              in  1                fabric clock, 15.0 ns
+fabric_rst_n            in  1                fabric reset, active low
+s_snap_tvalid           in  1     core_clk   snapshot beat valid
+s_snap_tready           out 1     core_clk   snapshot beat accepted
+s_snap_tdata            in  64    core_clk   eight elements, {imag[3:0], real[3:0]} each
+s_snap_tuser            in  4     core_clk   channel
+s_snap_tlast            in  1     core_clk   last beat of a burst
+m_proj_tvalid           out 1     core_clk   projected beat valid
+m_proj_tready           in  1     core_clk   projected beat accepted
+m_proj_tdata            out 64    core_clk   two entries, {imag[15:0], real[15:0]} each
+m_proj_tuser            out 8     core_clk   {channel[3:0], k[3:0]}
+m_proj_tlast            out 1     core_clk   last beat of a burst (beat 67)
+hsel                    in  1     fabric_clk AHB-Lite slave select
+haddr                   in  12    fabric_clk byte address
+htrans                  in  2     fabric_clk transfer type
+hwrite                  in  1     fabric_clk write
+hsize                   in  3     fabric_clk transfer size
+hburst                  in  3     fabric_clk burst type (not used)
+hprot                   in  4     fabric_clk protection (not used)
+hwdata                  in  32    fabric_clk write data
+hready                  in  1     fabric_clk previous transfer done
+hreadyout               out 1     fabric_clk this slave's transfer done
+hrdata                  out 32    fabric_clk read data
+hresp                   out 1     fabric_clk 0 OKAY, 1 ERROR
+scan_mode               in  1                scan test mode, 0 in function
+scan_en                 in  1                scan shift enable, 0 in function
+scan_in                 in  8                scan chain inputs
+scan_out                out 8                scan chain outputs
+======================= === ===== ========== ==============================================
+
+A transfer on a stream takes place on a rising edge of ``core_clk`` where
+valid and ready are both high. Both streams have a register slice at the
+boundary, so ``s_snap_tready`` and every ``m_proj`` output come from flops,
+and ``s_snap`` inputs and ``m_proj_tready`` land in flops.
+
+Snapshot stream
+===============
+
+A burst is 128 beats of one channel. Beat 2 s holds elements 0 to 7 of
+snapshot s and beat 2 s + 1 elements 8 to 15, element e of a beat in bits
+8 e + 7 to 8 e. ``s_snap_tuser`` must be the same on every beat of a burst,
+and ``s_snap_tlast`` must be high on beat 127 only. The block accepts a
+burst in any of these cases:
+
+* the channel is enabled, and the burst is projected and sent;
+* the channel is disabled at beat 0, and the burst is accepted and discarded;
+* the burst is malformed, and it is dropped (section Malformed bursts).
+
+The stream may stall at any beat. ``s_snap_tready`` falls when both
+snapshot banks are in use, and on beat 127 of a burst until the lanes are
+idle or within 700 cycles of finishing their current burst.
+
+Malformed bursts
+----------------
+
+A burst is dropped when ``s_snap_tlast`` comes on a beat other than 127,
+when beat 127 has no ``s_snap_tlast``, or when ``s_snap_tuser`` changes
+within the burst. DROPS counts it. After a drop that was not caused by an
+early ``s_snap_tlast``, beats are discarded up to and including the next
+beat with ``s_snap_tlast``. The next beat is beat 0 of a new burst. A
+dropped burst leaves no output, and its channel's subspace is unchanged.
+
+Projected stream
+================
+
+Each enabled burst gives 68 beats. Beat b carries entry 2 b in bits 31 to 0
+and entry 2 b + 1 in bits 63 to 32. ``m_proj_tuser`` is {channel, k} on every
+beat of the burst, and ``m_proj_tlast`` is high on beat 67. Bursts leave in
+the order in which their last beats were accepted. ``m_proj_tvalid`` never
+falls while a beat waits, and the beat's data is held until it is taken.
+
+The value of every entry is defined in the plan (Goshenite-RFN interference
+spatial nuller, section Tracker step). The last beat of a burst leaves at
+most 4,400 cycles after that burst's last snapshot beat is accepted, while
+``m_proj_tready`` is held high.
+
+Host port
+=========
+
+The slave follows AHB-Lite. A transfer is taken on a rising edge of
+``fabric_clk`` where ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE
+and BUSY transfers get a zero-wait OKAY. ``hburst`` and ``hprot`` are
+ignored, so a burst is served as single transfers. Only word transfers
+(``hsize`` = 2) are served. Any other size ends with a two-cycle ERROR
+response, and nothing is written. ``haddr[1:0]`` is ignored.
+
+Each served transfer crosses into the core domain and back, with
+``hreadyout`` low until it ends. An access to a register takes about eight
+fabric cycles. An access to the subspace window waits in addition for the
+projector RAM, at most one 16-cycle tracker window, or the 256-cycle fill
+after core reset.
+
+Register map
+------------
+
+The registers are listed in the following table. Addresses are byte
+addresses. Unlisted addresses below 0x800 read 0 and ignore writes.
+
+======= ======= ====== ========== ==========================================================
+Address Name    Access Reset      Function
+======= ======= ====== ========== ==========================================================
+0x000   ID      RO     0x52464E02 block identifier, bits 3 to 0 are RANK
+0x004   ENABLE  RW     0x0000FFFF bit c enables channel c
+0x008   BUSY    RO     0          bit c is set while a burst of channel c is in flight
+0x00C   FLOOR   RW1C   0          bit c set when a step on c found no usable column
+0x010   CANCEL  RW1C   0          bit c set when a host write cancelled a store on c
+0x014   DROPS   RW     0          bits 15 to 0 count dropped bursts, saturating at 65,535;
+                                  any write clears the count
+0x018   STATUS  RO     1          bit 0 is set while the projector RAM fill runs
+======= ======= ====== ========== ==========================================================
+
+Bits not named in the table read 0 and ignore writes.
+
+Subspace window
+---------------
+
+Addresses 0x800 to 0xFFF give the subspaces of all channels. Address bits
+10 to 2 are {channel[3:0], row[3:0], column}, where column 0 is the first
+column and 1 the second. A read returns {8'b0, imag[11:0], real[11:0]} of
+that entry. A write sets the entry from ``hwdata[23:0]`` and ignores bits 31
+to 24. At RANK = 1 the second column reads 0 and ignores writes.
+
+A write takes effect on the projector RAM, and the tracker uses it from its
+next load of that channel. After core reset, and once the fill has ended,
+every channel's subspace reads as U = [e0, e1] (plan, section Subspace
+format).
+
+Busy and the safe update sequence
+---------------------------------
+
+BUSY bit c counts from the acceptance of beat 0 of an enabled burst of
+channel c until that burst's step ends, or until it is dropped. To replace a
+channel's subspace, software clears the channel's ENABLE bit, waits for its
+BUSY bit to read 0, writes all entries, and sets the ENABLE bit again. The
+written subspace is then used by the channel's next burst.
+
+Outcomes where requests meet
+============================
+
+The outcome of every case in which two requests meet on one address or
+resource is given in the following table.
+
+================================================== ==========================================================
+Case                                               Outcome
+================================================== ==========================================================
+ingest writes a bank while the lanes read it       never happens; a bank is written only after the lanes'
+                                                   last read of group 33 on it
+lanes write a cov RAM the tracker still reads      never happens; the lanes wait for the tracker's release
+tracker load or store window and a host access     the tracker goes first; the host waits for the window
+  to the subspace window
+host write to channel c after the step on c        the store of that step is cancelled, CANCEL bit c is set,
+  started its load and before its store            and the host's entries and the rest of the previous
+                                                   subspace stand; the projected burst is still sent
+host write to channel c before the load, or        no cancel; the write is used, or overwritten by the store
+  after the store
+host write to ENABLE in the cycle of beat 0        beat 0 sees the previous value
+FLOOR or CANCEL set in the cycle of a host clear   the bit is set
+a drop in the cycle of a DROPS write               DROPS reads 1 afterwards
+BUSY increment and decrement of one channel in     BUSY count unchanged
+  one cycle
+AHB access while the core is in reset              ERROR, nothing performed
+AHB access in flight when core reset asserts       OKAY if the acknowledge was seen first, else ERROR;
+                                                   any effect is cleared by the reset or the fill
+AHB access in flight when fabric reset asserts     no response; the core performs it completely or not at
+                                                   all, with the address and data that were sent
+two host accesses                                  never overlap; the next is taken only after the
+                                                   acknowledge of the last is seen low
+================================================== ==========================================================
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock domain. No port accepts a transfer while the
+logic behind it is in reset.
+
+The effect of each reset is given in the following table.
+
+============= ====================================================================================
+Reset         Effect
+============= ====================================================================================
+core_rst_n    Bursts in flight are discarded, so a projected burst can end without its last beat.
+              ``s_snap_tready`` and ``m_proj_tvalid`` are low from assertion until two core
+              cycles after release. Registers return to their reset values, and the projector
+              RAM is filled with the default subspaces in the 256 cycles after release, with
+              STATUS bit 0 set. Host accesses end with ERROR while the core is in reset. The
+              fabric side keeps running.
+fabric_rst_n  The AHB slave returns to idle with ``hreadyout`` high and ``hresp`` OKAY, and
+              ignores the bus until two fabric cycles after release. The core keeps running and
+              keeps its registers. The first access after release waits until the acknowledge
+              of any earlier access is seen low.
+============= ====================================================================================
+
+The minimum lengths are listed in the following table. Each covers its own
+synchronizer and the far side of the handshake that it clears.
+
+============= ================= =========================================================
+Reset         Minimum low time  Covers
+============= ================= =========================================================
+core_rst_n    60 ns             four fabric cycles, so that the fabric side sees the
+                                core in reset and drops any request before the core's
+                                request synchronizer leaves reset
+fabric_rst_n  30 ns             two fabric cycles, the fabric reset synchronizer
+============= ================= =========================================================
+
+Scan
+====
+
+In ``shift`` mode ``scan_mode`` and ``scan_en`` are high and both clocks run
+at 40 ns. Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the
+``fabric_clk`` flops. In ``func`` mode both scan inputs are low. The chain
+lengths are given in the integration notes.

@@ -1,0 +1,520 @@
+==========================================
+Goshenite-RFN interference spatial nuller
+==========================================
+
+.. sectnum::
+
+Design
+======
+
+Goshenite-RFN is the interference spatial nuller of the radio-array tile
+front end. It receives snapshots of sixteen antenna elements from the
+channelizer in bursts of 64, forms the 16 x 16 covariance of each burst,
+projects it off the interference subspace tracked for that frequency channel,
+and sends the 136 projected upper-triangle entries to gridding. Once per
+burst a tracker advances the channel's subspace by one step of orthogonal
+iteration.
+
+The block is hardened flat in IHP SG13G2 as one level, ``goshenite``, with
+top module ``goshenite``. The core runs at 133 MHz (``core_clk``, 7.5 ns)
+and the AHB-Lite host port at 66.7 MHz (``fabric_clk``, 15.0 ns). The two
+clocks are asynchronous. Ports, registers and ordering rules are specified
+in the interface document (Goshenite-RFN interface, all sections).
+
+Burst pipeline
+--------------
+
+A burst passes four stages, each one burst period of 2,176 core cycles
+long, so four bursts can be in flight at the nominal rate of one snapshot
+every 34 cycles.
+
+The stages are listed in the following table.
+
+===== ============ ==================================================== =====================
+Stage Unit         Work for one burst                                   Memory
+===== ============ ==================================================== =====================
+1     ingest       128 beats from ``s_snap`` into the free bank         snapshot bank A or B
+2     lanes        34 groups of 64 cycles on 4 lanes, 8,704 MACs        bank, cov RAM
+3     tracker      load, W = R U, G, projection, Gram-Schmidt, store    cov RAM, regfile, proj
+4     egress       68 beats on ``m_proj``                               output FIFO
+===== ============ ==================================================== =====================
+
+Stages 3 and 4 overlap, because projected entries leave as the tracker
+produces them. Bursts leave in arrival order.
+
+Number formats and rounding
+===========================
+
+Every value is a two's complement integer. A complex value is stored with
+its imaginary part in the upper half, {imag, real}. The operators below are
+used throughout this document and in the reference model.
+
+The operators are defined in the following table.
+
+============== ==================================================================
+Operator       Definition
+============== ==================================================================
+rne(x, s)      x / 2^s rounded to the nearest integer, ties to the even integer;
+               rne(x, 0) = x
+sat12(x)       x limited to the range -2,047 to +2,047
+sat16(x)       x limited to the range -32,767 to +32,767
+conj(a)        the complex conjugate of a
+x >> s         floor(x / 2^s), used on non-negative values only
+============== ==================================================================
+
+Saturation is symmetric, so the conjugate or negation of a saturated 12-bit
+value always fits 12 bits. A complex operator applies to the real and the
+imaginary part separately.
+
+Input samples
+-------------
+
+Each element sample is one byte, {imag[3:0], real[3:0]}, both parts in the
+range -8 to +7. Beat 0 of a snapshot holds elements 0 to 7 (element e in
+bits 8e+7 to 8e) and beat 1 holds elements 8 to 15.
+
+Covariance
+----------
+
+Entry (i, j), i <= j, of burst n is
+
+    R_ij = sum over s = 0..63 of x_i[s] conj(x_j[s])
+
+computed exactly. Entries are numbered row by row, so entry e = 0 is
+(0, 0), e = 15 is (0, 15), e = 16 is (1, 1) and e = 135 is (15, 15). One
+product part lies between -128 and +128, so a sum lies between -8,192 and
++8,192 and fits 16 bits signed. The largest diagonal entry D = max R_ii lies
+between 0 and 8,192.
+
+Shift rule and block exponent
+-----------------------------
+
+The shift k is the largest integer from 0 to 15 for which D * 2^k <= 32,767
+(k = 15 when D = 0). Because |Re R_ij| and |Im R_ij| never exceed D, the
+shifted entry Rs_ij = R_ij * 2^k fits 16 bits signed. k is sent with every
+output beat as the block exponent, so the receiver reads a projected entry
+as out / 2^k in units of the exact covariance.
+
+The tracker's 12-bit covariance is
+
+    R12_ij = sat12(rne(Rs_ij, 4)),   R12_ji = conj(R12_ij)
+
+Subspace format
+---------------
+
+The subspace U of a channel has 16 rows and RANK columns. Each entry is a
+complex 12-bit value with 11 fraction bits (Q1.11), so 2,047 stands for
+0.9995. The subspace of every channel after core reset is U = [e0, e1], with
+entry (0, 1) and entry (1, 2) equal to 2,047 and every other entry 0 (column
+2 exists at RANK = 2 only).
+
+Tracker step
+============
+
+The tracker processes each enabled burst once, in arrival order, with the
+subspace U that the previous step on the same channel left (or that the host
+wrote). All sums are exact. The accumulator is 32 bits for each part, which
+covers every sum below with at least 4 bits to spare. Row and column indices
+run from 0; b and a name columns (1 to RANK).
+
+The step is given by the following operations, in this order.
+
+1.  Load U of channel c from the projector RAM (16 words).
+2.  W_ib = sat12(rne(sum over j of R12_ij U_jb, 13)) for every row i and
+    column b. W is held in units of 4 R12 units.
+3.  G_ab = sat12(rne(sum over i of conj(U_ia) W_ib, 13)) for every a, b.
+    G is held in units of 16 R12 units.
+4.  For each row i = 0..15, first
+    Y_ib = sat12(rne(W_ib 2^9 - sum over a of U_ia G_ab, 9)) for every b,
+    then for each j = i..15 the output entry
+
+        out_ij = sat16(rne(Rs_ij 2^5 - sum over a of (U_ia conj(W_ja) + Y_ia conj(U_ja)), 5))
+
+    which is passed to the egress as entry e(i, j).
+5.  Gram-Schmidt on the columns of W (section Gram-Schmidt and the floor).
+6.  Store the new U of channel c in the projector RAM (16 words), unless the
+    step is cancelled or floored.
+
+Step 4 is R' = (I - U U^H) R (I - U U^H) rewritten as R - U W^H - Y U^H with
+Y = W - U G, so no product matrix needs to be stored. The output is in Rs
+units, and the corrections are in R12 units scaled by 2^-5 through the
+shifts of steps 2 to 4.
+
+Gram-Schmidt and the floor
+--------------------------
+
+The squared norms of the columns of W are
+
+    n_b = rne(sum over i of (Re W_ib^2 + Im W_ib^2), 4)
+
+a non-negative integer below 2^24, stored as one 24-bit register-file entry.
+The absolute floor is F = 16. The rules below define U_new at RANK = 2.
+
+1.  If n_1 < F and n_2 < F, no column is usable. Nothing is stored, the
+    channel keeps its subspace, and the channel's FLOOR status bit is set.
+2.  The first column f is column 1 if n_1 >= F, else column 2. The other
+    column is s.
+3.  (y_f, e_f) = rsqrt(n_f), and Q_f,i = sat12(rne(W_if y_f, 13 - e_f)).
+4.  p = sat12(rne(sum over i of conj(Q_f,i) W_is, 14)), in units of 8 W units.
+5.  V_i = sat12(rne(W_is 2^8 - Q_f,i p, 8)), and
+    n_v = rne(sum over i of (Re V_i^2 + Im V_i^2), 4).
+6.  Column s is usable if n_v >= F and n_v >= (n_f >> 8). Then
+    (y_s, e_s) = rsqrt(n_v) and Q_s,i = sat12(rne(V_i y_s, 13 - e_s)).
+7.  If column s is not usable, W_is is replaced by the unit vector
+    2,047 e_m, where m is the lowest row index with the smallest
+    |Re Q_f,m| + |Im Q_f,m|, and steps 4 to 6 are done once more. A second
+    failure is treated as rule 1 (nothing stored, FLOOR set). It cannot occur
+    with a normalized Q_f, because then |Q_f,m|^2 <= 1/8 and n_v is at least
+    200,000.
+8.  U_new has column 1 equal to Q_f and column 2 equal to Q_s.
+
+At RANK = 1 only rules 1 and 3 apply, with f = 1.
+
+Rule 7 keeps a rank-1 covariance from freezing the subspace. With a single
+interferer the two columns of W are parallel, the residual V is rounding
+noise, and the step still stores the interferer's direction in column 1
+together with a unit vector orthogonal to it.
+
+Normalization unit
+------------------
+
+rsqrt(n) returns a 12-bit mantissa y and an exponent e such that
+1 / sqrt(n) = y 2^(e - 22) approximately. It is computed as follows.
+
+1.  e is the smallest integer from 0 to 11 for which m = n 4^e lies at or
+    above 2^22. For n = 0, e = 11 and m = 0. A value n of 2^22 or more gives
+    e = 0 and m = n.
+2.  t = m >> 18 (6 bits), and y0 = T[t] from the seed table below.
+3.  mt = m >> 12, a = (y0 y0) >> 11, h = (mt a) >> 11, c = 3,072 - h.
+4.  y = min((y0 c) >> 11, 2,047).
+
+Every product in steps 3 and 4 is 12 bits by 12 bits unsigned, so the unit
+uses one small multiplier over several cycles. For t from 16 to 63 the seed
+is T[t] = round(8,192 / sqrt(t + 0.5)), and for t below 16 it is 2,047.
+Because rsqrt(0) is defined, no input stops the unit. The floor test comes
+first, so rsqrt(0) never reaches a stored subspace.
+
+The seed table is given below, eight entries a row.
+
+====== ====== ====== ====== ====== ====== ====== ====== ======
+t      +0     +1     +2     +3     +4     +5     +6     +7
+====== ====== ====== ====== ====== ====== ====== ====== ======
+16     2017   1958   1905   1855   1809   1767   1727   1690
+24     1655   1622   1591   1562   1535   1508   1483   1460
+32     1437   1415   1395   1375   1356   1338   1320   1303
+40     1287   1272   1257   1242   1228   1214   1201   1189
+48     1176   1164   1153   1142   1131   1120   1110   1100
+56     1090   1080   1071   1062   1053   1045   1036   1028
+====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The reference model computes the table from its formula and checks it
+against these values.
+
+Cycle budget
+------------
+
+The tracker's complex MAC takes one operand pair a cycle. At RANK = 2 the
+step needs about 1,450 of the 2,176 cycles of a burst period.
+
+The step's operations are counted in the following table.
+
+========================================= ============= ====================
+Operation                                 MAC cycles    Register-file use
+========================================= ============= ====================
+load U                                    16 loads      U, 32 entries
+W = R U                                   512           W, 32 entries
+G = U^H W                                 64            G, 4 entries
+Y rows and projected entries              64 + 544      Y, 2 entries
+norms, Gram-Schmidt, substitution         about 200     norms, p, V
+rsqrt, three calls at most                about 30      mantissas
+store U                                   16 writes
+dependency bubbles, about 10 a reduction  about 120
+total                                     about 1,560
+========================================= ============= ====================
+
+Tracker micro-architecture
+--------------------------
+
+The register file holds 32 RANK + 16 entries of 24 bits, each a complex
+12-bit value or one unsigned 24-bit norm. It has four read ports and three
+write ports. A read returns a write to the same entry in the same cycle
+(bypass). Each read, bypass included, reaches the multiplier's operand
+register in the cycle that the address is presented. Each row is clocked
+through its own clock gate, enabled by that row's write.
+
+The ports are assigned as follows.
+
+======= ===================================================================
+Port    Use
+======= ===================================================================
+read 0  MAC operand a
+read 1  MAC operand b
+read 2  MAC preload (W for Y and V), store data of column 1
+read 3  normalization input, store data of column 2
+write 0 MAC result
+write 1 normalization result
+write 2 subspace load from the projector RAM
+======= ===================================================================
+
+The complex MAC registers its operands, registers the four 12 x 12 partial
+products, and then adds their sums to the accumulator, which closes on
+itself every cycle. A reduction starts by loading its first sum, or its
+preload shifted left by 5, 8 or 9, in place of adding it. Its result is
+rounded, shifted right by the reduction's amount (0 to 14) and saturated to
+12 bits, 16 bits or unsigned 24 bits before it is written. The conjugate of
+either operand and the negation of the sum are set for each reduction.
+
+The covariance rounding unit reads the cov RAM, registers the word beside
+the macro, and forms Rs and R12 in the next stage. R12 feeds operand a
+directly in step 2, and Rs feeds the preload in step 4.
+
+Memories
+========
+
+Every macro sits behind a wrapper. A_DLY is tied to 1, the BIST inputs are
+tied off, and A_BM is tied high except for host writes to one subspace
+column. Read data is captured in a flop beside the macro's pins.
+
+The macros are listed in the following table.
+
+============== ================================ ================ ===============================
+Instance       Macro                            Size (um)        Use
+============== ================================ ================ ===============================
+snap_ram0..3   RM_IHPSG13_1P_64x64_c2_bm_bist   784.48 x 64.36   snapshot banks A (0, 2), B (1, 3)
+cov_ram0, 1    RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78  covariance, ping-pong
+proj_ram       RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  subspaces
+============== ================================ ================ ===============================
+
+A snapshot is written at one address of a bank, elements 0 to 7 to the
+first macro and 8 to 15 to the second. The cov RAM holds entry e of a burst
+at address e as {imag[15:0], real[15:0]}. The projector RAM holds row i of
+channel c at address 16 c + i, column 1 in bits 23 to 0 and column 2 in bits
+47 to 24; bits 63 to 48 are written as 0.
+
+Sizing parameter
+================
+
+RANK (1 or 2) sets the tracked rank. The register file has 32 RANK + 16
+entries and a projector word holds RANK entries. Throughput is the same at
+either rank. RANK is 2. The cell count of the first synthesis and the reason
+for the choice are recorded in the run records (section Runs of the README).
+
+Units
+=====
+
+Ingest
+------
+
+The ingest takes ``s_snap`` through a register slice, so that
+``s_snap_tready`` comes from a flop and every input lands in a flop. It holds
+beat 0 of a snapshot and writes both halves at one address in the cycle
+after beat 1. The channel is ``s_snap_tuser[3:0]`` of beat 0, and the
+channel's enable is sampled then.
+
+A burst of an enabled channel is written into the free bank. A burst of a
+disabled channel is accepted and written nowhere. A burst is dropped, counted
+and flagged when ``s_snap_tlast`` arrives on a beat other than 127, when beat
+127 has no ``s_snap_tlast``, or when the channel changes within it. After a
+drop the ingest discards beats up to and including the next beat with
+``s_snap_tlast``, and the beat after it is beat 0 of a new burst. A burst
+dropped on its own early ``s_snap_tlast`` needs no discard.
+
+The ingest accepts a burst's beat 127 only once the lanes are idle or
+within 700 cycles of finishing their current burst. At the nominal rate
+this never holds a beat back. It bounds the latency when the source runs
+ahead.
+
+Lanes
+-----
+
+A bank is read by the lanes once the ingest has marked it full. Group g
+(0 to 33) gives lane l entry 4 g + l, and the lanes read snapshots 0 to 63
+in 64 consecutive cycles. Each lane's accumulator loads the first product of
+a group in place of adding it. At the end of a group the four sums are
+copied into holding registers, which are written to the cov RAM in the next
+four cycles, whether or not another group follows. The lanes keep the
+largest diagonal entry. The bank is released after the last read of group
+33, and the burst is marked written once its last holding register is in
+the cov RAM. The lanes start a burst only when its cov RAM has been
+released by the tracker.
+
+Tracker
+-------
+
+The tracker starts a burst when the lanes have marked it written and the
+tracker is idle. It releases the cov RAM after its last read, and reports
+the end of the step, and a floor, with the channel.
+
+Egress
+------
+
+The egress packs two entries a beat into a FIFO of 8 beats and drives
+``m_proj`` from a register slice. Beat b of a burst carries entry 2 b in bits
+31 to 0 and entry 2 b + 1 in bits 63 to 32, with ``m_proj_tuser`` equal to
+{channel, k} on every beat and ``m_proj_tlast`` on beat 67. The tracker
+starts an entry only while the egress has room for four more, so a full
+FIFO stalls the tracker, which stalls the lanes, which stall the ingest.
+
+Host port
+---------
+
+The AHB-Lite slave runs on ``fabric_clk``. Registers and the subspace window
+live in the core domain. Each host access crosses by a four-phase request
+and acknowledge handshake. The fabric side holds address, direction and
+write data in flops without reset, loaded only when a new access starts, and
+raises the request. The core side captures them into its own registers on
+the edge where the synchronized request rises, performs the access, holds
+read data in flops without reset, and raises the acknowledge. The fabric
+raises a new request only after it has seen the acknowledge low through its
+synchronizer. That synchronizer resets to 1, so after a fabric reset the
+fabric waits for the acknowledge to be seen low as well.
+
+The tracker has priority on the projector RAM. The host waits at most for
+one 16-cycle load or store window, or for the fill after core reset
+(256 cycles). A host write to the subspace of channel c while the tracker's
+step on c is between the start of its load and the start of its store
+cancels that store.
+
+Unit interfaces
+---------------
+
+Signals between units are in the core domain unless named otherwise. The
+front end (ingest, snapshot banks, lanes, cov RAMs and egress), the tracker
+and the host registers meet at the following signals.
+
+==================== ======= ===== ==========================================================
+Signal               From    Width Meaning
+==================== ======= ===== ==========================================================
+desc_valid           lanes   1     a written burst waits for the tracker
+desc_ready           tracker 1     tracker takes the burst (one-cycle pulse with desc_valid)
+desc_channel         lanes   4     channel of the burst
+desc_max_diag        lanes   14    largest diagonal entry D
+desc_ram             lanes   1     cov RAM that holds the burst
+cov_rd_en            tracker 1     read the cov RAM desc_ram of the current burst
+cov_rd_addr          tracker 8     entry index
+cov_rd_data          lanes   32    {imag, real} of the entry, 2 cycles after cov_rd_en
+cov_release          tracker 1     pulse, the tracker has made its last read of that cov RAM
+ent_valid            tracker 1     one projected entry
+ent_data             tracker 32    {imag[15:0], real[15:0]}
+ent_user             tracker 8     {channel, k}
+ent_last             tracker 1     entry 135
+ent_room             egress  1     at least four entries of FIFO space are free
+proj_req             tracker 1     tracker owns the projector RAM while high
+proj_en              tracker 1     access in this cycle
+proj_we              tracker 1     write
+proj_addr            tracker 8     word address
+proj_wdata           tracker 64    write data
+proj_rdata           host    64    read data, 2 cycles after a read (flop beside the macro)
+proj_ready           host    1     the fill after core reset has ended
+step_active          tracker 1     from the start of the load to the end of the store
+step_channel         tracker 4     channel of the step
+step_cancel          host    1     the host has written step_channel's subspace in the step
+step_done            tracker 1     pulse at the end of a step, with step_channel
+step_floor           tracker 1     pulse with step_done, rule 1 applied
+busy_inc             ingest  1     pulse, beat 0 of an enabled burst accepted
+busy_inc_channel     ingest  4
+busy_dec_drop        ingest  1     pulse, an enabled burst dropped
+busy_dec_channel     ingest  4
+drop_pulse           ingest  1     pulse, any burst dropped
+enable               host    16    channel enables
+==================== ======= ===== ==========================================================
+
+Clocks, resets and modes
+========================
+
+The clocks are listed in the following table. They are asynchronous to each
+other.
+
+============ ============ =============== ============ ================
+Clock        Port         Function period Shift period Uncertainty
+============ ============ =============== ============ ================
+core_clk     core_clk     7.5 ns          40 ns        0.2 setup, 0.05 hold
+fabric_clk   fabric_clk   15.0 ns         40 ns        0.4 setup, 0.05 hold
+============ ============ =============== ============ ================
+
+``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously
+and released through a two-stage synchronizer in their own domain. In scan
+mode (``scan_mode`` high) each synchronizer is bypassed, so the reset pin
+drives the flops directly. A reset of one domain alone leaves the other
+running. The effect of each reset, and its minimum length, are given in the
+interface document (section Resets).
+
+The modes are ``func`` and ``shift``. Scan is full, with eight chains from
+``scan_in[7:0]`` to ``scan_out[7:0]``, enabled by ``scan_en``. Chains 0 to 6
+hold core flops and chain 7 the fabric flops, so no chain crosses a domain,
+and no chain ends on the first stage of a synchronizer. Every clock gate is
+sg13g2_slgcp_1 behind one wrapper, with ``scan_en`` on its test input. The
+lanes and the tracker are gated off when idle, which includes every burst
+of a disabled channel, and each register-file row is written through its
+own gate.
+
+Floorplan
+=========
+
+The outline is a rectangle with its north-east quarter removed for the
+channelizer's corner-turn memory. The notch has no rows, cells, wires or
+grid, and the hand-off LEF shows the L. The dimensions are derived from the
+first synthesis at a starting utilization of 46% over the L, and are
+recorded in the floorplan section of the run records.
+
+The SRAMs block Metal1 to Metal4 and carry their supply pins upright on
+Metal4, so they are placed R0 or MX as horizontal strips with their pins
+facing the logic, and only Metal5 crosses them. Signals use Metal1 to Metal5.
+The grid is Metal1 rails, Metal5 and TopMetal1 straps, and a macro grid of
+Metal5 over the SRAMs' Metal4 pins. The block's supply pins are on
+TopMetal1. TopMetal2 is not used.
+
+The regions are placed as follows.
+
+================== =================================================================
+Region             Contents
+================== =================================================================
+north-west arm     snapshot strips on the west side, in two facing pairs around two
+                   channels; ingest and lanes at the east end next to ``s_snap``;
+                   cov_ram0 and cov_ram1 at the bottom of the arm, pins down
+corner             AHB slave, crossing and control registers at the west edge,
+                   egress at the south edge, tracker MAC, rounding and sequencer
+                   in the east half
+south-east arm     register file between the MAC (west) and the normalization
+                   unit (east), proj_ram along the notch edge, pins down
+================== =================================================================
+
+The ports are placed by edge as follows.
+
+================================ ===========================================
+Interface                        Edge
+================================ ===========================================
+``s_snap_*``                     the notch's east-facing inner edge
+``m_proj_*``                     south
+AHB-Lite, clocks, resets, scan   west
+================================ ===========================================
+
+Budgets
+=======
+
+At the slow corner a period of 7.5 ns leaves about 6.3 ns of logic after
+0.2 ns of uncertainty, 5% OCV, clock-to-output and setup. An SRAM read takes
+5.2 ns, so read data goes straight into a flop beside the pins. The
+``s_snap`` inputs have 4.5 ns after their 3.0 ns input delay and the
+``m_proj`` outputs 3.4 ns after their 4.1 ns output delay, so both land in
+or leave from flops beside their pins. The AHB ports have 8.2 ns of their
+15.0 ns period after the 6.8 ns delay.
+
+The latency from a burst's last snapshot to its last projected beat is the
+lanes' 2,176 cycles, their 6-cycle drain, and the tracker's load, W, G and
+projection (about 1,300 cycles), about 3,500 cycles at the nominal rate. A
+source that runs ahead adds at most the 700-cycle admission window, about
+4,200 cycles, under the 4,400 required.
+
+Verification
+============
+
+The specification and a bit-exact Python reference model come before the
+RTL. The model writes the test cases into ``tests/cases/``, and the
+SystemVerilog testbench replays them and checks every output beat and
+register read. The workload run offers one snapshot every 34 cycles over at
+least eight bursts of mixed channels and prints ``FIGURE burst_cycles N``,
+the mean interval between the last beats of successive projected bursts in
+steady state, and ``FIGURE latency_cycles N``, the largest interval from a
+burst's last accepted beat to its last projected beat. The design review's
+findings each have a test, listed in the design review table.
