@@ -40,7 +40,9 @@ Op Name             Fields
 7  host error       [79:77] hsize, [76] write, [75:64] address; expects ERROR
 == ================ ==================================================================
 
-The op is in bits 95 to 92. Bits not named are 0.
+The op is in bits 95 to 92. Bits not named are 0. In op 7 the size and
+direction fields lie inside the address field, so an ERROR case uses an
+address whose bits 7 to 4 equal {hsize, write}.
 
 Every line of ``expect.hex`` is one output beat of 20 hex digits (80 bits),
 [72] tlast, [71:64] tuser and [63:0] tdata, in order. The first line of each
@@ -53,5 +55,135 @@ burst first uses it.
 Runs
 ====
 
-The runs are listed in the design review table and in ``design.json``. A
-run prints ``BENCH PASS`` as its last line when every check held.
+The testbench is built by Verilator and runs once for each entry of the
+bench plusargs in ``design.json``, with ``+period_ns=7.5`` added last. Each
+run replays one case and may wrap it in a reset or race sequence. The
+options are listed in the following table.
+
+============== ============================================== ========== =======================================
+Plusarg        Values                                         Default    Function
+============== ============================================== ========== =======================================
+``+case``      workload, backtoback, single, dr_edges,        workload   case replayed from ``tests/cases/``
+               malformed, host
+``+test``      replay, core_reset, fabric_reset, both_resets, replay     sequence around the case
+               host_race
+``+ready``     high, random, held                             high       ``m_proj_tready`` pattern
+``+seed``      integer                                        1          seed of the bench's own generators
+``+fabric_ns`` real                                           15.0       ``fabric_clk`` period in ns
+``+period_ns`` real                                           7.5        ``core_clk`` period in ns
+============== ============================================== ========== =======================================
+
+Checks in every run
+-------------------
+
+Every run makes the following checks, and a run that fails one prints
+``BENCH FAIL`` and never ends with ``BENCH PASS``.
+
+* Every output beat equals the next line of ``expect.hex``. After the last
+  expected beat the run waits until 4,500 cycles after the last input beat,
+  so that an extra burst is seen.
+* Every host read, and every poll, reaches its expected value under its
+  mask, and every op 7 access ends with a two-cycle ERROR.
+* ``m_proj_tvalid`` never falls while a beat waits and the beat is held
+  until it is taken. The bench's own ``s_snap`` source is held to the same
+  rule.
+* The AHB-Lite slave inserts wait states and ERROR responses only in the
+  data phase of a served transfer, and every ERROR lasts exactly two cycles.
+  The master inserts IDLE and BUSY cycles with ``hsel`` high at random,
+  which the slave must ignore.
+* ``s_snap_tready`` and ``m_proj_tvalid`` are low from the assertion of
+  ``core_rst_n`` until two core cycles after its release. ``hreadyout`` is
+  high and ``hresp`` OKAY from the assertion of ``fabric_rst_n`` until two
+  fabric cycles after its release.
+* Each output burst belongs to the next enabled and well-formed input burst,
+  by channel. While ``m_proj_tready`` is held high, its last beat leaves at
+  most 4,400 cycles after that input burst's beat 127 is accepted.
+* A watchdog fails a run that makes no progress for 40,000 core cycles.
+
+The replay runs of ``workload`` and ``backtoback`` with ``+ready=high``
+print ``FIGURE burst_cycles N`` and ``FIGURE latency_cycles N``. The burst
+figure is the mean interval between the last beats of output bursts 2 to
+the last, and the latency figure is the largest latency of the run. In
+``workload`` the burst figure must not exceed 2,176 cycles, and
+``s_snap_tready`` must never hold back a beat, because the case offers
+beats at the nominal rate.
+
+Sequences
+---------
+
+The ``+test`` sequences add the following checks to the replay.
+
+``host_race``
+  The case's burst is held in mid-output by ``m_proj_tready`` low, so its
+  step is between load and store. A write to that channel's subspace must
+  end within the wait of the same write with the tracker idle, plus 16 core
+  cycles rounded up to fabric cycles, plus one fabric cycle. After the step,
+  CANCEL is set for the channel, the written entry reads back, and an entry
+  that was not written keeps its previous value. Case reads of that
+  channel's window and of CANCEL are skipped, because the race changes them.
+
+``fabric_reset``
+  While the case streams, ``fabric_rst_n`` is asserted for 30 ns at each
+  core cycle of a write, in turn, until the write ends before the reset. The
+  writes go to ENABLE, on channels that the case never uses, and to a
+  subspace entry of such a channel. During the reset and the two cycles
+  after it a stray write is presented, which must not land. The first
+  access after release is taken at the third rising edge of ``fabric_clk``
+  after release, the first at which the slave listens again, and must
+  return ID. A read then finds either the old or the new value.
+
+``core_reset``
+  With input and output bursts in flight, ``core_rst_n`` is asserted for
+  60 ns at each core cycle of an access, in turn, with a source of random
+  bursts running between resets. An access in flight ends with OKAY or
+  ERROR, and an OKAY read returns the right value. After each reset every
+  register and the subspaces read their reset values once the fill has
+  ended. Accesses may end with ERROR after a core reset until one ends with
+  OKAY. During a long reset every access ends with ERROR. The last reset is
+  followed in its first cycles by beat 0 of ``single``, replayed from the
+  start, and by a write to channel 15 row 15 (or the highest channel that
+  ``single`` does not use), retried until it ends with OKAY. That entry must
+  hold the written value after the fill.
+
+``both_resets``
+  Both resets are asserted together at their minimum lengths, first at
+  time zero from a random state and then at several cycles of a write to
+  ENABLE, in traffic. The case is then replayed from the start.
+
+Run list
+--------
+
+The runs of ``design.json`` are listed in the following table, with the
+findings of the design review that each covers.
+
+== ===================================================== ========================================= ======================
+#  Plusargs                                              Adds                                      Covers
+== ===================================================== ========================================= ======================
+1  ``+case=workload``                                    nominal rate, figures, activity for power DR-1, DR-2
+2  ``+case=backtoback``                                  source ahead of the lanes, figures        DR-1, DR-3
+3  ``+case=single``                                      one burst followed by silence             DR-2
+4  ``+case=dr_edges``                                    edge bursts and enable changes            DR-2, DR-5, DR-6, SR-1
+5  ``+case=malformed +ready=random +seed=5               malformed bursts under random             ingest rules
+   +fabric_ns=15.013``                                   backpressure
+6  ``+case=host +fabric_ns=14.993``                      registers, sizes, safe update             SR-3
+7  ``+case=workload +ready=random +seed=7                random backpressure                       output stalls
+   +fabric_ns=15.007``
+8  ``+case=dr_edges +ready=held +fabric_ns=15.029``      2,500-cycle stalls in every output burst  stalls through the
+                                                                                                   pipeline
+9  ``+test=core_reset +case=workload +fabric_ns=15.011`` core reset sweep and early access         SR-2, SR-4
+10 ``+test=fabric_reset +case=workload                   fabric reset sweep                        DR-4, DR-7, SR-2
+   +fabric_ns=15.017``
+11 ``+test=both_resets +case=host +seed=11               random start, both resets                 SR-2, reset values
+   +verilator+rand+reset+2 +verilator+seed+11``
+12 ``+test=host_race +case=single``                      subspace write racing the tracker         DR-4
+== ===================================================== ========================================= ======================
+
+The ``fabric_clk`` periods other than 15.0 ns stay within 1% of it and let
+the phase between the clocks drift through the reset sweeps. DR-8 is
+covered by synthesis, not by the testbench.
+
+The four-state simulation (``scripts/xprop.sh``) runs ``tb/xprop_tb.sv`` on
+Icarus with the kit's cell and SRAM models. Both resets are applied, then
+300 idle cycles and one burst pass, and the run fails if ``s_snap_tready``,
+``m_proj_tvalid``, ``m_proj_tlast``, ``m_proj_tuser``, ``hreadyout`` or
+``hresp`` is unknown at any rising edge from the second in reset onwards.

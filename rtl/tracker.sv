@@ -1,0 +1,310 @@
+// ============================================================================
+// tracker.sv
+// Subspace tracker and covariance projection
+// ============================================================================
+
+module tracker #(
+  parameter int RANK = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Burst descriptor
+  input  logic        desc_valid,
+  output logic        desc_ready,
+  input  logic [3:0]  desc_channel,
+  input  logic [13:0] desc_max_diag,
+  input  logic        desc_ram,
+
+  // Covariance RAM
+  output logic        cov_rd_en,
+  output logic        cov_rd_ram,
+  output logic [7:0]  cov_rd_addr,
+  input  logic [31:0] cov_rd_data,
+  output logic        cov_release,
+
+  // Projected entries
+  output logic        ent_valid,
+  output logic [31:0] ent_data,
+  output logic [7:0]  ent_user,
+  output logic        ent_last,
+  input  logic        ent_room,
+
+  // Projector RAM
+  output logic        proj_req,
+  output logic        proj_en,
+  output logic        proj_we,
+  output logic [7:0]  proj_addr,
+  output logic [63:0] proj_wdata,
+  input  logic [63:0] proj_rdata,
+  input  logic        proj_ready,
+
+  // Step status
+  output logic        step_active,
+  output logic [3:0]  step_channel,
+  input  logic        step_cancel,
+  output logic        step_done,
+  output logic        step_floor
+);
+
+  localparam int ENTRIES = 32 * RANK + 16;
+
+  // ==========================================================================
+  // Register-file rows reached by each port
+  // ==========================================================================
+
+  localparam int W_BASE  = 16 * RANK;
+  localparam int G_BASE  = 32 * RANK;
+  localparam int Y_BASE  = G_BASE + RANK * RANK;
+  localparam int N_BASE  = Y_BASE + 2 * RANK;
+  localparam int P_ADDR  = N_BASE + RANK;
+  localparam int NV_ADDR = P_ADDR + 1;
+  localparam int YM_BASE = NV_ADDR + 1;
+
+  function automatic logic [ENTRIES-1:0] span(input int first, input int count);
+    logic [ENTRIES-1:0] mask;
+    mask = '0;
+    for (int row = first; row < first + count; row++) begin
+      mask[row] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  localparam logic [ENTRIES-1:0] U1_ROWS = span(0, 16);
+  localparam logic [ENTRIES-1:0] U2_ROWS = span(16, 16 * (RANK - 1));
+  localparam logic [ENTRIES-1:0] W_ROWS  = span(W_BASE, 16 * RANK);
+  localparam logic [ENTRIES-1:0] G_ROWS  = span(G_BASE, RANK * RANK);
+  localparam logic [ENTRIES-1:0] Y_ROWS  = span(Y_BASE, 2 * RANK);
+  localparam logic [ENTRIES-1:0] N_ROWS  = span(N_BASE, RANK);
+  localparam logic [ENTRIES-1:0] P_ROWS  = span(P_ADDR, 1);
+  localparam logic [ENTRIES-1:0] NV_ROWS = span(NV_ADDR, 1);
+  localparam logic [ENTRIES-1:0] YM_ROWS = span(YM_BASE, 2);
+
+  localparam logic [ENTRIES-1:0] READ0_ROWS  = U1_ROWS | U2_ROWS | W_ROWS | G_ROWS | Y_ROWS;
+  localparam logic [ENTRIES-1:0] READ1_ROWS  = U1_ROWS | U2_ROWS | W_ROWS | P_ROWS | YM_ROWS;
+  localparam logic [ENTRIES-1:0] READ2_ROWS  = U1_ROWS | W_ROWS;
+  localparam logic [ENTRIES-1:0] READ3_ROWS  = U2_ROWS | N_ROWS | NV_ROWS;
+  localparam logic [ENTRIES-1:0] WRITE0_ROWS = U1_ROWS | U2_ROWS | W_ROWS | G_ROWS | Y_ROWS | N_ROWS | P_ROWS | NV_ROWS;
+  localparam logic [ENTRIES-1:0] WRITE1_ROWS = U2_ROWS | YM_ROWS;
+  localparam logic [ENTRIES-1:0] WRITE2_ROWS = U1_ROWS | W_ROWS;
+
+  // ==========================================================================
+  // Wake-up, on the free clock
+  // ==========================================================================
+
+  logic take_q;
+  logic busy_q;
+  logic done_q;
+  logic floor_q;
+  logic finish;
+  logic floored;
+  logic step_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_q  <= 1'b0;
+      busy_q  <= 1'b0;
+      done_q  <= 1'b0;
+      floor_q <= 1'b0;
+    end else begin
+      take_q  <= desc_valid & proj_ready & ~busy_q & ~take_q;
+      busy_q  <= (busy_q & ~finish) | take_q;
+      done_q  <= finish;
+      floor_q <= finish & floored;
+    end
+  end
+
+  assign desc_ready = take_q;
+  assign step_done  = done_q;
+  assign step_floor = floor_q;
+
+  // The step clock opens in the cycle that the descriptor is taken and
+  // closes after the finishing cycle.
+  clock_gate step_gate (
+    .clk         (clk),
+    .enable      (take_q | busy_q),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  // ==========================================================================
+  // Units
+  // ==========================================================================
+
+  logic [3:0]  cov_shift;
+  logic        cov_preload_load;
+  logic [31:0] cov_scaled;
+  logic [23:0] cov_rounded;
+
+  logic [6:0]  read0_addr;
+  logic [6:0]  read1_addr;
+  logic [6:0]  read2_addr;
+  logic [6:0]  read3_addr;
+  logic [23:0] read0_data;
+  logic [23:0] read1_data;
+  logic [23:0] read2_data;
+  logic [23:0] read3_data;
+  logic        write0_en;
+  logic [6:0]  write0_addr;
+  logic        write1_en;
+  logic [6:0]  write1_addr;
+  logic [23:0] write1_data;
+  logic        write2_en;
+  logic [6:0]  write2_addr;
+  logic [23:0] write2_data;
+
+  logic        issue_valid;
+  logic        issue_first;
+  logic        issue_cov;
+  logic        issue_conj_a;
+  logic        issue_conj_b;
+  logic        issue_negate;
+  logic        issue_preload;
+  logic        issue_preload_cov;
+  logic [1:0]  issue_preload_shift;
+  logic [3:0]  issue_round_shift;
+  logic [1:0]  issue_saturate;
+  logic [31:0] mac_result;
+
+  logic        root_start;
+  logic        root_done;
+  logic [11:0] root_mantissa;
+  logic [3:0]  root_exponent;
+
+  tracker_seq #(
+    .RANK (RANK)
+  ) sequencer (
+    .clk                 (step_clk),
+    .rst_n               (rst_n),
+    .start               (take_q),
+    .start_channel       (desc_channel),
+    .start_ram           (desc_ram),
+    .start_max_diag      (desc_max_diag),
+    .finish              (finish),
+    .floored             (floored),
+    .step_active         (step_active),
+    .step_channel        (step_channel),
+    .step_cancel         (step_cancel),
+    .cov_rd_en           (cov_rd_en),
+    .cov_rd_ram          (cov_rd_ram),
+    .cov_rd_addr         (cov_rd_addr),
+    .cov_release         (cov_release),
+    .cov_shift           (cov_shift),
+    .cov_preload_load    (cov_preload_load),
+    .read0_addr          (read0_addr),
+    .read1_addr          (read1_addr),
+    .read2_addr          (read2_addr),
+    .read3_addr          (read3_addr),
+    .read2_data          (read2_data),
+    .read3_data          (read3_data),
+    .write0_en           (write0_en),
+    .write0_addr         (write0_addr),
+    .write1_en           (write1_en),
+    .write1_addr         (write1_addr),
+    .write1_data         (write1_data),
+    .write2_en           (write2_en),
+    .write2_addr         (write2_addr),
+    .write2_data         (write2_data),
+    .issue_valid         (issue_valid),
+    .issue_first         (issue_first),
+    .issue_cov           (issue_cov),
+    .issue_conj_a        (issue_conj_a),
+    .issue_conj_b        (issue_conj_b),
+    .issue_negate        (issue_negate),
+    .issue_preload       (issue_preload),
+    .issue_preload_cov   (issue_preload_cov),
+    .issue_preload_shift (issue_preload_shift),
+    .issue_round_shift   (issue_round_shift),
+    .issue_saturate      (issue_saturate),
+    .mac_result          (mac_result),
+    .root_start          (root_start),
+    .root_done           (root_done),
+    .root_mantissa       (root_mantissa),
+    .root_exponent       (root_exponent),
+    .ent_valid           (ent_valid),
+    .ent_last            (ent_last),
+    .ent_room            (ent_room),
+    .proj_req            (proj_req),
+    .proj_en             (proj_en),
+    .proj_we             (proj_we),
+    .proj_addr           (proj_addr),
+    .proj_wdata          (proj_wdata),
+    .proj_rdata          (proj_rdata)
+  );
+
+  cov_round rounding (
+    .shift   (cov_shift),
+    .entry   (cov_rd_data),
+    .scaled  (cov_scaled),
+    .rounded (cov_rounded)
+  );
+
+  regfile #(
+    .ENTRIES     (ENTRIES),
+    .READ0_ROWS  (READ0_ROWS),
+    .READ1_ROWS  (READ1_ROWS),
+    .READ2_ROWS  (READ2_ROWS),
+    .READ3_ROWS  (READ3_ROWS),
+    .WRITE0_ROWS (WRITE0_ROWS),
+    .WRITE1_ROWS (WRITE1_ROWS),
+    .WRITE2_ROWS (WRITE2_ROWS)
+  ) operands (
+    .clk         (step_clk),
+    .scan_en     (scan_en),
+    .read0_addr  (read0_addr),
+    .read1_addr  (read1_addr),
+    .read2_addr  (read2_addr),
+    .read3_addr  (read3_addr),
+    .read0_data  (read0_data),
+    .read1_data  (read1_data),
+    .read2_data  (read2_data),
+    .read3_data  (read3_data),
+    .write0_en   (write0_en),
+    .write0_addr (write0_addr),
+    .write0_data (mac_result[23:0]),
+    .write1_en   (write1_en),
+    .write1_addr (write1_addr),
+    .write1_data (write1_data),
+    .write2_en   (write2_en),
+    .write2_addr (write2_addr),
+    .write2_data (write2_data)
+  );
+
+  cmac mac (
+    .clk                 (step_clk),
+    .rst_n               (rst_n),
+    .issue_valid         (issue_valid),
+    .issue_first         (issue_first),
+    .issue_cov           (issue_cov),
+    .issue_conj_a        (issue_conj_a),
+    .issue_conj_b        (issue_conj_b),
+    .issue_negate        (issue_negate),
+    .issue_preload       (issue_preload),
+    .issue_preload_cov   (issue_preload_cov),
+    .issue_preload_shift (issue_preload_shift),
+    .issue_round_shift   (issue_round_shift),
+    .issue_saturate      (issue_saturate),
+    .read_a              (read0_data),
+    .read_b              (read1_data),
+    .cov_rounded         (cov_rounded),
+    .read_preload        (read2_data),
+    .cov_preload_load    (cov_preload_load),
+    .cov_scaled          (cov_scaled),
+    .result              (mac_result)
+  );
+
+  rsqrt root (
+    .clk      (step_clk),
+    .rst_n    (rst_n),
+    .start    (root_start),
+    .norm     (read3_data),
+    .done     (root_done),
+    .mantissa (root_mantissa),
+    .exponent (root_exponent)
+  );
+
+  assign ent_data = mac_result;
+  assign ent_user = {step_channel, cov_shift};
+
+endmodule

@@ -1,0 +1,51 @@
+// ============================================================================
+// ahb_checker.sv
+// AHB-Lite slave response rules checker
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module ahb_checker (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       hsel,
+  input  logic       hready,
+  input  logic [1:0] htrans,
+  input  logic       hreadyout,
+  input  logic       hresp,
+  output int         failures
+);
+
+  logic data_phase  = 1'b0;
+  logic error_first = 1'b0;
+
+  initial failures = 0;
+
+  task automatic report(input string message);
+    failures = failures + 1;
+    $display("BENCH FAIL %0.1f ns: AHB %s", $realtime, message);
+  endtask
+
+  // Response rules
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_phase  = 1'b0;
+      error_first = 1'b0;
+    end else begin
+      if (!data_phase && (!hreadyout || hresp))
+        report($sformatf("wait state or ERROR without a served transfer (hreadyout %b, hresp %b)",
+                         hreadyout, hresp));
+      if (error_first && !(hresp && hreadyout))
+        report("ERROR response not completed in its second cycle");
+      if (data_phase && hresp && hreadyout && !error_first)
+        report("ERROR response without its first cycle");
+
+      error_first = hresp && !hreadyout;
+
+      // Next data phase
+      if (hreadyout)
+        data_phase = hsel && hready && htrans[1];
+    end
+  end
+
+endmodule
