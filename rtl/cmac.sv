@@ -31,9 +31,12 @@ module cmac (
   output logic [31:0] result
 );
 
-  localparam logic [1:0] SAT12 = 2'd0;
-  localparam logic [1:0] SAT16 = 2'd1;
-  localparam logic [1:0] UNS24 = 2'd2;
+  localparam logic [1:0] SAT12  = 2'd0;
+  localparam logic [1:0] SAT16  = 2'd1;
+  localparam logic [1:0] UNS24  = 2'd2;
+
+  localparam logic [1:0] SHIFT5 = 2'd0;
+  localparam logic [1:0] SHIFT8 = 2'd1;
 
   // Operand stage
   logic               mul_valid;
@@ -49,6 +52,16 @@ module cmac (
   logic [23:0]        operand_a;
   logic [23:0]        operand_b;
 
+  logic signed [11:0] a_real;
+  logic signed [11:0] a_imag;
+  logic signed [11:0] b_real;
+  logic signed [11:0] b_imag;
+  logic signed [23:0] full_rr;
+  logic signed [23:0] full_ii;
+  logic signed [23:0] full_ri;
+  logic signed [23:0] full_ir;
+  logic [3:0]         sub_next;
+
   // Product stage
   logic               acc_valid;
   logic               acc_first;
@@ -63,7 +76,12 @@ module cmac (
   logic [3:0]         product_sub;
   logic [31:0]        preload_q;
 
-  // Accumulator
+  logic signed [31:0] preload_real;
+  logic signed [31:0] preload_imag;
+  logic signed [31:0] base_real;
+  logic signed [31:0] base_imag;
+
+  // Accumulator stage
   logic signed [31:0] acc_real;
   logic signed [31:0] acc_imag;
   logic [3:0]         round_shift;
@@ -71,12 +89,17 @@ module cmac (
   logic [15:0]        round_sticky;
   logic [1:0]         round_saturate;
 
-  // Rounding
+  // Rounding stage
   logic signed [31:0] quotient_real;
   logic signed [31:0] quotient_imag;
   logic               up_real;
   logic               up_imag;
   logic [1:0]         final_saturate;
+
+  logic signed [31:0] sum_real;
+  logic signed [31:0] sum_imag;
+  logic signed [31:0] limited_real;
+  logic signed [31:0] limited_imag;
 
   // ==========================================================================
   // Operand registers
@@ -113,16 +136,6 @@ module cmac (
   // Partial products
   // ==========================================================================
 
-  logic signed [11:0] a_real;
-  logic signed [11:0] a_imag;
-  logic signed [11:0] b_real;
-  logic signed [11:0] b_imag;
-  logic signed [23:0] full_rr;
-  logic signed [23:0] full_ii;
-  logic signed [23:0] full_ri;
-  logic signed [23:0] full_ir;
-  logic [3:0]         sub_next;
-
   assign a_real = operand_a[11:0];
   assign a_imag = operand_a[23:12];
   assign b_real = operand_b[11:0];
@@ -133,8 +146,8 @@ module cmac (
   assign full_ri = a_real * b_imag;
   assign full_ir = a_imag * b_real;
 
-  // A conjugate flips the sign of a cross product, so no operand is negated
-  // and a saturated -2048 from the host never overflows. Order: rr, ii, ri, ir.
+  // A conjugate flips the sign of a product instead of negating an operand,
+  // so a host value of -2048 cannot overflow. Order: rr, ii, ri, ir.
   assign sub_next[0] = mul_negate;
   assign sub_next[1] = mul_negate ^ (mul_conj_a == mul_conj_b);
   assign sub_next[2] = mul_negate ^ mul_conj_b;
@@ -155,8 +168,8 @@ module cmac (
     acc_saturate      <= mul_saturate;
   end
 
-  // Register-file preload arrives one cycle after its term issues. A scaled
-  // covariance preload is loaded when the cov read data arrives.
+  // A register-file preload is read one cycle after its term issues. A
+  // scaled covariance preload is loaded when its cov read data arrives.
   always_ff @(posedge clk) begin
     if (mul_valid && mul_preload && !mul_preload_cov) begin
       preload_q <= {{4{read_preload[23]}}, read_preload[23:12], {4{read_preload[11]}}, read_preload[11:0]};
@@ -169,21 +182,20 @@ module cmac (
   // Accumulator
   // ==========================================================================
 
-  logic signed [31:0] preload_real;
-  logic signed [31:0] preload_imag;
-  logic signed [31:0] base_real;
-  logic signed [31:0] base_imag;
-
   always_comb begin
     case (acc_preload_shift)
-      2'd0:    preload_real = 32'(signed'(preload_q[15:0])) <<< 5;
-      2'd1:    preload_real = 32'(signed'(preload_q[15:0])) <<< 8;
-      default: preload_real = 32'(signed'(preload_q[15:0])) <<< 9;
-    endcase
-    case (acc_preload_shift)
-      2'd0:    preload_imag = 32'(signed'(preload_q[31:16])) <<< 5;
-      2'd1:    preload_imag = 32'(signed'(preload_q[31:16])) <<< 8;
-      default: preload_imag = 32'(signed'(preload_q[31:16])) <<< 9;
+      SHIFT5: begin
+        preload_real = 32'(signed'(preload_q[15:0])) <<< 5;
+        preload_imag = 32'(signed'(preload_q[31:16])) <<< 5;
+      end
+      SHIFT8: begin
+        preload_real = 32'(signed'(preload_q[15:0])) <<< 8;
+        preload_imag = 32'(signed'(preload_q[31:16])) <<< 8;
+      end
+      default: begin
+        preload_real = 32'(signed'(preload_q[15:0])) <<< 9;
+        preload_imag = 32'(signed'(preload_q[31:16])) <<< 9;
+      end
     endcase
     if (!acc_preload) begin
       preload_real = '0;
@@ -215,7 +227,7 @@ module cmac (
   end
 
   // ==========================================================================
-  // Rounding, half to even
+  // Rounding, half to even, and saturation
   // ==========================================================================
 
   function automatic logic round_bit(
@@ -228,15 +240,10 @@ module cmac (
     return |(value & guard) & (|(value & sticky) | odd);
   endfunction
 
-  always_ff @(posedge clk) begin
-    quotient_real  <= acc_real >>> round_shift;
-    quotient_imag  <= acc_imag >>> round_shift;
-    up_real        <= round_bit(acc_real[15:0], round_guard, round_sticky);
-    up_imag        <= round_bit(acc_imag[15:0], round_guard, round_sticky);
-    final_saturate <= round_saturate;
-  end
-
-  function automatic logic signed [31:0] saturate(input logic signed [31:0] value, input logic [1:0] mode);
+  function automatic logic signed [31:0] saturate(
+    input logic signed [31:0] value,
+    input logic [1:0]         mode
+  );
     logic signed [31:0] high;
     logic signed [31:0] low;
     case (mode)
@@ -253,10 +260,13 @@ module cmac (
     return value;
   endfunction
 
-  logic signed [31:0] sum_real;
-  logic signed [31:0] sum_imag;
-  logic signed [31:0] limited_real;
-  logic signed [31:0] limited_imag;
+  always_ff @(posedge clk) begin
+    quotient_real  <= acc_real >>> round_shift;
+    quotient_imag  <= acc_imag >>> round_shift;
+    up_real        <= round_bit(acc_real[15:0], round_guard, round_sticky);
+    up_imag        <= round_bit(acc_imag[15:0], round_guard, round_sticky);
+    final_saturate <= round_saturate;
+  end
 
   assign sum_real     = quotient_real + 32'(up_real);
   assign sum_imag     = quotient_imag + 32'(up_imag);

@@ -38,49 +38,54 @@ module regfile #(
 
   logic [23:0] rows [ENTRIES];
 
-  // A port reaches only the rows that its users address, so each row's
-  // write mux and each read mux has no more inputs than it needs.
-  localparam logic [ENTRIES-1:0] READ_ROWS [4] = '{READ0_ROWS, READ1_ROWS, READ2_ROWS, READ3_ROWS};
-
   // ==========================================================================
   // Rows
   // ==========================================================================
 
-  // Port 0 wins when two ports write one row in a cycle.
+  // A port reaches only the rows that its users address, so each write mux
+  // and each read mux has no more inputs than it needs, and a row that no
+  // port writes is not built. Port 0 wins when two ports write one row in a
+  // cycle.
+  localparam logic [ENTRIES-1:0] BUILT_ROWS = WRITE0_ROWS | WRITE1_ROWS | WRITE2_ROWS;
+
   for (genvar row = 0; row < ENTRIES; row++) begin : g_row
-    logic        hit0;
-    logic        hit1;
-    logic        hit2;
-    logic        row_clk;
-    logic [23:0] row_data;
-    logic [23:0] row_value;
+    if (BUILT_ROWS[row]) begin : g_built
+      logic        hit0;
+      logic        hit1;
+      logic        hit2;
+      logic        row_clk;
+      logic [23:0] row_data;
+      logic [23:0] row_value;
 
-    assign hit0 = WRITE0_ROWS[row] & write0_en & (write0_addr == 7'(row));
-    assign hit1 = WRITE1_ROWS[row] & write1_en & (write1_addr == 7'(row));
-    assign hit2 = WRITE2_ROWS[row] & write2_en & (write2_addr == 7'(row));
+      assign hit0 = WRITE0_ROWS[row] & write0_en & (write0_addr == 7'(row));
+      assign hit1 = WRITE1_ROWS[row] & write1_en & (write1_addr == 7'(row));
+      assign hit2 = WRITE2_ROWS[row] & write2_en & (write2_addr == 7'(row));
 
-    always_comb begin
-      if (hit0) begin
-        row_data = write0_data;
-      end else if (hit1) begin
-        row_data = write1_data;
-      end else begin
-        row_data = write2_data;
+      always_comb begin
+        if (hit0) begin
+          row_data = write0_data;
+        end else if (hit1) begin
+          row_data = write1_data;
+        end else begin
+          row_data = write2_data;
+        end
       end
+
+      clock_gate row_gate (
+        .clk         (clk),
+        .enable      (hit0 | hit1 | hit2),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        row_value <= row_data;
+      end
+
+      assign rows[row] = row_value;
+    end else begin : g_unused
+      assign rows[row] = 24'd0;
     end
-
-    clock_gate row_gate (
-      .clk         (clk),
-      .enable      (hit0 | hit1 | hit2),
-      .test_enable (scan_en),
-      .gated_clk   (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      row_value <= row_data;
-    end
-
-    assign rows[row] = row_value;
   end
 
   // ==========================================================================
@@ -96,10 +101,15 @@ module regfile #(
   assign read_addr[3] = read3_addr;
 
   for (genvar port = 0; port < 4; port++) begin : g_read
+    localparam logic [ENTRIES-1:0] REACH = (port == 0) ? READ0_ROWS
+                                         : (port == 1) ? READ1_ROWS
+                                         : (port == 2) ? READ2_ROWS
+                                         : READ3_ROWS;
+
     logic [23:0] reachable [ENTRIES];
 
     for (genvar row = 0; row < ENTRIES; row++) begin : g_reach
-      assign reachable[row] = READ_ROWS[port][row] ? rows[row] : 24'd0;
+      assign reachable[row] = REACH[row] ? rows[row] : 24'd0;
     end
 
     always_comb begin

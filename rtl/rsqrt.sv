@@ -19,7 +19,7 @@ module rsqrt (
   logic [23:0] norm_q;
   logic [11:0] seed;
   logic [11:0] top_q;
-  logic [11:0] slope_q;
+  logic [11:0] seed_q;
   logic [11:0] factor_a;
   logic [11:0] factor_b;
   logic [23:0] product_q;
@@ -67,7 +67,7 @@ module rsqrt (
     if (stage[0]) begin
       exponent <= exponent_next;
       top_q    <= scaled[23:12];
-      slope_q  <= seed;
+      seed_q  <= seed;
     end else if (stage[3]) begin
       top_q    <= 12'd3072 - product_q[22:11];
     end
@@ -134,8 +134,8 @@ module rsqrt (
   // Stage 1 squares the seed, stage 2 scales the square by the mantissa top,
   // stage 3 forms the correction factor and stage 4 applies it.
   always_comb begin
-    factor_a = slope_q;
-    factor_b = slope_q;
+    factor_a = seed_q;
+    factor_b = seed_q;
     if (stage[2]) begin
       factor_a = top_q;
       factor_b = product_q[22:11];

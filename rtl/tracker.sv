@@ -217,7 +217,7 @@ module tracker #(
     .issue_preload_shift (issue_preload_shift),
     .issue_round_shift   (issue_round_shift),
     .issue_saturate      (issue_saturate),
-    .mac_result          (mac_result),
+    .mac_result          (mac_result[23:0]),
     .root_start          (root_start),
     .root_done           (root_done),
     .root_mantissa       (root_mantissa),
@@ -230,7 +230,7 @@ module tracker #(
     .proj_we             (proj_we),
     .proj_addr           (proj_addr),
     .proj_wdata          (proj_wdata),
-    .proj_rdata          (proj_rdata)
+    .proj_rdata          (proj_rdata[47:0])
   );
 
   cov_round rounding (

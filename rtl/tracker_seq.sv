@@ -56,7 +56,7 @@ module tracker_seq #(
   output logic [1:0]  issue_preload_shift,
   output logic [3:0]  issue_round_shift,
   output logic [1:0]  issue_saturate,
-  input  logic [31:0] mac_result,
+  input  logic [23:0] mac_result,
 
   // Normalization unit
   output logic        root_start,
@@ -75,7 +75,7 @@ module tracker_seq #(
   output logic        proj_we,
   output logic [7:0]  proj_addr,
   output logic [63:0] proj_wdata,
-  input  logic [63:0] proj_rdata
+  input  logic [47:0] proj_rdata
 );
 
   // ==========================================================================
@@ -267,7 +267,6 @@ module tracker_seq #(
   logic        cand_valid;
   logic        cand_first;
   logic        cand_last;
-  logic        cand_use_a;
   logic        cand_conj_a;
   logic        cand_conj_b;
   logic        cand_negate;
@@ -302,7 +301,6 @@ module tracker_seq #(
     cand_valid         = 1'b0;
     cand_first         = 1'b1;
     cand_last          = 1'b1;
-    cand_use_a         = 1'b1;
     cand_conj_a        = 1'b0;
     cand_conj_b        = 1'b0;
     cand_negate        = 1'b0;
@@ -453,9 +451,9 @@ module tracker_seq #(
   // Issue decision
   // ==========================================================================
 
-  // A term may not read an entry whose reduction has not yet reached the
-  // write stage by the term's read cycle. Writes in stage 4 are read through
-  // the bypass, so stages 0 to 3 are checked.
+  // A candidate reads in the next cycle, when a reduction now in stage 4 is
+  // written and reaches it through the bypass. Destinations in stages 0 to 3
+  // are not yet written, so a candidate that reads one waits.
   logic [6:0] pending_dst  [4];
   logic [3:0] pending_file;
 
@@ -471,7 +469,7 @@ module tracker_seq #(
     hazard = 1'b0;
     for (int stage = 0; stage < 4; stage++) begin
       if (pending_file[stage]) begin
-        if (cand_use_a && cand_ra0 == pending_dst[stage]) begin
+        if (cand_ra0 == pending_dst[stage]) begin
           hazard = 1'b1;
         end
         if (cand_ra1 == pending_dst[stage]) begin
@@ -952,9 +950,7 @@ module tracker_seq #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == ST_W) begin
-      cov_addr_q <= cov_addr(row_q, col_q);
-    end else if (issue && cand_entry_start) begin
+    if ((state == ST_W) || (issue && cand_entry_start)) begin
       cov_addr_q <= cov_addr(row_q, col_q);
     end
   end
@@ -1125,5 +1121,20 @@ module tracker_seq #(
   assign proj_we       = proj_we_q & ~store_blocked;
   assign proj_addr     = proj_addr_q;
   assign proj_wdata    = proj_wdata_q;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // The store reads row r in the cycle that Q term r is written, so the last
+  // Q phase must issue a term in every cycle once it has begun.
+  q_terms_unbroken : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(((state == ST_QS) || ((state == ST_QF) && (RANK == 1))) && root_seen_q && !issue)
+  );
+
+  at_most_two_entries : assert property (
+    @(posedge clk) disable iff (!rst_n) entries_q <= 2'd2
+  );
 
 endmodule
