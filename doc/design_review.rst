@@ -15,44 +15,75 @@ are named as in ``design.json`` (for example ``case=workload``).
 
 The findings are listed in the following table.
 
-===== ======================================================= ======== ============================================================ ==========================================
-Item  Failing case                                            Severity Fix                                                          Cover
-===== ======================================================= ======== ============================================================ ==========================================
-DR-1  Beats back to back. Bank A was released when group 33   serious  A bank is released after the last read of group 33, and both  assertion in snap_banks; entries 132 to
-      started on it, so the ingest overwrote snapshots that            halves of a snapshot are written together after beat 1.      135 checked in ``case=backtoback``
-      the lanes still read for entries 132 to 135.
-DR-2  The last burst of a stream, or an enabled burst before  serious  Holding registers drain in the four cycles after every group, ``case=dr_edges`` parts (a) and (b)
-      a disabled one. Entries 132 to 135 waited for a next             the tracker starts on "burst written", and the cov RAM
-      group that never came, or came 2,176 cycles late.                ping-pong advances on enabled bursts only.
-DR-3  Beats back to back. Burst n+1 was accepted long before  serious  Beat 127 is accepted only once the lanes are within 700      ``case=backtoback`` latency_cycles
-      the lanes could start it, so its latency was about               cycles of finishing their current burst.
-      5,500 cycles.
-DR-4  A host write to the subspace of the channel in step     serious  Host subspace writes go to the RAM after at most one tracker  ``test=host_race``; ``test=fabric_reset``
-      waited for the store, which backpressure can delay               window and cancel the step's store. A new request waits
-      without limit. A fabric reset in that wait let a stale           for the acknowledge to be seen low, after a fabric reset
-      acknowledge end the next access.                                 too.
-DR-5  An all-zero or rank-1 burst gave rsqrt(0) and stored a  serious  rsqrt(0) is defined, and a column below the floor stores     ``case=dr_edges`` parts (c) and (d)
-      zero subspace, so every later burst passed unprojected.          nothing and sets FLOOR (see also SR-1).
-DR-6  A saturated -2,048 whose conjugate is +2,048, from      moderate Every 12-bit result saturates to plus or minus 2,047.        ``case=dr_edges`` part (e)
-      element 0 at -8+7j for 36 snapshots, 1 for 27, 0 for
-      one, and element 1 at j times element 0 (k = 3).
-DR-7  A fabric reset while the core waited for the RAM        moderate The core captures address, data and direction when the      ``test=fabric_reset``
-      changed the address and data of the access.                      synchronized request rises.
-DR-8  The area budget left out ties, hold cells and growth.   moderate Ties and scan flops are counted at the floorplan, and growth first synthesis and floorplan run records
-                                                                       is carried separately.
-SR-1  A single interferer (every element +5 or -5) gives a    serious  A column below the floor is replaced by a unit vector        ``case=dr_edges`` part (g)
-      rank-1 covariance. Column 2 fell below the floor, so             orthogonal to the usable one (plan, section Gram-Schmidt
-      the step stored nothing and the interferer was never             and the floor, rules 6 and 7), so column 1 still tracks the
-      nulled.                                                          interferer.
-SR-2  A fabric reset asserted while the core's synchronizer   serious  Address, data, direction and read data sit in flops without  ``test=fabric_reset``; ``test=core_reset``
-      held the request cleared the payload under the core's            reset, loaded only at the start of an access.
-      capture, so a wrong word could be written.
-SR-3  Software could not tell when a disabled channel had     moderate BUSY counts each channel's bursts in flight, and the         ``case=host``
-      drained, so a subspace replaced in pieces could meet a           interface specifies the update sequence.
-      load.
-SR-4  The default fill after core reset could overwrite a     moderate Subspace accesses wait with hreadyout low until the fill     ``test=core_reset``
-      host write accepted during the fill.                             ends (256 cycles, within the stated wait bound).
-===== ======================================================= ======== ============================================================ ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - Beats back to back. Bank A was released when group 33 started on it, so the ingest overwrote snapshots that the lanes still read for entries 132 to 135.
+     - serious
+     - A bank is released after the last read of group 33, and both halves of a snapshot are written together after beat 1.
+     - assertion in snap_banks; entries 132 to 135 checked in ``case=backtoback``
+   * - DR-2
+     - The last burst of a stream, or an enabled burst before a disabled one. Entries 132 to 135 waited for a next group that never came, or came 2,176 cycles late.
+     - serious
+     - Holding registers drain in the four cycles after every group, the tracker starts on "burst written", and the cov RAM ping-pong advances on enabled bursts only.
+     - ``case=dr_edges`` parts (a) and (b)
+   * - DR-3
+     - Beats back to back. Burst n+1 was accepted long before the lanes could start it, so its latency was about 5,500 cycles.
+     - serious
+     - Beat 127 is accepted only once the lanes are within 700 cycles of finishing their current burst.
+     - ``case=backtoback`` latency_cycles
+   * - DR-4
+     - A host write to the subspace of the channel in step waited for the store, which backpressure can delay without limit. A fabric reset in that wait let a stale acknowledge end the next access.
+     - serious
+     - Host subspace writes go to the RAM after at most one tracker window and cancel the step's store. A new request waits for the acknowledge to be seen low, after a fabric reset too.
+     - ``test=host_race``; ``test=fabric_reset``
+   * - DR-5
+     - An all-zero or rank-1 burst gave rsqrt(0) and stored a zero subspace, so every later burst passed unprojected.
+     - serious
+     - rsqrt(0) is defined, and a column below the floor stores nothing and sets FLOOR (see also SR-1).
+     - ``case=dr_edges`` parts (c) and (d)
+   * - DR-6
+     - A saturated -2,048 whose conjugate is +2,048, from element 0 at -8+7j for 36 snapshots, 1 for 27, 0 for one, and element 1 at j times element 0 (k = 3).
+     - moderate
+     - Every 12-bit result saturates to plus or minus 2,047.
+     - ``case=dr_edges`` part (e)
+   * - DR-7
+     - A fabric reset while the core waited for the RAM changed the address and data of the access.
+     - moderate
+     - The core captures address, data and direction when the      ` synchronized request rises.
+     - `test=fabric_reset``
+   * - DR-8
+     - The area budget left out ties, hold cells and growth.
+     - moderate
+     - Ties and scan flops are counted at the floorplan, and growth is carried separately.
+     - first synthesis and floorplan run records
+   * - SR-1
+     - A single interferer (every element +5 or -5) gives a rank-1 covariance. Column 2 fell below the floor, so the step stored nothing and the interferer was never nulled.
+     - serious
+     - At RANK 2 a column below the floor is replaced by a unit vector orthogonal to the usable one (plan, section Gram-Schmidt and the floor, rules 6 and 7), so column 1 still tracks the interferer. At RANK 1, the built size, the single column is usable and is stored.
+     - ``case=dr_edges`` part (g), at RANK 1
+   * - SR-2
+     - A fabric reset asserted while the core's synchronizer held the request cleared the payload under the core's capture, so a wrong word could be written.
+     - serious
+     - Address, data, direction and read data sit in flops without reset, loaded only at the start of an access.
+     - ``test=fabric_reset``; ``test=core_reset``
+   * - SR-3
+     - Software could not tell when a disabled channel had drained, so a subspace replaced in pieces could meet a load.
+     - moderate
+     - BUSY counts each channel's bursts in flight, and the interface specifies the update sequence.
+     - ``case=host``
+   * - SR-4
+     - The default fill after core reset could overwrite a host write accepted during the fill.
+     - moderate
+     - Subspace accesses wait with hreadyout low until the fill ends (256 cycles, within the stated wait bound).
+     - ``test=core_reset``
 
 Budgets
 =======

@@ -22,7 +22,7 @@ Liberty, slow    ``build/views/goshenite_slow.lib``    ``make views``
 Liberty, fast    ``build/views/goshenite_fast.lib``    ``make views``
 netlist          ``build/views/goshenite.v``           ``make views``
 SPEF             ``build/views/goshenite_CORNER.spef`` ``make views``
-SDC              ``constraints/func.sdc``, ``shift.sdc`` committed
+SDC              ``constraints/*.sdc``                 committed
 ================ ===================================== ===================
 
 Outline and supplies

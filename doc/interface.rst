@@ -125,7 +125,7 @@ addresses. Unlisted addresses below 0x800 read 0 and ignore writes.
 ======= ======= ====== ========== ==========================================================
 Address Name    Access Reset      Function
 ======= ======= ====== ========== ==========================================================
-0x000   ID      RO     0x52464E02 block identifier, bits 3 to 0 are RANK
+0x000   ID      RO     0x52464E01 block identifier, bits 3 to 0 are RANK (1)
 0x004   ENABLE  RW     0x0000FFFF bit c enables channel c
 0x008   BUSY    RO     0          bit c is set while a burst of channel c is in flight
 0x00C   FLOOR   RW1C   0          bit c set when a step on c found no usable column

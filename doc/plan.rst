@@ -90,7 +90,7 @@ Shift rule and block exponent
 -----------------------------
 
 The shift k is the largest integer from 0 to 15 for which D * 2^k <= 32,767
-(k = 15 when D = 0). Because |Re R_ij| and |Im R_ij| never exceed D, the
+(k = 15 when D = 0). Because neither part of R_ij can exceed D in magnitude, the
 shifted entry Rs_ij = R_ij * 2^k fits 16 bits signed. k is sent with every
 output beat as the block exponent, so the receiver reads a projected entry
 as out / 2^k in units of the exact covariance.
@@ -162,10 +162,11 @@ The absolute floor is F = 16. The rules below define U_new at RANK = 2.
     (y_s, e_s) = rsqrt(n_v) and Q_s,i = sat12(rne(V_i y_s, 13 - e_s)).
 7.  If column s is not usable, W_is is replaced by the unit vector
     2,047 e_m, where m is the lowest row index with the smallest
-    |Re Q_f,m| + |Im Q_f,m|, and steps 4 to 6 are done once more. A second
-    failure is treated as rule 1 (nothing stored, FLOOR set). It cannot occur
-    with a normalized Q_f, because then |Q_f,m|^2 <= 1/8 and n_v is at least
-    200,000.
+    sum of the magnitudes of the real and imaginary parts of Q_f,m, and
+    steps 4 to 6 are done once more. A second failure is treated as rule 1
+    (nothing stored, FLOOR set). It cannot occur with a normalized Q_f,
+    because the squared magnitude of Q_f,m is then at most 1/8 and n_v is at
+    least 200,000.
 8.  U_new has column 1 equal to Q_f and column 2 equal to Q_s.
 
 At RANK = 1 only rules 1 and 3 apply, with f = 1.
@@ -296,8 +297,30 @@ Sizing parameter
 
 RANK (1 or 2) sets the tracked rank. The register file has 32 RANK + 16
 entries and a projector word holds RANK entries. Throughput is the same at
-either rank. RANK is 2. The cell count of the first synthesis and the reason
-for the choice are recorded in the run records (section Runs of the README).
+either rank. RANK is 1.
+
+RANK was set from the first synthesis of the full RTL, with the flow's own
+settings, to bring the logic cell count (buffers, ties and macros left out)
+nearest the planned 31,000. The counts at both ranks are given in the
+following table.
+
+============================== ============ ============
+Synthesis                      RANK 1       RANK 2
+============================== ============ ============
+logic cells, area script       30,467       38,813
+logic cells, delay script      23,317       28,941
+flops                          4,066        5,014
+============================== ============ ============
+
+The flow maps with the area script, because it placed with +0.05 ns of
+slack and 626,000 um2 of cells at RANK 2, where the delay script gave
+-0.30 ns and 656,000 um2. Under that script the register file's read
+multiplexers are mapped to two-input gates, which makes RANK 2 about 25%
+larger than planned, and RANK 1 lies within 2% of the plan. At RANK 1 the
+register file holds 48 entries, each channel's subspace is one column, and
+the step of the tracker takes 742 cycles (720 when floored). The run
+records give the synthesis runs (first synthesis, both scripts, both
+ranks).
 
 Units
 =====

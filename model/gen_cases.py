@@ -25,6 +25,7 @@ OP_WAIT_CYCLES = 5
 OP_POLL = 6
 OP_ERROR = 7
 
+RANK = 1
 NOMINAL_IDLE = 16
 ALL_CHANNELS = 0xFFFF
 
@@ -34,7 +35,7 @@ ALL_CHANNELS = 0xFFFF
 # ----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, rank=2):
+    def __init__(self, name, rank=RANK):
         self.name = name
         self.block = model.Block(rank)
         self.lines = []
@@ -123,15 +124,10 @@ def plane_waves(rng, interferers, noise=0.35):
     return quantize(samples)
 
 
+# One strong interferer a channel, because a rank-1 subspace nulls only one
 def channel_scenes(seed, channels):
     rng = np.random.default_rng(seed)
-    scenes = {}
-    for channel in channels:
-        count = int(rng.integers(1, 3))
-        sines = rng.uniform(-0.9, 0.9, count)
-        amplitudes = [5.0, 2.5][:count]
-        scenes[channel] = list(zip(sines, amplitudes))
-    return scenes
+    return {channel: [(rng.uniform(-0.9, 0.9), 5.0)] for channel in channels}
 
 
 def constant_burst(value, elements=range(model.ELEMENTS)):
@@ -156,6 +152,12 @@ def input_power(burst):
                      for i in range(model.ELEMENTS)))
 
 
+def assert_uniform_column(burst):
+    column = [row[0] for row in burst["step"].u_new]
+    for value in column:
+        assert abs(value[0] - model.UNIT / 4) <= 1 and value[1] == 0, column
+
+
 def report(case, burst):
     print("  %-10s burst %2d  channel %2d  k %2d  input %9.0f  projected %9.1f%s"
           % (case.name, len(case.block.bursts) - 1, burst["channel"],
@@ -167,23 +169,24 @@ def report(case, burst):
 # Cases
 # ----------------------------------------------------------------------------
 
-def case_workload():
-    case = Case("workload")
-    order = [0, 3, 0, 7, 3, 12, 0, 7, 15, 3, 0, 12]
-    scenes = channel_scenes(101, sorted(set(order)))
-    rng = np.random.default_rng(102)
-
+def tracked_stream(case, order, seed, idle):
+    scenes = channel_scenes(seed, sorted(set(order)))
+    rng = np.random.default_rng(seed + 1)
     first = {}
     for channel in order:
-        burst = case.burst(plane_waves(rng, scenes[channel]), channel)
+        burst = case.burst(plane_waves(rng, scenes[channel]), channel, idle)
         report(case, burst)
         power = projected_power(burst)
         if channel in first:
             assert power < 0.1 * first[channel], "channel %d not tracked" % channel
         else:
             first[channel] = power
-
     case.wait_bursts()
+
+
+def case_workload():
+    case = Case("workload")
+    tracked_stream(case, [0, 3, 0, 7, 3, 12, 0, 7, 15, 3, 0, 12], 101, NOMINAL_IDLE)
     return case
 
 
@@ -198,13 +201,15 @@ def case_single():
 
 def case_backtoback():
     case = Case("backtoback")
-    order = [1, 4, 1, 9, 4, 13, 1, 9, 13, 4]
-    scenes = channel_scenes(301, sorted(set(order)))
-    rng = np.random.default_rng(302)
-    for channel in order:
-        burst = case.burst(plane_waves(rng, scenes[channel]), channel, idle=0)
-        report(case, burst)
-    case.wait_bursts()
+
+    # The hold of beat 127 must follow each burst's own enable, so the stream
+    # opens with a disabled burst.
+    rng = np.random.default_rng(300)
+    case.write(model.ADDR_ENABLE, ALL_CHANNELS & ~(1 << 1))
+    assert case.burst(plane_waves(rng, [(0.5, 5.0)]), 1, idle=0) is None
+    case.write(model.ADDR_ENABLE, ALL_CHANNELS)
+
+    tracked_stream(case, [1, 4, 1, 9, 4, 13, 1, 9, 13, 4], 301, 0)
     return case
 
 
@@ -244,13 +249,15 @@ def case_dr_edges():
     case.write(model.ADDR_FLOOR, 1 << channel)
     case.read(model.ADDR_FLOOR)
 
-    # Rank-1 burst of identical full-scale elements
+    # Rank-1 burst of identical full-scale elements. Every row of W is equal,
+    # so the stored column is (1, ..., 1) / 4 to rounding.
     channel = 14
     stream = random_full_scale(rng)
     identical = [[snapshot[0]] * model.ELEMENTS for snapshot in stream]
     rank1 = case.burst(identical, channel)
     report(case, rank1)
-    assert not rank1["step"].floor and "m" in rank1["step"].trace
+    assert not rank1["step"].floor
+    assert_uniform_column(rank1)
     after = case.burst(plane_waves(rng, [(0.0, 5.0)]), channel)
     report(case, after)
     assert projected_power(after) < 0.05 * input_power(after)
@@ -283,15 +290,17 @@ def case_dr_edges():
         burst = case.burst(snapshots, channel)
         report(case, burst)
         if index == 0:
-            column = [row[0] for row in burst["step"].u_new]
-            for value in column:
-                assert abs(value[0] - model.UNIT / 4) <= 1 and value[1] == 0, column
+            assert_uniform_column(burst)
         else:
             worst = max(max(abs(v[0]), abs(v[1])) for v in burst["step"].out)
             assert worst <= 16, worst
     case.settle()
     case.read(model.window_address(channel, 0, 0))
-    case.read(model.window_address(channel, 9, 1))
+    case.read(model.window_address(channel, 9, 0))
+    assert case.read(model.window_address(channel, 9, 1)) == 0
+
+    # Bursts back to back, so that a held output backs up to the lanes
+    tracked_stream(case, [12, 13, 12, 13, 12], 403, 0)
     return case
 
 
@@ -337,7 +346,8 @@ def case_host():
 
     # Reset values
     case.poll(model.ADDR_STATUS, 1, 0)
-    for address in (model.ADDR_ID, model.ADDR_ENABLE, model.ADDR_BUSY,
+    assert case.read(model.ADDR_ID) == 0x52464E01
+    for address in (model.ADDR_ENABLE, model.ADDR_BUSY,
                     model.ADDR_FLOOR, model.ADDR_CANCEL, model.ADDR_DROPS,
                     model.ADDR_STATUS):
         case.read(address)
@@ -375,18 +385,21 @@ def case_host():
     case.write(model.ADDR_ENABLE, ALL_CHANNELS & ~(1 << channel))
     case.wait_bursts()
     case.poll(model.ADDR_BUSY, 1 << channel, 0)
-    rows = np.arange(model.ELEMENTS)
-    bins = (3, 11)
-    for row in rows:
-        for column, frequency in enumerate(bins):
-            value = 0.25 * model.UNIT * np.exp(2j * np.pi * frequency * row / model.ELEMENTS)
-            entry = (int(np.rint(value.real)), int(np.rint(value.imag)))
-            case.write(model.window_address(channel, int(row), column),
-                       model.pack_subspace_entry(entry))
+    frequency = 3
+    for row in range(model.ELEMENTS):
+        value = 0.25 * model.UNIT * np.exp(2j * np.pi * frequency * row / model.ELEMENTS)
+        entry = (int(np.rint(value.real)), int(np.rint(value.imag)))
+        case.write(model.window_address(channel, row, 0), model.pack_subspace_entry(entry))
     case.read(model.window_address(channel, 1, 0))
-    case.read(model.window_address(channel, 14, 1))
+    case.read(model.window_address(channel, 15, 0))
+
+    # Second column, absent at RANK 1
+    case.write(model.window_address(channel, 14, 1), 0x5A5A5A)
+    assert case.read(model.window_address(channel, 14, 1)) == 0
+    case.read(model.window_address(channel, 14, 0))
+
     case.write(model.ADDR_ENABLE, ALL_CHANNELS)
-    burst = case.burst(plane_waves(rng, [(2.0 * bins[0] / model.ELEMENTS, 5.0)]), channel)
+    burst = case.burst(plane_waves(rng, [(2.0 * frequency / model.ELEMENTS, 5.0)]), channel)
     report(case, burst)
     assert projected_power(burst) < 0.05 * input_power(burst)
     case.wait_bursts()
@@ -399,15 +412,14 @@ def case_host():
     case.write(model.ADDR_ENABLE, ALL_CHANNELS)
     case.settle()
     case.read(model.window_address(channel, 0, 0))
-    case.read(model.window_address(channel, 1, 1))
+    case.read(model.window_address(channel, 1, 0))
 
-    # A step with no usable column sets FLOOR. With elements 0 and 1 silent,
-    # columns 0 and 1 of R are zero, so W = R [e0, e1] is zero.
+    # A step with no usable column sets FLOOR. With element 0 silent, column 0
+    # of R is zero, so W = R e0 is zero.
     channel = 13
     snapshots = plane_waves(rng, [(0.4, 5.0)])
     for x in snapshots:
         x[0] = (0, 0)
-        x[1] = (0, 0)
     burst = case.burst(snapshots, channel)
     report(case, burst)
     assert burst["step"].floor and input_power(burst) > 0
@@ -431,7 +443,7 @@ BUILDERS = [case_workload, case_single, case_backtoback, case_dr_edges,
 def summarize(cases):
     peaks = {}
     saturations = {}
-    substitutions = 0
+    floors = 0
     for case in cases:
         for burst in case.block.bursts:
             trace = burst["step"].trace
@@ -440,17 +452,20 @@ def summarize(cases):
             for stage, count in trace["saturations"].items():
                 key = (case.name, stage)
                 saturations[key] = saturations.get(key, 0) + count
-            if "m" in trace:
-                substitutions += 1
-                assert trace["attempts"][-1]["usable"]
-                assert not trace.get("second_failure")
+
+            # Only rules 1 and 3 apply at RANK 1
+            assert not trace["attempts"]
+            if burst["step"].floor:
+                floors += 1
+            else:
+                assert trace["f"] == 1
     print("  largest magnitude before saturation:")
     for stage in sorted(peaks):
         print("    %-12s %d" % (stage, peaks[stage]))
     print("  saturations:")
     for (name, stage), count in sorted(saturations.items()):
         print("    %-12s %-6s %d" % (name, stage, count))
-    print("  substitutions %d, all usable on the second attempt" % substitutions)
+    print("  floored steps %d, every other step stored Q_1" % floors)
 
 
 # ----------------------------------------------------------------------------

@@ -15,6 +15,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import goshenite_model as model  # noqa: E402
+from gen_cases import RANK  # noqa: E402
 
 # Seed table of the plan, t = 16 to 63
 PLAN_SEEDS = [
@@ -250,9 +251,24 @@ def test_rank_one_tracker():
     snapshots, steering = plane_wave(rng, 0.2)
     step = model.tracker_step(model.covariance(snapshots), model.default_subspace(1), rank=1)
     assert len(step.u_new[0]) == 1
+    assert not step.trace["attempts"]
     q1 = column(step.u_new, 0)
+    assert abs(np.linalg.norm(q1) / 2048 - 1) < 0.005
     alignment = abs(np.vdot(steering, q1)) / (np.linalg.norm(steering) * np.linalg.norm(q1))
     assert alignment > 0.99
+
+
+def test_rank_one_floor():
+    assert model.default_subspace(1) == [[(2047, 0)]] + [[(0, 0)]] * 15
+    rng = np.random.default_rng(18)
+    snapshots = random_snapshots(rng)
+    for x in snapshots:
+        x[0] = (0, 0)
+    R136 = model.covariance(snapshots)
+    step = model.tracker_step(R136, model.default_subspace(1), rank=1)
+    assert step.floor and step.u_new is None
+    assert step.trace["n"] == [0]
+    assert step.out == [model.cshl(v, step.k) for v in R136]
 
 
 # ----------------------------------------------------------------------------
@@ -279,10 +295,11 @@ def feed(block, snapshots, channel, tlast_at=127, beats=None):
         block.beat(word, channel, int(b == tlast_at))
 
 
-def test_block_framing_and_registers():
+@pytest.mark.parametrize("rank", [1, 2])
+def test_block_framing_and_registers(rank):
     rng = np.random.default_rng(17)
-    block = model.Block()
-    assert block.host_read(model.ADDR_ID) == 0x52464E02
+    block = model.Block(rank)
+    assert block.host_read(model.ADDR_ID) == 0x52464E00 | rank
     assert block.host_read(model.ADDR_ENABLE) == 0xFFFF
     block.poll(model.ADDR_STATUS, 1, 0)
 
@@ -307,11 +324,15 @@ def test_block_framing_and_registers():
     block.host_write(model.ADDR_DROPS, 0)
     assert block.host_read(model.ADDR_DROPS) == 0
 
-    # Subspace window
-    address = model.window_address(9, 3, 1)
+    # Subspace window, second column at RANK 2 only
+    address = model.window_address(9, 3, 0)
     block.host_write(address, 0xAB_800_7FF)
     assert block.host_read(address) == 0x8007FF
-    assert block.subspace[9][3][1] == (2047, -2048)
+    assert block.subspace[9][3][0] == (2047, -2048)
+    address = model.window_address(9, 3, 1)
+    block.host_write(address, 0x123456)
+    assert block.host_read(address) == (0x123456 if rank == 2 else 0)
+    assert block.host_read(model.window_address(9, 3, 0)) == 0x8007FF
 
 
 def test_generated_cases_are_current():
@@ -331,4 +352,4 @@ def test_case_files_replay(name):
     assert all(len(line) == 24 for line in stim[1:])
     assert all(len(line) == 20 for line in expected[1:])
     assert int(stim[-1], 16) == 0
-    assert model.Block().replay(stim) == expected[1:]
+    assert model.Block(RANK).replay(stim) == expected[1:]

@@ -40,7 +40,7 @@ module goshenite (
   output logic [7:0]  scan_out
 );
 
-  localparam int RANK = 2;
+  localparam int RANK = 1;
 
   // --------------------------------------------------------------------------
   // Resets

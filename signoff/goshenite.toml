@@ -7,10 +7,14 @@ include = "signoff/goshenite.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/goshenite/base"
+final   = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/goshenite/base/1_synth.v"
-odb   = "build/flow/results/ihp-sg13g2/goshenite/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/goshenite/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$final.odb"
+gds   = "$results/$final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -46,3 +50,52 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "htrans[0]", "haddr[0]", "haddr[1]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "AHB-Lite burst and protection types are ignored, so a burst is served as single transfers; only word transfers are served and SEQ is treated as NONSEQ, and no register holds bits above 23"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[24]", "hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "bits above 23 read 0 in every register except ID, whose value 0x52464E01 has these bits at 0 too"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["core_reset.stage1", "core_reset.stage2", "host_ahb.core_ready_sync.q", "host_ahb.core_ready_sync.stage1"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer; the fabric side learns of a core reset through its own two-stage chain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["fabric_reset.stage1", "fabric_reset.stage2"]
+modes  = ["func"]
+reason = "fabric reset pin, released through the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["host_ahb.host_req", "host_regs.host_ack"]
+reason = "four-phase request and acknowledge of the host port, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["host_ahb.host_addr", "host_ahb.host_write", "host_ahb.host_wdata"]
+to     = ["host_regs.access_addr", "host_regs.access_write", "host_regs.access_wdata"]
+reason = "access payload, held in the fabric flops from before the request rises until the acknowledge is seen, and captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["host_regs.host_rdata"]
+to     = ["host_ahb.hrdata"]
+reason = "read data, held in the core flops from the acknowledge until the next request, and captured on the synchronized acknowledge"

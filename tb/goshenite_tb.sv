@@ -23,7 +23,7 @@ module goshenite_tb;
   localparam logic [11:0] ADDR_DROPS  = 12'h014;
   localparam logic [11:0] ADDR_STATUS = 12'h018;
 
-  localparam logic [31:0] ID_VALUE       = 32'h52464E02;
+  localparam logic [31:0] ID_VALUE       = 32'h52464E01;
   localparam logic [31:0] ENABLE_RESET   = 32'h0000FFFF;
   localparam logic [23:0] UNIT_ENTRY     = 24'h0007FF;
 
@@ -1078,18 +1078,18 @@ module goshenite_tb;
         host_poll(ADDR_STATUS, 32'h1, 32'h0, "fill end");
 
         // Window write with the tracker idle
-        timed_window_write(spare, 5, 1, 24'h123456, idle_wait);
+        timed_window_write(spare, 5, 0, 24'h123456, idle_wait);
         host_read(window_address(channel, 0, 0), previous_entry, status);
 
         // Stall the step in its projection and write its subspace
         wait (output_bursts == 0 && output_beat >= 10);
         ready_manual = 1'b0;
         repeat (300) @(posedge core_clk);
-        timed_window_write(channel, 5, 1, value, race_wait);
+        timed_window_write(channel, 5, 0, value, race_wait);
         bound = idle_wait + int'($ceil(16.0 * core_period / fabric_period)) + 1;
         if (race_wait > bound)
           fail($sformatf("window write during the step waited %0d fabric cycles, bound %0d", race_wait, bound));
-        host_check(window_address(channel, 5, 1), 32'h00FFFFFF, {8'h00, value}, "write during the step");
+        host_check(window_address(channel, 5, 0), 32'h00FFFFFF, {8'h00, value}, "write during the step");
         if (output_bursts != 0 || !m_proj_tvalid)
           fail("output stall ended before the write during the step");
         repeat (200) @(posedge core_clk);
@@ -1099,7 +1099,7 @@ module goshenite_tb;
         wait (output_bursts >= 1);
         host_poll(ADDR_BUSY, 32'h1 << channel, 32'h0, "step end");
         host_check(ADDR_CANCEL, 32'h1 << channel, 32'h1 << channel, "CANCEL after the write during the step");
-        host_check(window_address(channel, 5, 1), 32'h00FFFFFF, {8'h00, value}, "entry written during the step");
+        host_check(window_address(channel, 5, 0), 32'h00FFFFFF, {8'h00, value}, "entry written during the step");
         host_check(window_address(channel, 0, 0), 32'h00FFFFFF, previous_entry, "entry that the cancelled store kept");
         host_write(ADDR_CANCEL, 32'h1 << channel, status);
         host_check(ADDR_CANCEL, 32'hFFFFFFFF, 32'h0, "CANCEL after its clear");
@@ -1181,7 +1181,7 @@ module goshenite_tb;
       begin
         wait (input_beats >= 200);
         for (int kind = 0; kind < 2; kind++) begin
-          target    = kind == 0 ? ADDR_ENABLE : window_address(spare, 9, 1);
+          target    = kind == 0 ? ADDR_ENABLE : window_address(spare, 9, 0);
           old_value = kind == 0 ? ENABLE_RESET : 32'h0;
           delay      = 0;
           done_early = 0;
@@ -1270,8 +1270,9 @@ module goshenite_tb;
     host_check(ADDR_ENABLE, 32'hFFFFFFFF, ENABLE_RESET, what);
     host_check(ADDR_BUSY,   32'hFFFFFFFF, 32'h0,        what);
     host_check(ADDR_DROPS,  32'hFFFFFFFF, 32'h0,        what);
-    host_check(window_address(spare, 15, 1), 32'h00FFFFFF, 32'h0, what);
-    host_check(window_address(spare, 1, 1),  32'h00FFFFFF, {8'h0, UNIT_ENTRY}, what);
+    host_check(window_address(spare, 15, 0), 32'h00FFFFFF, 32'h0, what);
+    host_check(window_address(spare, 0, 0),  32'h00FFFFFF, {8'h0, UNIT_ENTRY}, what);
+    host_check(window_address(spare, 1, 1),  32'h00FFFFFF, 32'h0, what);
   endtask
 
   // Accesses that may meet the core in reset end with OKAY or ERROR
@@ -1348,8 +1349,8 @@ module goshenite_tb;
           case (kind)
             0:       begin address = ADDR_ID;                      value = 32'h0;        end
             1:       begin address = ADDR_ENABLE;                  value = 32'h00000F0F; end
-            2:       begin address = window_address(spare, 15, 1); value = 32'h00654321; end
-            default: begin address = window_address(spare, 1, 1);  value = 32'h0;        end
+            2:       begin address = window_address(spare, 15, 0); value = 32'h00654321; end
+            default: begin address = window_address(spare, 0, 0);  value = 32'h0;        end
           endcase
 
           bus_acquire();
@@ -1401,7 +1402,7 @@ module goshenite_tb;
         assert_core_reset();
         #200.0;
         for (int access = 0; access < 4; access++) begin
-          address = access == 1 ? ADDR_ENABLE : (access == 2 ? window_address(spare, 15, 1) : ADDR_ID);
+          address = access == 1 ? ADDR_ENABLE : (access == 2 ? window_address(spare, 15, 0) : ADDR_ID);
           host_access(access == 1 || access == 2, address, 32'h00000033, data, status, wait_cycles);
           if (status != ERROR)
             fail($sformatf("access to %h in core reset gave OKAY", address));
@@ -1443,7 +1444,7 @@ module goshenite_tb;
         bus_noise = 1'b0;
         retries   = 0;
         forever begin
-          ahb_transfer(1'b1, window_address(spare, 15, 1), {8'h0, early_value}, 3'd2, data, status, wait_cycles);
+          ahb_transfer(1'b1, window_address(spare, 15, 0), {8'h0, early_value}, 3'd2, data, status, wait_cycles);
           if (status == OKAY)
             break;
           retries = retries + 1;
@@ -1455,7 +1456,7 @@ module goshenite_tb;
         bus_noise = 1'b1;
         bus_release();
         host_poll(ADDR_STATUS, 32'h1, 32'h0, "fill end after the last core reset");
-        host_check(window_address(spare, 15, 1), 32'h00FFFFFF, {8'h0, early_value},
+        host_check(window_address(spare, 15, 0), 32'h00FFFFFF, {8'h0, early_value},
                    "window write taken during the fill");
       end
     join
