@@ -52,7 +52,7 @@ module axis_slice #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
-    end else if (main_free) begin
+    end else if (main_free && (skid_valid || in_accept)) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
   end
