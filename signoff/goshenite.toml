@@ -29,6 +29,55 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The specification gives no budget for the scan ports. In function mode
+# they carry the channelizer's 3.0 ns, and in shift mode a quarter of the
+# 40 ns period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# The data ports keep their function budgets while the chains shift,
+# because the flops behind them still check their inputs.
+[[timing.port]]
+name      = "s_snap_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "m_proj_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "h*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.8]
+output_ns = [0.0, 6.8]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

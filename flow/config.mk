@@ -1,0 +1,103 @@
+# ============================================================================
+# config.mk
+# OpenROAD-flow-scripts settings for goshenite
+# ============================================================================
+
+export FLOW_DIR       := $(abspath $(dir $(DESIGN_CONFIG)))
+export PROJECT_ROOT   := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = goshenite
+export DESIGN_NICKNAME = goshenite
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE       = $(PROJECT_ROOT)/constraints/func.sdc
+
+# SRAM views are taken from the PDK, because the platform folder carries
+# only some of the kinds.
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# Timing is closed at the slow corner and hold is checked at the fast one.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline follows from the synthesized cell area in PRE_FLOORPLAN_TCL.
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+
+export FLOORPLAN_UTILIZATION = 46
+export FLOORPLAN_ASPECT      = 1.5
+
+export REMOVE_ABC_BUFFERS = 1
+
+# Pin edges by interface, read by pins.tcl and checked by check_floorplan.py
+export PINS_NOTCH = s_snap_tvalid s_snap_tready s_snap_tdata s_snap_tuser s_snap_tlast
+export PINS_SOUTH = m_proj_tvalid m_proj_tready m_proj_tdata m_proj_tuser m_proj_tlast
+export PINS_WEST  = hrdata hresp hreadyout \
+                    hwdata haddr htrans hwrite hsize hburst hprot hsel hready \
+                    fabric_clk fabric_rst_n core_rst_n core_clk \
+                    scan_mode scan_en scan_in scan_out
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY = 0.60
+
+# Chains are stitched by location once global placement has placed the
+# flops. New buffers are connected to the supplies after each step.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The Liberty fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Port budgets follow the built tree, so the constraints are read again
+# after the tree and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

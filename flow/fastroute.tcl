@@ -1,0 +1,14 @@
+# ============================================================================
+# fastroute.tcl
+# Global routing layers and capacity adjustments
+# ============================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal2 carries the cells' pin access and is crowded first, so it gets the
+# largest reduction. Metal4 and Metal5 carry the long wires and keep most
+# of their capacity.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,74 @@
+# ============================================================================
+# flow.mk
+# Synthesis, floorplan and placement through OpenROAD-flow-scripts
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+FLOW_CORES   ?= 8
+
+export FLOW_HOME PDK_ROOT
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/goshenite/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/goshenite/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(FLOW_WORK) \
+         FLOW_VARIANT=$(FLOW_VARIANT) \
+         NUM_CORES=$(FLOW_CORES)
+
+# A script run in the flow's own environment, with its log under logs/
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: synth floorplan place place-report place-route place-image check-floorplan ci-place
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	$(MAKE) --no-print-directory place-report place-route place-image check-floorplan
+
+# ============================================================================
+# Placement reports
+# ============================================================================
+
+place-report:
+	$(call ORFS_RUN,scripts/regfile_paths.tcl,3_regfile_paths)
+
+place-route:
+	$(call ORFS_RUN,flow/route_trial.tcl,3_route_trial)
+
+place-image:
+	$(ORFS) 3_place.odb.def
+	klayout -zz -r flow/image.py -rd def_file=$(FLOW_RESULTS)/3_place.odb.def \
+	  -rd png_file=$(FLOW_REPORTS)/3_place.png
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb \
+	  --legalized --report $(FLOW_REPORTS)/3_check_floorplan.rpt
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Synthesis through global placement, then the constraint, macro and supply
+# checks in both modes, then the floorplan and scan targets.
+ci-place:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks_func CI_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks_shift CI_MODE=shift
+	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  --report $(FLOW_REPORTS)/3_ci_check_floorplan.rpt

@@ -1,0 +1,196 @@
+# ============================================================================
+# scan.tcl
+# Scan chains stitched by placed location
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# Chains 0 to 6 take the core flops and chain 7 the fabric flops.
+set core_chains 7
+set band_height 40.0
+set ::scan_nets 0
+
+# ============================================================================
+# Flops by clock domain
+# ============================================================================
+
+proc ::scan_flops {clock} {
+  set flops {}
+  foreach cell [all_registers -cells -clock $clock] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+set core_flops   [::scan_flops core_clk]
+set fabric_flops [::scan_flops fabric_clk]
+
+set seen [dict create]
+foreach inst [concat $core_flops $fabric_flops] {
+  dict incr seen [$inst getName]
+}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set count [expr {[dict exists $seen [$inst getName]] ? [dict get $seen [$inst getName]] : 0}]
+  if {$count != 1} {
+    utl::error FLW 940 "Scan flop [$inst getName] is clocked by $count of core_clk and fabric_clk"
+  }
+}
+
+# ============================================================================
+# Order by location
+# ============================================================================
+
+# A flop whose Q feeds only the D pin of one other flop of its domain, such
+# as the first stage of a synchronizer, is followed by that flop. The chain
+# then adds no load to it and never ends on it.
+proc ::scan_successor {inst domain} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend sinks $iterm
+  }
+  if {[llength $sinks] != 1} {
+    return ""
+  }
+  set sink [lindex $sinks 0]
+  set next [$sink getInst]
+  if {[[$sink getMTerm] getName] ne "D" || ![dict exists $domain [$next getName]]} {
+    return ""
+  }
+  return $next
+}
+
+# Serpentine over bands of rows, then each flop's successor right after it
+proc ::scan_order {flops band} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set domain [dict create]
+  foreach inst $flops {
+    dict set domain [$inst getName] $inst
+  }
+
+  set follows [dict create]
+  set led [dict create]
+  foreach inst $flops {
+    set next [::scan_successor $inst $domain]
+    if {$next ne "" && ![dict exists $led [$next getName]] && $next ne $inst} {
+      dict set follows [$inst getName] $next
+      dict set led [$next getName] 1
+    }
+  }
+
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / ($band * $dbu))}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set inst [lindex $item 2]
+    if {[dict exists $led [$inst getName]]} continue
+    while {$inst ne ""} {
+      lappend order $inst
+      set name [$inst getName]
+      set inst [expr {[dict exists $follows $name] ? [dict get $follows $name] : ""}]
+    }
+  }
+  return [list $order $follows]
+}
+
+# ============================================================================
+# Stitching
+# ============================================================================
+
+proc ::scan_q_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_q_[incr ::scan_nets]"]
+    $q connect $net
+  }
+  return $net
+}
+
+proc ::scan_stitch {index flops} {
+  set block [ord::get_db_block]
+  set scan_in  [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$index"]
+    $scan_in connect $net
+  }
+  foreach inst $flops {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect $net
+    set net [::scan_q_net $inst]
+  }
+
+  # The port was tied low until now. Its tie cell goes once it drives nothing.
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {!$loads} {
+      foreach iterm [$old getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if {![llength [$old getITerms]]} {
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+}
+
+lassign [::scan_order $core_flops $band_height] core_order follows
+set total  [llength $core_order]
+set chains {}
+set start  0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set end [expr {($chain + 1) * $total / $core_chains}]
+  while {$end < $total && [dict exists $follows [[lindex $core_order [expr {$end - 1}]] getName]]} {
+    incr end
+  }
+  lappend chains [lrange $core_order $start [expr {$end - 1}]]
+  set start $end
+}
+lappend chains [lindex [::scan_order $fabric_flops $band_height] 0]
+
+set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
+puts $report [format "%-6s %-6s %-8s %s" Chain Clock Length "First and last flop"]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set flops [lindex $chains $chain]
+  ::scan_stitch $chain $flops
+  set clock [expr {$chain < $core_chains ? "core" : "fabric"}]
+  puts $report [format "%-6d %-6s %-8d %s .. %s" $chain $clock [llength $flops] \
+    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+puts $report ""
+puts $report "Scan order, one flop a line after its chain header"
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  puts $report "chain $chain"
+  foreach inst [lindex $chains $chain] {
+    puts $report "  [$inst getName]"
+  }
+}
+close $report
+
+utl::info FLW 941 "Scan chains: [lmap flops $chains {llength $flops}] flops"

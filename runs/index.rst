@@ -1,0 +1,98 @@
+============================
+Goshenite-RFN flow runs
+============================
+
+.. sectnum::
+
+Runs
+====
+
+The runs that decided something are listed in the following table, each
+with its own record. Setup figures are at the slow corner and hold at the
+fast corner, from placement parasitics with ideal clocks. The figures in
+parentheses are from a trial global route of the placed database.
+Overflow counts congested gcells of that route. Area is cells and macros.
+
+================ ================= ================ ================ ========= ======== ==== ============
+Run              Stage reached     WNS (ns)         TNS (ns)         Hold (ns) Overflow DRC  Area (um2)
+================ ================= ================ ================ ========= ======== ==== ============
+synth-first      synthesis         --               --               --        --       --   --
+fp-grid-m5       floorplan, failed
+place-1          placement         0.048 (-2.993)   0.000 (-203.14)  -0.174    0        --   1,104,816
+place-2          placement         0.070 (-2.372)   0.000 (-95.54)   -0.172    0        --   1,102,922
+place-hier-fence global placement,
+                 failed
+place-3          placement         -0.117 (-0.808)  -0.124 (-11.72)  -0.225    0        --   957,077
+================ ================= ================ ================ ========= ======== ==== ============
+
+No run reached detailed routing, so no DRC count exists yet. A repair with
+global-route parasitics, outside the flow, brought the trial-route WNS to
+-0.001 ns in place-2 and to -0.172 ns in place-3.
+
+Floorplan
+=========
+
+The outline follows from the synthesis of place-3 (RANK 1). Buffers from
+ABC are left out because the floorplan removes them, every flop is
+counted as its scan twin, and each tied pin gets one tie cell.
+
+The area at the floorplan is derived in the following table.
+
+=================================== ======== ============
+Part                                Count    Area (um2)
+=================================== ======== ============
+logic cells                                  240,648
+flops as scan twins                 4,066    258,207
+tie cells                           4,760    34,546
+cells at the floorplan                       533,401
+SRAM macros                         7        394,114
+core L at 46 % utilization                   2,016,337
+=================================== ======== ============
+
+The core lies 10.08 um (21 sites) inside the die in x and 11.34 um (3
+rows) in y, and as far inside the notch's edges. With the plan's 3 : 2
+outline the core L area is (W - 20.16)(H - 22.68) - W H / 4. Solving for
+46 % and rounding both sides up to an even number of sites and rows gives
+the outline in the following table.
+
+=================================== ============================
+Figure                              Value
+=================================== ============================
+die                                 2,044.80 x 1,368.36 um
+notch (north-east)                  x 1,022.40 to 2,044.80 um,
+                                    y 684.18 to 1,368.36 um
+core L area                         2,025,012 um2
+utilization over the L              45.80 %
+=================================== ============================
+
+The plan's estimate of 502,000 um2 of cells gave about 1,980 x 1,320 um.
+The synthesized cells take 533,401 um2, so the outline is 3 % to 4 %
+larger on each side. At RANK 2 (place-2) they took 663,727 um2 and the
+die was 2,181.12 x 1,459.08 um.
+
+The macros are placed as listed in the following table. Each pin edge is
+on a row boundary, and the channels are 139.86 um between pin edges.
+
+=========== ====== ==================== ===================================
+Instance    Orient Lower left (um)      Pins face
+=========== ====== ==================== ===================================
+snap_ram0   R0     (10.08, 1,288.98)    down, channel 1
+snap_ram1   MX     (10.08, 1,084.76)    up, channel 1
+snap_ram2   R0     (10.08, 1,005.48)    down, channel 2
+snap_ram3   MX     (10.08, 801.26)      up, channel 2
+cov_ram0    R0     (10.08, 672.84)      down, the corner
+cov_ram1    R0     (431.52, 672.84)     down, the corner
+proj_ram    R0     (1,249.92, 551.88)   down, the south-east arm
+=========== ====== ==================== ===================================
+
+Hard placement blockages cover the gaps between the backs of the strips,
+and soft ones the middle of each channel, leaving 26.46 um beside each
+pin row. The pins are on Metal3 at the west edge (115) and on the notch's
+east-facing edge (71), and on Metal2 at the south edge (75).
+
+The grid has Metal1 rails and TopMetal1 straps (2.2 um wide, 75.6 um
+pitch) in the core, and Metal5 stripes (2 um wide, 16 um pitch) over every
+SRAM, joined to the SRAMs' Metal4 supply pins and to TopMetal1. The
+block's supply pins are the TopMetal1 straps. Nothing is drawn on
+TopMetal2, so the kit's TM2.bR spacing rule holds by construction. The
+notch holds no row, cell, wire or grid shape.
