@@ -318,7 +318,7 @@ slack and 626,000 um2 of cells at RANK 2, where the delay script gave
 multiplexers are mapped to two-input gates, which makes RANK 2 about 25%
 larger than planned, and RANK 1 lies within 2% of the plan. At RANK 1 the
 register file holds 48 entries, each channel's subspace is one column, and
-the step of the tracker takes 742 cycles (720 when floored). The run
+the step of the tracker takes at most 745 cycles. The run
 records give the synthesis runs (first synthesis, both scripts, both
 ranks).
 

@@ -15,13 +15,15 @@ module rsqrt (
 
   // One stage is active at a time, so a single multiplier serves all three
   // products.
-  logic [5:0]  stage;
+  logic [8:0]  stage;
   logic [23:0] norm_q;
   logic [11:0] seed;
   logic [11:0] top_q;
   logic [11:0] seed_q;
   logic [11:0] factor_a;
   logic [11:0] factor_b;
+  logic [11:0] operand_a;
+  logic [11:0] operand_b;
   logic [23:0] product_q;
 
   logic [3:0]  exponent_next;
@@ -35,11 +37,11 @@ module rsqrt (
     if (!rst_n) begin
       stage <= '0;
     end else begin
-      stage <= {stage[4:0], start};
+      stage <= {stage[7:0], start};
     end
   end
 
-  assign done = stage[5];
+  assign done = stage[8];
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -68,7 +70,7 @@ module rsqrt (
       exponent <= exponent_next;
       top_q    <= scaled[23:12];
       seed_q  <= seed;
-    end else if (stage[3]) begin
+    end else if (stage[5]) begin
       top_q    <= 12'd3072 - product_q[22:11];
     end
   end
@@ -131,22 +133,31 @@ module rsqrt (
   // Newton step
   // ==========================================================================
 
-  // Stage 1 squares the seed, stage 2 scales the square by the mantissa top,
-  // stage 3 forms the correction factor and stage 4 applies it.
+  // Each product takes two stages, operands then product, so that the
+  // multiplier starts from flops. Stages 1 and 2 square the seed, 3 and 4
+  // scale the square by the mantissa top, 5 forms the correction factor,
+  // and 6 and 7 apply it.
   always_comb begin
     factor_a = seed_q;
     factor_b = seed_q;
-    if (stage[2]) begin
+    if (stage[3]) begin
       factor_a = top_q;
       factor_b = product_q[22:11];
-    end else if (stage[4]) begin
+    end else if (stage[6]) begin
       factor_b = top_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage[1] | stage[2] | stage[4]) begin
-      product_q <= factor_a * factor_b;
+    if (stage[1] | stage[3] | stage[6]) begin
+      operand_a <= factor_a;
+      operand_b <= factor_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[2] | stage[4] | stage[7]) begin
+      product_q <= operand_a * operand_b;
     end
   end
 
