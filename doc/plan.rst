@@ -476,16 +476,50 @@ Floorplan
 
 The outline is a rectangle with its north-east quarter removed for the
 channelizer's corner-turn memory. The notch has no rows, cells, wires or
-grid, and the hand-off LEF shows the L. The dimensions are derived from the
-first synthesis at a starting utilization of 46% over the L, and are
-recorded in the floorplan section of the run records.
+grid, and the hand-off LEF shows the L.
+
+The outline keeps the 3 : 2 bounding box of the architecture and is sized
+from the synthesized cells at 46% utilization over the L. The cells at the
+floorplan are the logic cells with every flop counted as its scan twin
+(64 um2) and one tie cell for each tied pin. The core lies 21 sites inside
+the die in x and 3 rows in y, also along the notch's edges, so the core L
+area is (W - 20.16)(H - 22.68) - W H / 4 in um2. W and H are rounded up to
+whole sites and rows. The figures of the placed run place-3 (RANK 1) are
+given in the following table.
+
+=================================== ===========================
+Figure                              place-3
+=================================== ===========================
+cells at the floorplan              533,401 um2
+scan flops                          4,066
+tie cells                           4,760
+SRAM macros                         394,114 um2
+die                                 2,044.80 x 1,368.36 um
+notch                               x 1,022.40 to 2,044.80 um,
+                                    y 684.18 to 1,368.36 um
+utilization over the L              45.80%
+=================================== ===========================
+
+The die is 3% larger on each side than the architecture's estimate of
+1,980 x 1,320 um, because scan flops and tie cells were not in its cell
+area.
 
 The SRAMs block Metal1 to Metal4 and carry their supply pins upright on
 Metal4, so they are placed R0 or MX as horizontal strips with their pins
 facing the logic, and only Metal5 crosses them. Signals use Metal1 to Metal5.
-The grid is Metal1 rails, Metal5 and TopMetal1 straps, and a macro grid of
-Metal5 over the SRAMs' Metal4 pins. The block's supply pins are on
-TopMetal1. TopMetal2 is not used.
+Placement blockages cover the narrow gaps between the backs of facing
+strips, and soft blockages the middle of each channel, because cells left
+there made the lanes' nets detour around the strips' east end (run records
+place-1 and place-2).
+
+The grid is Metal1 rails and TopMetal1 straps (2.2 um wide, 75.6 um pitch)
+over the core, and Metal5 stripes (2 um wide, 16 um pitch) over every
+SRAM, joined to its Metal4 supply pins and to TopMetal1. The block's supply
+pins are the TopMetal1 straps. The architecture also puts Metal5 straps over
+the core. They were left out because the grid generator then leaves the
+Metal1 rails within about 10 um of each strap pair without vias (PDN-0179,
+run record fp-grid-m5), and TopMetal1 reaches the rails without them.
+TopMetal2 is not used.
 
 The regions are placed as follows.
 
@@ -524,10 +558,53 @@ or leave from flops beside their pins. The AHB ports have 8.2 ns of their
 15.0 ns period after the 6.8 ns delay.
 
 The latency from a burst's last snapshot to its last projected beat is the
-lanes' 2,176 cycles, their 6-cycle drain, and the tracker's load, W, G and
-projection (about 1,300 cycles), about 3,500 cycles at the nominal rate. A
-source that runs ahead adds at most the 700-cycle admission window, about
-4,200 cycles, under the 4,400 required.
+lanes' 2,176 cycles, about 12 cycles of pipeline and drain, and the
+tracker's load, W, G and projection, about 700 cycles at RANK 1 (1,200 at
+RANK 2). A source that runs ahead adds at most the 700-cycle admission
+window. The testbench measures 2,888 cycles at the nominal rate and 3,522
+with beats back to back, against the 4,400 required (bench run of commit
+49b9db4).
+
+Departures from the architecture
+================================
+
+The specification departs from the architecture where the following table
+says, each for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Departure
+     - Reason
+   * - RANK is 1, not the planned 2
+     - The first synthesis gave 38,813 logic cells at RANK 2 and 30,467 at
+       RANK 1 (section Sizing parameter).
+   * - A burst of a disabled channel is absorbed by the ingest and never
+       enters a bank or the lanes
+     - The outcome at the ports is the same, and the bank hand-off and the
+       cov RAM ping-pong then see enabled bursts only.
+   * - A column below the floor is replaced by a unit vector orthogonal to
+       the usable one, with a floor relative to the usable column's norm
+     - A single interferer gives a rank-1 covariance, which otherwise
+       stores nothing and is never nulled (design review, item SR-1).
+   * - BUSY register and the safe update sequence
+     - Software otherwise cannot tell when a disabled channel has drained
+       (design review, item SR-3).
+   * - Subspace accesses wait for the fill after core reset
+     - The fill would otherwise overwrite an accepted host write (design
+       review, item SR-4).
+   * - Payload and read-data flops of the host crossing have no reset
+     - A reset asserted during an access cannot then change what the other
+       side captures (design review, item SR-2).
+   * - The subspace load uses write ports 1 and 2, one column each
+     - A projector word carries both columns, and one write port takes one
+       entry a cycle.
+   * - No Metal5 straps over the core
+     - The grid generator leaves rails without vias beside them (section
+       Floorplan).
+   * - The outline is 2,044.80 x 1,368.36 um
+     - It is derived from the synthesized area at 46% (section Floorplan).
 
 Verification
 ============

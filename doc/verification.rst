@@ -187,3 +187,28 @@ Icarus with the kit's cell and SRAM models. Both resets are applied, then
 300 idle cycles and one burst pass, and the run fails if ``s_snap_tready``,
 ``m_proj_tvalid``, ``m_proj_tlast``, ``m_proj_tuser``, ``hreadyout`` or
 ``hresp`` is unknown at any rising edge from the second in reset onwards.
+
+Mutants and known weaknesses
+============================
+
+The mutant draw of ``signoff`` catches 30 of 30 mutants over all modules
+and 16 of 20 in control logic (CI run of commit 49b9db4). Two earlier
+survivors led to tests that now catch them: five bursts offered back to
+back under held backpressure in ``case=dr_edges``, and a disabled burst at
+the start of ``case=backtoback``, which shows a wrong beat-127 hold as
+latency.
+
+The survivors that remain are listed in the following table. No test
+written from the specification at RANK 1 can see them.
+
+========================================== ==============================================
+Survivor                                   Why no run sees it
+========================================== ==============================================
+tracker weakest-row tracking (rule 7)      used only at RANK 2
+tracker hazard on the preload read port    read port 2 carries no preload at RANK 1
+tracker ``proj_en`` stuck at 1             extra projector reads inside the tracker's own
+                                           window, invisible at the ports
+``hrdata`` loaded during writes            AHB-Lite leaves read data undefined in a write
+========================================== ==============================================
+
+Code coverage has not been measured yet.
