@@ -9,7 +9,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/goshenite.toml
 THREADS      ?= 8
 
-.PHONY: all cases check-cases model-test bench mutants xprop early ci signoff views clean
+.PHONY: all cases check-cases model-test bench mutants coverage xprop scan-shift clean
 
 all: place
 
@@ -36,8 +36,17 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff/coverage
+
 xprop:
 	bash scripts/xprop.sh
+
+# Shift through every chain of the placed database, or of a routed one
+SCAN_DB ?= build/flow/results/ihp-sg13g2/goshenite/base/3_place.odb
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_DB) --out build/scan
 
 # ----------------------------------------------------------------------------
 # Physical flow
