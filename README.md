@@ -18,10 +18,10 @@ signed off: no run has given SIGNOFF PASS yet.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns, WNS >= 0 | -0.117 ns at placement, ideal clocks; not routed | place-3, 49b9db4 |
-| Fabric clock | 15.0 ns | met at placement | place-3, 49b9db4 |
-| Hold at fast corner | >= 0 | -0.225 ns at placement, before the tree and hold repair | place-3, 49b9db4 |
-| Register-file path group, worst slack | reported at both corners | +0.295 ns slow, +0.170 ns hold fast | place-3, 49b9db4 |
+| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns, WNS >= 0 | +0.172 ns at placement, ideal clocks (-0.838 ns at a trial global route before repair); not routed | place-4, ac368c7 |
+| Fabric clock | 15.0 ns | met at placement | place-4, ac368c7 |
+| Hold at fast corner | >= 0 | -0.228 ns at placement, before the tree and hold repair | place-4, ac368c7 |
+| Register-file path group, worst slack | reported at both corners | +0.448 ns slow, +0.170 ns hold fast | place-4, ac368c7 |
 | Uncertainty, I/O delays, derates, modes | as specified | `signoff --early` sdc, constrained, exceptions pass in func and shift | CI early run |
 | Throughput | one burst per 2,176 cycles | 2,176 cycles, bit-exact | bench `case=workload` |
 | Latency, last snapshot to last projected beat | at most 4,400 cycles | 2,888 nominal, 3,522 back to back | bench `case=workload`, `case=backtoback` |
@@ -30,7 +30,7 @@ signed off: no run has given SIGNOFF PASS yet.
 | Cell count | about 31,000 | 30,467 logic cells at RANK 1 | runs/synth-first.rst |
 | Outline and utilization | L, 46% at the floorplan | 2,044.80 x 1,368.36 um, 45.80% over the L | place-3 |
 | Pin edges, macro orientation, notch, layers | as specified | floorplan check passes | place-3, CI |
-| Full scan | 8 chains, no chain across domains | 7 chains of 570 to 571 core flops, 1 of 74 fabric flops, stitched at placement; shift simulation not written | place-3 |
+| Full scan | 8 chains, no chain across domains | 7 chains of 570 to 571 core flops, 1 of 74 fabric flops, stitched at placement; the scan shift simulation returns every chain's pattern | place-3, `make scan-shift` |
 | Static IR drop | within 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run, no routed layout | |
 | Sign-off | SIGNOFF PASS | not run in full | |
@@ -46,7 +46,7 @@ Closed:
 Open:
 
 - clock trees, routing, GDS and a whole `signoff run`; no figure above comes from a routed layout
-- the scan shift simulation, coverage, and the hand-off views (LEF, Liberty, SPEF)
+- branch coverage (83.7% of 90%) and the hand-off views (LEF, Liberty, SPEF)
 - four control-logic mutants survive (listed in the verification plan, section Runs)
 - the specification's Metal5 straps over the core are left out (plan, section Floorplan)
 
@@ -79,6 +79,8 @@ The main make targets are listed below.
 | `make bench` | the testbench's twelve runs under `signoff` |
 | `make mutants` | the mutant draw under `signoff` |
 | `make xprop` | the four-state simulation in Icarus |
+| `make coverage` | line and branch coverage under `signoff` |
+| `make scan-shift` | the scan shift simulation through every chain of a placed or routed database |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each saved as a database under `build/flow` |
 | `make ci-place` | synthesis through global placement with the CI checks |
 
