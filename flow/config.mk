@@ -101,3 +101,15 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Diodes are inserted after the global route and again after the detailed
+# route, where the long nets over the SRAM strips are known.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Plain filler only, because the decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

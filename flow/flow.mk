@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Synthesis, floorplan and placement through OpenROAD-flow-scripts
+# Synthesis to GDS through OpenROAD-flow-scripts
 # ============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -23,7 +23,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A script run in the flow's own environment, with its log under logs/
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place place-report place-route place-image check-floorplan ci-place
+.PHONY: synth floorplan place place-report place-route place-image check-floorplan ci-place \
+        cts cts-report grt route finish route-image
 
 # ============================================================================
 # Stages
@@ -38,6 +39,20 @@ floorplan:
 place:
 	$(ORFS) place
 	$(MAKE) --no-print-directory place-report place-route place-image check-floorplan
+
+cts:
+	$(ORFS) cts
+	$(MAKE) --no-print-directory cts-report
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+	$(MAKE) --no-print-directory route-image
 
 # ============================================================================
 # Placement reports
@@ -58,6 +73,19 @@ check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb \
 	  --legalized --report $(FLOW_REPORTS)/3_check_floorplan.rpt
+
+# ============================================================================
+# Clock tree and layout reports
+# ============================================================================
+
+cts-report:
+	$(call ORFS_RUN,flow/clock_report.tcl,4_clock_report)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/regfile_paths.tcl RUN_LOG_NAME_STEM=4_regfile_paths \
+	  PATHS_STAGE=4_cts
+
+route-image:
+	klayout -zz -r flow/image.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
+	  -rd png_file=$(FLOW_REPORTS)/6_final.png -rd routed=1
 
 # ============================================================================
 # Continuous integration

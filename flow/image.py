@@ -1,6 +1,6 @@
 # ============================================================================
 # image.py
-# Layout picture of a placed DEF for the README
+# Layout picture of a placed or routed DEF
 # ============================================================================
 
 import os
@@ -39,6 +39,15 @@ styles = {
     "Metal2.PIN": (0xd02020, 0),
     "Metal3.PIN": (0xd02020, 0),
 }
+
+# Signal wiring below the straps, for a routed DEF
+if globals().get("routed", "0") == "1":
+    styles.update({
+        "Metal2": (0x60b060, 0),
+        "Metal3": (0x9060c0, 0),
+        "Metal4": (0xc0c040, 0),
+    })
+
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()

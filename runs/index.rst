@@ -23,11 +23,17 @@ place-2          placement         0.070 (-2.372)   0.000 (-95.54)   -0.172    0
 place-hier-fence global placement,
                  failed
 place-3          placement         -0.117 (-0.808)  -0.124 (-11.72)  -0.225    0        --   957,077
+place-4          placement         0.172 (-0.838)   0.000 (-14.22)   -0.228    0        --   959,813
+route-1          global route      0.003            0.000            0.050     0        --   1,013,487
 ================ ================= ================ ================ ========= ======== ==== ============
 
-No run reached detailed routing, so no DRC count exists yet. A repair with
-global-route parasitics, outside the flow, brought the trial-route WNS to
--0.001 ns in place-2 and to -0.172 ns in place-3.
+The route-1 figures are from its global route, after repair, with the
+clocks propagated through the built tree. Its hold figure is the worst of
+both corners, and its area is that of the clock tree stage before hold
+repair. No run reached detailed routing, so no DRC count exists yet.
+
+A repair with global-route parasitics, outside the flow, brought the
+trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.
 
 Floorplan
 =========
