@@ -18,10 +18,10 @@ signed off: no run has given SIGNOFF PASS yet.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns, WNS >= 0 | +0.172 ns at placement, ideal clocks (-0.838 ns at a trial global route before repair); not routed | place-4, ac368c7 |
+| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns, WNS >= 0 | +0.003 ns after the clock tree and global route with repair (+0.172 ns at placement); not detailed-routed or extracted | route-1 and place-4, ac368c7 |
 | Fabric clock | 15.0 ns | met at placement | place-4, ac368c7 |
-| Hold at fast corner | >= 0 | -0.228 ns at placement, before the tree and hold repair | place-4, ac368c7 |
-| Register-file path group, worst slack | reported at both corners | +0.448 ns slow, +0.170 ns hold fast | place-4, ac368c7 |
+| Hold at fast corner | >= 0 | +0.050 ns after the clock tree and global route with repair | route-1, ac368c7 |
+| Register-file path group, worst slack | reported at both corners | +0.333 ns setup slow, +0.050 ns hold fast after the clock tree (+0.448 and +0.170 at placement) | route-1, place-4, ac368c7 |
 | Uncertainty, I/O delays, derates, modes | as specified | `signoff --early` sdc, constrained, exceptions pass in func and shift | CI early run |
 | Throughput | one burst per 2,176 cycles | 2,176 cycles, bit-exact | bench `case=workload` |
 | Latency, last snapshot to last projected beat | at most 4,400 cycles | 2,888 nominal, 3,522 back to back | bench `case=workload`, `case=backtoback` |
@@ -32,7 +32,8 @@ signed off: no run has given SIGNOFF PASS yet.
 | Pin edges, macro orientation, notch, layers | as specified | floorplan check passes | place-3, CI |
 | Full scan | 8 chains, no chain across domains | 7 chains of 570 to 571 core flops, 1 of 74 fabric flops, stitched at placement; the scan shift simulation returns every chain's pattern | place-3, `make scan-shift` |
 | Static IR drop | within 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run, no routed layout | |
+| Routing overflow | none | 0 on every layer at global route | route-1 |
+| DRC, LVS, antennas | clean | 46 antenna violations mended at global route; DRC and LVS not run, no detailed routing yet | route-1 |
 | Sign-off | SIGNOFF PASS | not run in full | |
 
 ## Status
@@ -45,7 +46,8 @@ Closed:
 
 Open:
 
-- clock trees, routing, GDS and a whole `signoff run`; no figure above comes from a routed layout
+- detailed routing, GDS and a whole `signoff run`; no figure above comes from a routed and extracted layout
+- `scan_en` drives 4,136 pins with no buffer tree, which breaks the fanout limit of 8 and slows antenna repair (route-1)
 - branch coverage (83.7% of 90%) and the hand-off views (LEF, Liberty, SPEF)
 - four control-logic mutants survive (listed in the verification plan, section Runs)
 - the specification's Metal5 straps over the core are left out (plan, section Floorplan)
