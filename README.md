@@ -9,7 +9,7 @@ burst. The block is hardened flat in IHP SG13G2 as `goshenite`, with a
 133 MHz core clock, a 66.7 MHz AHB-Lite host port, seven SRAMs, an L-shaped
 outline and full scan.
 
-![Placed layout](runs/place.png)
+![Placed layout of run place-4](runs/place.png)
 
 ## Targets and results
 
