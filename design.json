@@ -70,7 +70,7 @@
       "+case=workload +ready=random +seed=7 +fabric_ns=15.007",
       "+case=dr_edges +ready=held +fabric_ns=15.029",
       "+test=core_reset +case=workload +fabric_ns=15.011",
-      "+test=fabric_reset +case=workload +fabric_ns=15.017",
+      "+test=fabric_reset +access=both +case=workload +fabric_ns=15.017",
       "+test=both_resets +case=host +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=host_race +case=single"
     ]

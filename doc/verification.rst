@@ -67,7 +67,7 @@ Plusarg        Values                                         Default    Functio
                malformed, host
 ``+test``      replay, core_reset, fabric_reset, both_resets, replay     sequence around the case
                host_race, scan_reset
-``+access``    write, read                                    write      accesses swept by ``fabric_reset``
+``+access``    write, read, both                              write      accesses swept by ``fabric_reset``
 ``+ready``     high, random, held                             high       ``m_proj_tready`` pattern
 ``+seed``      integer                                        1          seed of the bench's own generators
 ``+fabric_ns`` real                                           15.0       ``fabric_clk`` period in ns
@@ -134,7 +134,8 @@ The ``+test`` sequences add the following checks to the replay.
   return ID. A read then finds either the old or the new value. With
   ``+access=read`` the swept access is a read of a subspace entry written
   beforehand, and every read that ends, and every read after the reset,
-  must return that entry.
+  must return that entry. ``+access=both`` runs the write sweep and then
+  the read sweep.
 
 ``core_reset``
   With input and output bursts in flight, ``core_rst_n`` is asserted for
@@ -185,8 +186,8 @@ findings of the design review that each covers.
 8  ``+case=dr_edges +ready=held +fabric_ns=15.029``      2,500-cycle stalls in every output burst  stalls through the
                                                                                                    pipeline
 9  ``+test=core_reset +case=workload +fabric_ns=15.011`` core reset sweep and early access         SR-2, SR-4
-10 ``+test=fabric_reset +case=workload                   fabric reset sweep                        DR-4, DR-7, SR-2
-   +fabric_ns=15.017``
+10 ``+test=fabric_reset +access=both                     fabric reset sweep of writes, then reads  DR-4, DR-7, SR-2
+   +case=workload +fabric_ns=15.017``
 11 ``+test=both_resets +case=host +seed=11               random start, both resets                 SR-2, reset values
    +verilator+rand+reset+2 +verilator+seed+11``
 12 ``+test=host_race +case=single``                      subspace write racing the tracker         DR-4
@@ -315,11 +316,16 @@ following table.
      - read of column 2 with ``column_exists`` high
      - at RANK 1 column 2 does not exist
 
-The figures are given in the following table (whole sign-off run of
-route-3, commit e4c9103, with the tests and exclusions of this section). At a release only
-the design's own twelve runs count, and they reach 85.4% of branches, so
-the release bar is not met yet. The seed indices of the normalization unit
-are most of the difference.
+At a release only the design's own twelve runs count. They missed most
+seed indices of the normalization unit at first, so ``case=dr_edges`` ends
+with 48 bursts on channel 6 whose amplitudes step from 4 to 4 x 2^0.25.
+The column norm follows the fourth power of the amplitude and the block
+shift takes out whole octaves, so these bursts give every seed index from
+16 to 63. The case generator draws the noise again until the model gives
+the wanted index, and checks that each burst after the first still nulls
+the interferer. The figures are given in the following table, from
+``--only coverage`` runs with and without the further benches, on the
+cases, tests and exclusions of this section.
 
 =============================== ============ ============
 Runs                            Lines        Branches
@@ -327,7 +333,9 @@ Runs                            Lines        Branches
 all runs                        96.8%        93.2%
                                 (1,103 of    (504 of
                                 1,139)       541)
-the design's own runs alone     93.1%        85.4%
+the design's own runs alone     96.8%        93.0%
+                                (1,103 of    (503 of
+                                1,139)       541)
 =============================== ============ ============
 
 Checks beside sign-off

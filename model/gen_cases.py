@@ -158,6 +158,12 @@ def assert_uniform_column(burst):
         assert abs(value[0] - model.UNIT / 4) <= 1 and value[1] == 0, column
 
 
+def seed_index(snapshots, subspace):
+    step = model.tracker_step(model.covariance(snapshots), subspace, RANK)
+    roots = step.trace["rsqrt"]
+    return roots[0]["t"] if roots else None
+
+
 def report(case, burst):
     print("  %-10s burst %2d  channel %2d  k %2d  input %9.0f  projected %9.1f%s"
           % (case.name, len(case.block.bursts) - 1, burst["channel"],
@@ -301,7 +307,35 @@ def case_dr_edges():
 
     # Bursts back to back, so that a held output backs up to the lanes
     tracked_stream(case, [12, 13, 12, 13, 12], 403, 0)
+
+    # Amplitude sweep over one octave of power
+    seed_sweep(case, 6, -0.65, 405)
+    case.wait_bursts()
     return case
+
+
+# The squared norm of the tracked column follows the fourth power of the
+# amplitude, and the block shift takes out whole octaves of power. Amplitudes
+# from 4 to 4 * sqrt(2) therefore reach every seed index of the normalization
+# unit. The noise is drawn again until the model gives the wanted index.
+def seed_sweep(case, channel, sine, seed):
+    rng = np.random.default_rng(seed)
+    redraws = 0
+    for index in range(16, 64):
+        amplitude = 4.0 * ((index + 0.5) / 16) ** 0.25
+        for attempt in range(50):
+            snapshots = plane_waves(rng, [(sine, amplitude)])
+            if seed_index(snapshots, case.block.subspace[channel]) == index:
+                break
+        else:
+            raise AssertionError("no burst reaches seed index %d" % index)
+        redraws += attempt
+        burst = case.burst(snapshots, channel)
+        assert burst["step"].trace["rsqrt"][0]["t"] == index
+        if index > 16:
+            assert projected_power(burst) < 0.05 * input_power(burst)
+    print("  %-10s seed indices 16 to 63 on channel %d, %d noise redraws"
+          % (case.name, channel, redraws))
 
 
 def case_malformed():

@@ -11,8 +11,8 @@ module goshenite_tb;
   // Constants
   // ==========================================================================
 
-  localparam int STIM_DEPTH   = 8192;
-  localparam int EXPECT_DEPTH = 4096;
+  localparam int STIM_DEPTH   = 16384;
+  localparam int EXPECT_DEPTH = 8192;
   localparam int BURST_BEATS  = 68;
 
   localparam logic [11:0] ADDR_ID     = 12'h000;
@@ -1158,10 +1158,14 @@ module goshenite_tb;
     int          mixes;
     int          old_count;
     int          new_count;
+    int          read_iterations;
+    int          unchanged_count;
+    int          changed_count;
     longint      phases;
     real         offset;
     logic        completed;
     logic        reads;
+    string       access;
     int          first_kind;
     int          last_kind;
 
@@ -1169,10 +1173,9 @@ module goshenite_tb;
     latency_check = 1'b1;
     start_clocks_and_reset(100.3, 107.9);
 
-    // Writes to ENABLE and to the window, or reads of the window
-    reads      = access_name == "read";
-    first_kind = reads ? 2 : 0;
-    last_kind  = reads ? 2 : 1;
+    // Writes to ENABLE and to the window, then reads of the window
+    first_kind = access_name == "read" ? 2 : 0;
+    last_kind  = access_name == "write" ? 1 : 2;
 
     unused = ~case_channels;
     spare  = 15;
@@ -1184,27 +1187,32 @@ module goshenite_tb;
     end
     stray = window_address(spare, 3, 0);
 
-    iterations = 0;
-    mixes      = 0;
-    old_count  = 0;
-    new_count  = 0;
+    iterations      = 0;
+    mixes           = 0;
+    old_count       = 0;
+    new_count       = 0;
+    read_iterations = 0;
+    unchanged_count = 0;
+    changed_count   = 0;
     fork
       play_case();
       begin
         wait (input_beats >= 200);
-        if (reads) begin
-          host_write(window_address(spare, 9, 0), 32'h005A3C96, status);
-          if (status != OKAY)
-            fail("window write before the read sweep gave ERROR");
-        end
         for (int kind = first_kind; kind <= last_kind; kind++) begin
+          reads  = kind == 2;
+          access = reads ? "read" : "write";
+          if (reads) begin
+            host_write(window_address(spare, 9, 0), 32'h005A3C96, status);
+            if (status != OKAY)
+              fail("window write before the read sweep gave ERROR");
+          end
           target    = kind == 0 ? ADDR_ENABLE : window_address(spare, 9, 0);
           old_value = kind == 0 ? ENABLE_RESET : (kind == 1 ? 32'h0 : 32'h005A3C96);
           delay      = 0;
           done_early = 0;
           while (done_early < 2 && delay < 64) begin
             new_value = kind == 0 ? (old_value ^ 32'(unused)) : (kind == 1 ? (~old_value & 32'h00FFFFFF) : old_value);
-            offset    = 0.9 + 1.3 * (iterations % 5);
+            offset    = 0.9 + 1.3 * ((iterations + read_iterations) % 5);
             bus_acquire();
             bus_noise = 1'b0;
             phases    = address_phases;
@@ -1216,7 +1224,7 @@ module goshenite_tb;
             if (completed)
               done_early = done_early + 1;
             else if (status == ERROR)
-              fail($sformatf("%s of %h before fabric reset gave ERROR", access_name, target));
+              fail($sformatf("%s of %h before fabric reset gave ERROR", access, target));
             if (reads && completed && data != old_value)
               fail($sformatf("read of %h ended before fabric reset with %h, expected %h", target, data, old_value));
 
@@ -1228,34 +1236,44 @@ module goshenite_tb;
             if (status != OKAY) begin
               fail($sformatf("read of %h after fabric reset gave ERROR", target));
             end else if (data == new_value) begin
-              new_count = new_count + 1;
+              if (reads)
+                unchanged_count = unchanged_count + 1;
+              else
+                new_count = new_count + 1;
               old_value = data;
             end else if (data == old_value && !completed) begin
               old_count = old_count + 1;
             end else begin
-              mixes = mixes + 1;
+              if (reads)
+                changed_count = changed_count + 1;
+              else
+                mixes = mixes + 1;
               fail($sformatf("fabric reset %0d core cycles into a %s of %h to %h left %h, old value %h",
-                             delay, access_name, new_value, target, data, old_value));
+                             delay, access, new_value, target, data, old_value));
               old_value = data;
             end
             if (kind == 0)
               enable_model = old_value[15:0];
             bus_noise = 1'b1;
             bus_release();
-            iterations = iterations + 1;
-            delay      = delay + 1;
+            if (reads)
+              read_iterations = read_iterations + 1;
+            else
+              iterations = iterations + 1;
+            delay = delay + 1;
           end
         end
 
         // Nothing strayed into the window
         host_check(stray, 32'h00FFFFFF, 32'h0, "entry written only in fabric reset");
         host_check(window_address(spare, 0, 0), 32'h00FFFFFF, {8'h0, UNIT_ENTRY}, "neighbour entry");
-        if (reads)
-          checked = $sformatf("%0d fabric resets of %0.0f ns, one in each core cycle of reads of channel %0d: %0d reads back unchanged, %0d changed",
-                              iterations, FABRIC_RESET_NS, spare, new_count, mixes);
-        else
+        if (first_kind == 0)
           checked = $sformatf("%0d fabric resets of %0.0f ns, one in each core cycle of writes to ENABLE and channel %0d: %0d old, %0d new, %0d mixed",
                               iterations, FABRIC_RESET_NS, spare, old_count, new_count, mixes);
+        if (last_kind == 2)
+          checked = $sformatf("%s%s%0d fabric resets of %0.0f ns, one in each core cycle of reads of channel %0d: %0d reads back unchanged, %0d changed",
+                              checked, first_kind == 0 ? "; " : "", read_iterations, FABRIC_RESET_NS, spare,
+                              unchanged_count, changed_count);
       end
     join
 
@@ -1677,7 +1695,7 @@ module goshenite_tb;
       end
     endcase
 
-    if (access_name != "write" && access_name != "read") begin
+    if (access_name != "write" && access_name != "read" && access_name != "both") begin
       fail($sformatf("unknown +access=%s", access_name));
       finish_run();
     end
