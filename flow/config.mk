@@ -112,6 +112,16 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.10
 export SETUP_SLACK_MARGIN     = 0.10
 
+# The repair stage gives a clock net a repeater where a register's clock pin
+# is over the sign-off slew limit of 150 ps at the slow corner, or a tree
+# buffer's input over twice that, and the wire is long enough to split
+# (flow/eco.tcl). Every repeater on the way to a port register adds to its
+# clock arrival, which must stay within 0.5 ns of the mean.
+export ECO_CLOCK_BUFFER    = sg13g2_buf_16
+export ECO_CLOCK_SLEW      = 0.15
+export ECO_CLOCK_TREE_SLEW = 0.30
+export ECO_CLOCK_WIRE      = 400
+
 # ============================================================================
 # Routing
 # ============================================================================

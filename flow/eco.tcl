@@ -34,7 +34,59 @@ proc eco_report {label} {
     [sta::max_capacitance_violation_count]]
 }
 
+# Slew limit of a clock sink at the slow corner. A tree buffer restores the
+# edge, so its input has a limit of its own, and a diode has none.
+proc eco_clock_limit {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getType] eq "CORE_ANTENNACELL" || [string match *antenna* [$master getName]]} {
+    return ""
+  }
+  foreach other [[$iterm getInst] getITerms] {
+    set net [$other getNet]
+    if {[$other isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" &&
+        [regexp {_(buf|inv)_} [$master getName]]} {
+      return $::env(ECO_CLOCK_TREE_SLEW)
+    }
+  }
+  return $::env(ECO_CLOCK_SLEW)
+}
+
+proc eco_clock_slew {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+}
+
+# Clock sink pins over their limit
+proc eco_slow_clock_pins {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set limit [eco_clock_limit $iterm]
+      if {$limit ne "" && [eco_clock_slew $iterm] > $limit} { incr count }
+    }
+  }
+  return $count
+}
+
 eco_report "before"
+
+# A round that finds nothing to repair ends the rounds and leaves the
+# database as it is.
+set slow_clock_pins [eco_slow_clock_pins]
+utl::info FLW 972 "$slow_clock_pins clock pins over their slew limit at the slow corner"
+file delete $::env(RESULTS_DIR)/6_eco.clean
+if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0 &&
+    [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+    $slow_clock_pins == 0} {
+  utl::info FLW 971 "Nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_eco.sdc
+  set marker [open $::env(RESULTS_DIR)/6_eco.clean w]
+  puts $marker "clean"
+  close $marker
+  exit
+}
 
 # ============================================================================
 # Repair
@@ -47,6 +99,275 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# ============================================================================
+# Clock nets with slow edges
+# ============================================================================
+
+# The tree builder places a branch buffer for sinks inside the SRAM arm
+# below the arm, and its wire runs round the strips' east end. A clock net
+# with a sink over its slew limit at the slow corner gets a buffer of the
+# tree's own cell beside a driver that is not a tree buffer (a port or a
+# clock gate). If its farthest slow sink lies ECO_CLOCK_WIRE or more along
+# the routed wire, it also gets a repeater half way there, which takes every
+# sink farther along the wire than itself. A net still over its limit gets
+# another repeater in the next round.
+
+proc eco_sta_net {net} {
+  set name [$net getName]
+  set found [get_nets -quiet $name]
+  if {![llength $found]} {
+    set found [get_nets [string map {[ \\[ ] \\]} $name]]
+  }
+  return $found
+}
+
+# insert_buffer makes its names unique, so the new net is found from the
+# instance that it returns.
+proc eco_output_net {inst} {
+  set pin [get_pins -of_objects $inst -filter "direction == output"]
+  return [sta::sta_to_db_net [get_nets -of_objects $pin]]
+}
+
+proc eco_point {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The routed wire of a net as a graph of its centre-line points, with each
+# segment split where another point of the wire lies on it.
+proc eco_wire_graph {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 965 "Clock net [$net getName] has no routed wire"
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $itr begin $wire
+  set nodes [dict create]
+  set segments {}
+  while {[$itr getNextPath $path]} {
+    set p [$path cget -point]
+    set prev [list [$p getX] [$p getY]]
+    dict set nodes $prev 1
+    while {[$itr getNextShape $shape]} {
+      set q [$shape cget -point]
+      set next [list [$q getX] [$q getY]]
+      dict set nodes $next 1
+      if {![[$shape cget -shape] isVia] && $next ne $prev} {
+        lappend segments [list {*}$prev {*}$next]
+      }
+      set prev $next
+    }
+  }
+  set graph [dict create]
+  foreach node [dict keys $nodes] { dict set graph $node {} }
+  foreach seg $segments {
+    lassign $seg x0 y0 x1 y1
+    set on {}
+    foreach node [dict keys $nodes] {
+      lassign $node x y
+      if {$x0 == $x1 && $x == $x0 && $y >= min($y0,$y1) && $y <= max($y0,$y1)} {
+        lappend on [list $y $node]
+      } elseif {$y0 == $y1 && $y == $y0 && $x >= min($x0,$x1) && $x <= max($x0,$x1)} {
+        lappend on [list $x $node]
+      }
+    }
+    set on [lsort -integer -index 0 $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      lassign [lindex $on [expr {$i - 1}]] c0 a
+      lassign [lindex $on $i] c1 b
+      dict lappend graph $a [list $b [expr {$c1 - $c0}]]
+      dict lappend graph $b [list $a [expr {$c1 - $c0}]]
+    }
+  }
+  return $graph
+}
+
+# A pin joins every point of the wire that lies on it, since the router
+# may reach one pin at several places; a pin with no point on it joins the
+# nearest one.
+proc eco_attach {graphVar object kind} {
+  upvar 1 $graphVar graph
+  lassign [eco_point $object] px py
+  set key [list $px $py $kind [$object getId]]
+  set box [$object getBBox]
+  set margin 100
+  set edges {}
+  set best ""
+  foreach node [dict keys $graph] {
+    if {[llength $node] > 2} continue
+    lassign $node x y
+    if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin &&
+        $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+      lappend edges [list $node 0]
+    }
+    set d [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $d < $gap} { set best $node; set gap $d }
+  }
+  if {![llength $edges]} { set edges [list [list $best $gap]] }
+  dict set graph $key $edges
+  foreach edge $edges {
+    lassign $edge node len
+    dict lappend graph $node [list $key $len]
+  }
+  return $key
+}
+
+# Distances along the wire from one point, and the way back to it
+proc eco_wire_distances {graph source} {
+  set dist [dict create $source 0]
+  set back [dict create]
+  set open [dict create $source 0]
+  while {[dict size $open]} {
+    set u ""
+    dict for {node d} $open {
+      if {$u eq "" || $d < $du} { set u $node; set du $d }
+    }
+    dict unset open $u
+    foreach edge [dict get $graph $u] {
+      lassign $edge v len
+      set dv [expr {$du + $len}]
+      if {![dict exists $dist $v] || $dv < [dict get $dist $v]} {
+        dict set dist $v $dv
+        dict set back $v $u
+        dict set open $v $dv
+      }
+    }
+  }
+  return [list $dist $back]
+}
+
+# The point at a distance along the way from the source to a node
+proc eco_point_along {dist back node distance} {
+  set way [list $node]
+  while {[dict exists $back $node]} {
+    set node [dict get $back $node]
+    set way [linsert $way 0 $node]
+  }
+  for {set i 1} {$i < [llength $way]} {incr i} {
+    set a [lindex $way [expr {$i - 1}]]
+    set b [lindex $way $i]
+    set da [dict get $dist $a]
+    set db [dict get $dist $b]
+    if {$db >= $distance} {
+      set f [expr {$db > $da ? double($distance - $da) / ($db - $da) : 0.0}]
+      lassign $a xa ya
+      lassign $b xb yb
+      return [list [expr {$xa + $f * ($xb - $xa)}] [expr {$ya + $f * ($yb - $ya)}]]
+    }
+  }
+  return [lindex $way end]
+}
+
+proc eco_clock_repeaters {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell $::env(ECO_CLOCK_BUFFER)
+  set shortest [expr {$::env(ECO_CLOCK_WIRE) * $dbu}]
+  set plans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    set sinks {}
+    set worst 0.0
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set limit [eco_clock_limit $iterm]
+      set slew [eco_clock_slew $iterm]
+      lappend sinks $iterm
+      if {$limit ne "" && $slew > $limit} { lappend slow $iterm }
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {![llength $slow]} continue
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] != 1} {
+        utl::error FLW 966 "Clock net [$net getName] has no single driver"
+      }
+      set driver [lindex $bterms 0]
+      set weak 1
+    } else {
+      set weak [expr {[[[$driver getInst] getMaster] getName] ne $cell}]
+    }
+    set graph [eco_wire_graph $net]
+    set source [eco_attach graph $driver [expr {$weak && [llength [$net getBTerms]] ? "port" : "driver"}]]
+    set keys [dict create]
+    foreach iterm $sinks { dict set keys $iterm [eco_attach graph $iterm sink] }
+    lassign [eco_wire_distances $graph $source] dist back
+    set far 0
+    set target ""
+    set reach [dict create]
+    foreach iterm $sinks {
+      set node [dict get $keys $iterm]
+      if {![dict exists $dist $node]} {
+        utl::error FLW 967 "Clock net [$net getName]: a sink is not joined to the driver by the wire"
+      }
+      set d [dict get $dist $node]
+      dict set reach $iterm $d
+      if {$iterm in $slow && $d > $far} { set far $d; set target $node }
+    }
+    set count [expr {$far >= $shortest ? 1 : 0}]
+    set step [expr {double($far) / ($count + 1)}]
+    set places {}
+    for {set i 1} {$i <= $count} {incr i} {
+      lappend places [eco_point_along $dist $back $target [expr {$i * $step}]]
+    }
+    set groups {}
+    for {set i 0} {$i <= $count} {incr i} { lappend groups {} }
+    foreach iterm $sinks {
+      set i [expr {$count ? min($count, int([dict get $reach $iterm] / $step)) : 0}]
+      lset groups $i [concat [lindex $groups $i] [list $iterm]]
+    }
+    lappend plans [list $net $driver $weak $places $groups $worst $far]
+  }
+
+  # Every net is planned from its routed wire before any buffer goes in.
+  set added 0
+  foreach plan $plans {
+    lassign $plan net driver weak places groups worst far
+    set name [$net getName]
+    set from $net
+    if {$weak} {
+      lassign [eco_point $driver] x y
+      set buffer eco_clock_$added
+      set repeater [insert_buffer -buffer_cell $cell -net [eco_sta_net $from] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $buffer -net_name ${buffer}_net]
+      set from [eco_output_net $repeater]
+      $from setSigType CLOCK
+      incr added
+    }
+    for {set i 0} {$i < [llength $places]} {incr i} {
+      set loads {}
+      foreach group [lrange $groups [expr {$i + 1}] end] {
+        foreach iterm $group {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      if {![llength $loads]} break
+      lassign [lindex $places $i] x y
+      set buffer eco_clock_$added
+      set repeater [insert_buffer -buffer_cell $cell -net [eco_sta_net $from] -load_pins $loads \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name $buffer -net_name ${buffer}_net]
+      set from [eco_output_net $repeater]
+      $from setSigType CLOCK
+      incr added
+    }
+    utl::info FLW 968 [format "clock net %s: worst sink slew %.3f ns, farthest slow sink %.0f um along the wire, %s, %d repeaters" \
+      $name $worst [expr {double($far) / $dbu}] [expr {$weak ? "driver given a tree buffer" : "tree buffer drives"}] [llength $places]]
+  }
+  utl::info FLW 969 "[llength $plans] clock nets given $added buffers"
+}
+
+eco_clock_repeaters
+
 
 repair_design_helper
 

@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan place place-report place-route place-image check-floorplan ci-place \
-        cts cts-report grt route finish route-image eco
+        cts cts-report grt route finish route-image eco eco-round
 
 # ============================================================================
 # Stages
@@ -59,20 +59,32 @@ finish:
 # ============================================================================
 
 # The routed block is repaired against the parasitics that sign-off extracts
-# for each corner, routed again where it changed, and finished as before.
-ECO_PARASITICS = build/signoff/eco-parasitics-$(FLOW_VARIANT)
+# for each corner and routed again where it changed. This is done in rounds,
+# each extracting the result of the one before, because detailed routing
+# lays a repaired net other than global routing foresaw. The rounds stop
+# once one finds nothing to repair, and the last is finished as before.
+ECO_ROUNDS     ?= 4
+ECO_PARASITICS  = build/signoff/eco-parasitics-$(FLOW_VARIANT)
 
 eco:
-	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) --only parasitics -j $(FLOW_CORES) \
-	  --out $(ECO_PARASITICS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_nets.tcl RUN_LOG_NAME_STEM=6_port_nets
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round || exit 1; \
+	  if [ -f $(FLOW_RESULTS)/6_eco.clean ]; then break; fi; \
+	done
 	cp $(FLOW_RESULTS)/6_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report do-gds
 	$(MAKE) --no-print-directory route-image
+
+eco-round:
+	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) --only parasitics -j $(FLOW_CORES) \
+	  --out $(ECO_PARASITICS)-$(ECO_ROUND)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$(ECO_ROUND) \
+	  ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)-$(ECO_ROUND)/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)-$(ECO_ROUND)/parasitics/fast_1p32V_m40C.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_nets.tcl RUN_LOG_NAME_STEM=6_port_nets_$(ECO_ROUND)
+	cp $(FLOW_RESULTS)/6_eco.odb $(FLOW_RESULTS)/6_final.odb
+	cp $(FLOW_RESULTS)/6_eco.sdc $(FLOW_RESULTS)/6_final.sdc
 
 # ============================================================================
 # Placement reports
