@@ -477,6 +477,19 @@ below the SRAM arm, whose clock arrives near the mean. A flop beside an
 SRAM in the arm arrived 0.63 ns after the mean in run route-2, which is
 outside the sign-off window of 0.5 ns. Each scan port has its own buffer.
 
+The clock trees are built by the flow's tree builder with clusters of at
+most eight sinks and a buffer at least every 100 um. It places the branch
+buffers of the SRAM arm inside the strips, and legalization moves them
+below the arm, so their wires run up to 1,600 um round the strips' east
+end. The repair stage after routing therefore gives such a net a tree
+buffer half way along its routed wire, and a tree buffer beside a port or
+clock gate that drives it. A net qualifies when a register or SRAM clock
+pin on it has over 150 ps of slew at the slow corner, or a tree buffer's
+input over 300 ps. The buffer inputs get the wider limit because each
+repeater adds about 0.15 ns of clock arrival, and a second repeater on the
+branch to the ``s_snap`` port registers put them 0.52 ns after the mean in
+a trial (run record route-4).
+
 Floorplan
 =========
 

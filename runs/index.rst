@@ -28,6 +28,7 @@ route-1          global route      0.003            0.000            0.050     0
 route-2          GDS, sign-off     -0.347           -4.846           -0.027    0        0    1,032,520
 route-3          GDS, sign-off     -0.490           -2.066           -0.014    0        0    1,035,582
 route-3 repaired GDS, sign-off     0.064            0.000            0.099     0        0     1,037,466
+route-4          GDS, sign-off     0.013            0.000            0.032     0        0    1,039,850
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -38,7 +39,9 @@ repair.
 The route-2 and route-3 figures are from whole sign-off runs on the routed
 layout, with extracted parasitics, setup at the slow corner and hold at the
 fast one. Their DRC column counts markers of the kit's main rules. The
-repaired route-3 layout is the output of ``make eco`` on route-3.
+repaired route-3 layout is the output of ``make eco`` on route-3. route-4
+is ``make signoff`` from a clean checkout of commit 66f7c36, the first run
+signed off (SIGNOFF PASS).
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.

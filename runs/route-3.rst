@@ -135,3 +135,28 @@ The hold misses are at SRAM data inputs, which the repair stage saw at
 extraction and hold repair after the stage's routing, or a larger hold
 margin at the SRAM inputs, is the next step, together with a clock buffer
 at each channel's east mouth built with the tree.
+
+Rebuild from a clean checkout
+=============================
+
+``make signoff`` was run once in a fresh clone of commit 8467fa4, with an
+empty build folder and the default 8 threads. It took 107 min 48 s
+(synthesis to the finished GDS 53 min, the repair stage, the views, the
+whole sign-off run and the final reports) and ended with exit status 0.
+The finished database before the repair stage, its DEF and its netlist
+are bit for bit those of route-3, and every figure of the sign-off run
+equals the one above. The two GDS files differ only in the date stamps
+of 309 library and structure header records, compared record by record.
+
+.. code-block:: text
+
+   [INFO FLW-0961] before: setup WNS -0.490 TNS -2.067 slow, hold WNS -0.014 fast, 0 slew, 12 capacitance
+   [INFO FLW-0962] 785 nets to route again
+   figures: ... power_mw=48.511 period_ns=7.5 setup_slack_ns=0.064006 hold_slack_ns=0.09868 ...
+   SIGNOFF OPEN goshenite (not signed off): 28 passed; open: clocks; not applicable: lock, frozen, rebuilt, levels, faults
+   SCAN PASS
+   XPROP PASS
+
+The lock check is not applicable in the clone, because the locked limits
+are compared only where the project's checkout has them beside it. The
+clock slew items were open under their pending rows.
