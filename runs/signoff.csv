@@ -1,16 +1,16 @@
 name,figure,value
 goshenite,bench_burst_cycles,2176
 goshenite,bench_latency_cycles,2888
-goshenite,cell_area_um2,643515
+goshenite,cell_area_um2,645899
 goshenite,core_area_um2,2.72581e+06
 goshenite,die_area_um2,2.79934e+06
 goshenite,excepted_endpoints,1272
 goshenite,exceptions,16
-goshenite,hold_slack_ns,0.09868
+goshenite,hold_slack_ns,0.031866
 goshenite,max_delays_ns,7.5
 goshenite,period_ns,7.5
-goshenite,power_mw,48.5107
-goshenite,setup_slack_ns,0.064006
+goshenite,power_mw,48.9448
+goshenite,setup_slack_ns,0.01335
 goshenite,synth_cells,38843
 goshenite,timed_endpoints,18576
-goshenite,wire_length_um,2.05356e+06
+goshenite,wire_length_um,2.05854e+06
