@@ -18,7 +18,7 @@ figures are from run route-4: `make signoff` from a clean checkout of
 commit 66f7c36 (RTL frozen at commit cfc9a18), which built the layout,
 ran the whole `signoff run` and the final reports, and ended
 **SIGNOFF PASS** (29 checks passed). A clone has no locked limits beside
-it to compare, so a second whole `signoff run --record` of commit ba71c3c
+it to compare, so a second whole `signoff run --record` of commit 66f7c36
 was made in this checkout on the same layout. It also ended SIGNOFF PASS,
 with the lock check passed, and wrote `runs/signoff.csv`.
 
