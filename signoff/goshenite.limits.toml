@@ -79,3 +79,8 @@ max = 2176
 [[goal]]
 figure = "bench_latency_cycles"
 max = 4400
+
+# Frozen outline: the L of 2,045.76 x 1,368.36 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2800000
