@@ -9,7 +9,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/goshenite.toml
 THREADS      ?= 8
 
-.PHONY: all cases check-cases model-test bench mutants coverage xprop scan-shift clean \
+.PHONY: all cases check-cases model-test bench rank2 mutants coverage xprop scan-shift clean \
         signoff signoff-run final-reports final-scan final-utilization final-regfile
 
 all: place
@@ -33,6 +33,10 @@ model-test:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The testbench on the same RTL built at RANK 2
+rank2:
+	RANK2_JOBS=$(THREADS) bash tb/rank2.sh
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants

@@ -53,6 +53,7 @@
     "files": [
       "tb/axis_checker.sv",
       "tb/ahb_checker.sv",
+      "tb/proj_ram_count.sv",
       "tb/goshenite_tb.sv"
     ],
     "inc": [],

@@ -116,6 +116,16 @@ fabric cycles. An access to the subspace window waits in addition for the
 projector RAM, at most one 16-cycle tracker window, or the 256-cycle fill
 after core reset.
 
+Read data
+---------
+
+``hrdata`` takes the value of a read in the last cycle of its data phase,
+where ``hreadyout`` is high and ``hresp`` is OKAY, and holds it until the
+next read ends with OKAY. Writes, ERROR responses, IDLE and BUSY transfers
+and the resets of both domains leave it unchanged, so after a write
+``hrdata`` still shows the data of the last read. Its flops have no reset,
+and its value is undefined until the first read after power-up ends.
+
 Register map
 ------------
 

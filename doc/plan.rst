@@ -135,6 +135,10 @@ The step is given by the following operations, in this order.
 6.  Store the new U of channel c in the projector RAM (16 words), unless the
     step is cancelled or floored.
 
+A step reads the projector RAM exactly 16 times, once for each row of
+channel c in step 1. It makes no other read, also not in a store window
+whose writes a cancel has dropped.
+
 Step 4 is R' = (I - U U^H) R (I - U U^H) rewritten as R - U W^H - Y U^H with
 Y = W - U G, so no product matrix needs to be stored. The output is in Rs
 units, and the corrections are in R12 units scaled by 2^-5 through the

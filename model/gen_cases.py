@@ -26,6 +26,7 @@ OP_POLL = 6
 OP_ERROR = 7
 
 RANK = 1
+RANK2 = 2
 NOMINAL_IDLE = 16
 ALL_CHANNELS = 0xFFFF
 
@@ -466,8 +467,138 @@ def case_host():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Cases at RANK 2
+# ----------------------------------------------------------------------------
+
+# The RTL is built at RANK 1, and these cases are replayed by a second build
+# of the same RTL at RANK 2, so that the rules of the second column are
+# tested too.
+def exact_rank1(rng, amplitudes):
+    """Element e is amplitudes[e] times a unit of random phase, so R is rank 1."""
+    units = [(1, 0), (0, 1), (-1, 0), (0, -1)]
+    phases = rng.integers(0, 4, size=model.SNAPSHOTS)
+    return [[model.cmul(amplitudes[e], units[phases[s]]) for e in range(model.ELEMENTS)]
+            for s in range(model.SNAPSHOTS)]
+
+
+def assert_substituted(burst, row):
+    trace = burst["step"].trace
+    assert not burst["step"].floor
+    assert [attempt["usable"] for attempt in trace["attempts"]] == [False, True], trace["attempts"]
+    assert trace["m"] == row, trace["m"]
+
+
+def case_rank2_track():
+    case = Case("rank2_track", RANK2)
+    rng = np.random.default_rng(701)
+
+    # A channel with one burst only, for the race of a host write with its step
+    burst = case.burst(plane_waves(rng, [(0.2, 4.0), (-0.7, 3.0)]), 14)
+    report(case, burst)
+
+    # Two interferers a channel, both nulled from the second burst on
+    scenes = {2: [(0.35, 4.0), (-0.5, 3.0)], 9: [(-0.15, 4.0), (0.6, 3.0)]}
+    first = {}
+    for channel in (2, 9, 2, 9, 2):
+        burst = case.burst(plane_waves(rng, scenes[channel]), channel)
+        report(case, burst)
+        assert not burst["step"].trace["attempts"] or burst["step"].trace["attempts"][0]["usable"]
+        power = projected_power(burst)
+        if channel in first:
+            assert power < 0.05 * first[channel], "channel %d not tracked" % channel
+        else:
+            first[channel] = power
+    case.settle()
+    assert case.read(model.ADDR_ID) == model.BLOCK_ID | RANK2
+    for row in (0, 7, 15):
+        case.read(model.window_address(2, row, 0))
+        case.read(model.window_address(2, row, 1))
+
+    # Safe update of both columns of one channel
+    channel = 5
+    frequencies = (3, 11)
+    case.write(model.ADDR_ENABLE, ALL_CHANNELS & ~(1 << channel))
+    for row in range(model.ELEMENTS):
+        for column, frequency in enumerate(frequencies):
+            value = 0.25 * model.UNIT * np.exp(2j * np.pi * frequency * row / model.ELEMENTS)
+            entry = (int(np.rint(value.real)), int(np.rint(value.imag)))
+            case.write(model.window_address(channel, row, column), model.pack_subspace_entry(entry))
+    case.read(model.window_address(channel, 4, 1))
+    case.write(model.ADDR_ENABLE, ALL_CHANNELS)
+    scene = [(frequency / 8.0, amplitude) for frequency, amplitude in zip(frequencies, (4.0, 3.0))]
+    burst = case.burst(plane_waves(rng, scene), channel)
+    report(case, burst)
+    assert projected_power(burst) < 0.05 * input_power(burst)
+
+    # Back to back, so that the longer step of RANK 2 meets the source rate
+    for channel in (9, 2, 9):
+        burst = case.burst(plane_waves(rng, scenes[channel]), channel, idle=0)
+        report(case, burst)
+        assert projected_power(burst) < 0.05 * first[channel]
+    case.settle()
+    case.read(model.window_address(9, 3, 1))
+    return case
+
+
+def case_rank2_rules():
+    case = Case("rank2_rules", RANK2)
+    rng = np.random.default_rng(711)
+
+    # Rank-1 bursts, so the residual of column 2 is rounding noise (rule 7).
+    # Element 0 is real, so the magnitudes of Q_1 follow the amplitudes, and
+    # rows 6 and 12 tie for the smallest, where the lower row must win.
+    amplitudes = [(4, 0), (2, -2), (4, 1), (1, 3), (3, -3), (2, 2), (1, 0), (3, 2),
+                  (2, 3), (4, 1), (1, 2), (3, 0), (0, 1), (4, -1), (3, 3), (2, -3)]
+    channel = 4
+    burst = case.burst(exact_rank1(rng, amplitudes), channel)
+    report(case, burst)
+    assert_substituted(burst, 6)
+    weights = [abs(q[0]) + abs(q[1]) for q in burst["step"].trace["Q"][0]]
+    assert weights[6] == weights[12] == min(weights), weights
+
+    # The second column is used by the next step of the channel
+    burst = case.burst(exact_rank1(rng, amplitudes[::-1]), channel)
+    report(case, burst)
+    assert_substituted(burst, 3)
+    case.settle()
+    for row in (0, 3, 6, 12):
+        case.read(model.window_address(channel, row, 1))
+
+    # Element 0 silent: W_1 = R e0 is zero, so column 2 comes first (rule 2),
+    # and the zero W_1 is replaced by a unit vector on row 0 (rule 7).
+    channel = 11
+    snapshots = plane_waves(rng, [(0.45, 5.0)])
+    for x in snapshots:
+        x[0] = (0, 0)
+    burst = case.burst(snapshots, channel)
+    report(case, burst)
+    assert burst["step"].trace["n"][0] < model.FLOOR_LEVEL
+    assert burst["step"].trace["f"] == 2
+    assert_substituted(burst, 0)
+    burst = case.burst(plane_waves(rng, [(0.45, 5.0)]), channel)
+    report(case, burst)
+    case.settle()
+    case.read(model.window_address(channel, 0, 0))
+    case.read(model.window_address(channel, 0, 1))
+    case.read(model.window_address(channel, 8, 1))
+
+    # No usable column at RANK 2 (rule 1)
+    channel = 13
+    burst = case.burst(constant_burst((0, 0)), channel)
+    report(case, burst)
+    assert burst["step"].floor
+    case.settle()
+    case.read(model.ADDR_FLOOR)
+    case.write(model.ADDR_FLOOR, 1 << channel)
+    case.read(model.ADDR_FLOOR)
+    case.read(model.window_address(channel, 1, 1))
+    assert case.read(model.ADDR_ID) == model.BLOCK_ID | RANK2
+    return case
+
+
 BUILDERS = [case_workload, case_single, case_backtoback, case_dr_edges,
-            case_malformed, case_host]
+            case_malformed, case_host, case_rank2_track, case_rank2_rules]
 
 
 # ----------------------------------------------------------------------------
@@ -479,6 +610,8 @@ def summarize(cases):
     saturations = {}
     floors = 0
     for case in cases:
+        if case.block.rank != RANK:
+            continue
         for burst in case.block.bursts:
             trace = burst["step"].trace
             for stage, value in trace["peaks"].items():
@@ -500,6 +633,21 @@ def summarize(cases):
     for (name, stage), count in sorted(saturations.items()):
         print("    %-12s %-6s %d" % (name, stage, count))
     print("  floored steps %d, every other step stored Q_1" % floors)
+
+    # The rules of the second column that the RANK 2 cases reach
+    counts = {"steps": 0, "floor": 0, "first column 2": 0, "unit vector": 0}
+    for case in cases:
+        if case.block.rank != RANK2:
+            continue
+        for burst in case.block.bursts:
+            trace = burst["step"].trace
+            counts["steps"] += 1
+            counts["floor"] += burst["step"].floor
+            counts["first column 2"] += trace.get("f") == 2
+            counts["unit vector"] += "m" in trace
+    assert all(counts.values()), counts
+    print("  at RANK 2: %d steps, %d floored, %d with column 2 first, %d with a unit vector"
+          % (counts["steps"], counts["floor"], counts["first column 2"], counts["unit vector"]))
 
 
 # ----------------------------------------------------------------------------
@@ -535,9 +683,12 @@ def main():
                 folder.mkdir(parents=True, exist_ok=True)
                 path.write_text(text)
 
+    # Other test inputs of the project share tests/cases, so only folders
+    # that hold a replay case are held to the generator.
     if arguments.check:
         for path in CASES.rglob("*"):
-            if path.is_file() and path not in expected:
+            replay_folder = any((path.parent / name).is_file() for name in ("stim.hex", "expect.hex"))
+            if path.is_file() and replay_folder and path not in expected:
                 print("not generated: %s" % path.relative_to(ROOT))
                 differences += 1
         if differences:

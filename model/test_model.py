@@ -15,7 +15,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import goshenite_model as model  # noqa: E402
-from gen_cases import RANK  # noqa: E402
+from gen_cases import RANK, RANK2  # noqa: E402
 
 # Seed table of the plan, t = 16 to 63
 PLAN_SEEDS = [
@@ -342,9 +342,11 @@ def test_generated_cases_are_current():
     assert result.returncode == 0, result.stdout + result.stderr
 
 
-@pytest.mark.parametrize("name", ["workload", "single", "backtoback", "dr_edges",
-                                  "malformed", "host"])
-def test_case_files_replay(name):
+@pytest.mark.parametrize("name, rank", [("workload", RANK), ("single", RANK),
+                                        ("backtoback", RANK), ("dr_edges", RANK),
+                                        ("malformed", RANK), ("host", RANK),
+                                        ("rank2_track", RANK2), ("rank2_rules", RANK2)])
+def test_case_files_replay(name, rank):
     folder = Path(__file__).resolve().parent.parent / "tests" / "cases" / name
     stim = (folder / "stim.hex").read_text().splitlines()
     expected = (folder / "expect.hex").read_text().splitlines()
@@ -352,4 +354,4 @@ def test_case_files_replay(name):
     assert all(len(line) == 24 for line in stim[1:])
     assert all(len(line) == 20 for line in expected[1:])
     assert int(stim[-1], 16) == 0
-    assert model.Block(RANK).replay(stim) == expected[1:]
+    assert model.Block(rank).replay(stim) == expected[1:]

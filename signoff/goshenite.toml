@@ -169,13 +169,16 @@ top      = "rsqrt_tb"
 files    = ["tb/rsqrt_tb.sv"]
 plusargs = ["+seed=1"]
 
-# Reset release in scan mode, and a fabric reset in each core cycle of a
-# window read. The top-level bench already has its twelve runs.
+# Reset release in scan mode, a fabric reset in each core cycle of a window
+# read, and the projector RAM reads counted at the macro, where the design's
+# own bench may not reach. That bench already has its twelve runs.
 [[extra_bench]]
 top      = "goshenite_tb"
-files    = ["tb/axis_checker.sv", "tb/ahb_checker.sv", "tb/goshenite_tb.sv"]
-plusargs = ["+test=scan_reset +case=host",
-            "+test=fabric_reset +access=read +case=workload +fabric_ns=15.023"]
+files    = ["tb/axis_checker.sv", "tb/ahb_checker.sv", "tb/proj_ram_count.sv",
+            "tb/proj_ram_probe.sv", "tb/goshenite_tb.sv"]
+plusargs = ["+test=scan_reset +case=host +proj_reads",
+            "+test=fabric_reset +access=read +case=workload +fabric_ns=15.023",
+            "+test=host_race +case=single +proj_reads"]
 
 [[coverage.exclude]]
 module = "tracker_seq"

@@ -6,18 +6,24 @@
 `timescale 1ns / 1ps
 
 module ahb_checker (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       hsel,
-  input  logic       hready,
-  input  logic [1:0] htrans,
-  input  logic       hreadyout,
-  input  logic       hresp,
-  output int         failures
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        hsel,
+  input  logic        hready,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic        hreadyout,
+  input  logic        hresp,
+  input  logic [31:0] hrdata,
+  output int          failures
 );
 
-  logic data_phase  = 1'b0;
-  logic error_first = 1'b0;
+  logic        data_phase  = 1'b0;
+  logic        write_phase = 1'b0;
+  logic        error_first = 1'b0;
+  logic        read_seen   = 1'b0;
+  logic [31:0] read_data   = '0;
+  string       phase;
 
   initial failures = 0;
 
@@ -42,9 +48,23 @@ module ahb_checker (
 
       error_first = hresp && !hreadyout;
 
+      // Read data changes only as an OKAY read ends, and is undefined
+      // before the first one
+      if (data_phase && hreadyout && !hresp && !write_phase) begin
+        read_data = hrdata;
+        read_seen = 1'b1;
+      end else if (read_seen && hrdata !== read_data) begin
+        phase = !data_phase ? "no transfer" : (write_phase ? "write" : "read");
+        report($sformatf("hrdata changed to %h outside the end of a read (in a cycle of %s), last read %h",
+                         hrdata, phase, read_data));
+        read_data = hrdata;
+      end
+
       // Next data phase
-      if (hreadyout)
-        data_phase = hsel && hready && htrans[1];
+      if (hreadyout) begin
+        data_phase  = hsel && hready && htrans[1];
+        write_phase = hwrite;
+      end
     end
   end
 

@@ -23,7 +23,7 @@ module goshenite_tb;
   localparam logic [11:0] ADDR_DROPS  = 12'h014;
   localparam logic [11:0] ADDR_STATUS = 12'h018;
 
-  localparam logic [31:0] ID_VALUE       = 32'h52464E01;
+  localparam logic [31:0] ID_BASE        = 32'h52464E00;
   localparam logic [31:0] ENABLE_RESET   = 32'h0000FFFF;
   localparam logic [23:0] UNIT_ENTRY     = 24'h0007FF;
 
@@ -37,6 +37,7 @@ module goshenite_tb;
   localparam int STALL_LIMIT       = 40000;
   localparam int ACCESS_LIMIT      = 400;
   localparam int POLL_LIMIT        = 4000;
+  localparam int LOAD_READS        = 16;
 
   localparam int OKAY    = 0;
   localparam int ERROR   = 1;
@@ -59,8 +60,11 @@ module goshenite_tb;
   real   fabric_period = 15.0;
   real   fabric_phase  = 3.3;
   int    seed          = 1;
+  int    rank          = 1;
   int    max_cycles    = 400000;
   int    ready_mode    = READY_HIGH;
+
+  logic [31:0] id_value = ID_BASE | 32'd1;
 
   // ==========================================================================
   // Clocks and resets
@@ -210,8 +214,10 @@ module goshenite_tb;
     .hsel      (hsel),
     .hready    (hready),
     .htrans    (htrans),
+    .hwrite    (hwrite),
     .hreadyout (hreadyout),
     .hresp     (hresp),
+    .hrdata    (hrdata),
     .failures  (ahb_rule_failures)
   );
 
@@ -670,6 +676,7 @@ module goshenite_tb;
   longint address_phases     = 0;
   int     host_accesses      = 0;
   int     host_errors        = 0;
+  int     window_reads       = 0;
   int     register_wait_max  = 0;
   int     window_wait_max    = 0;
   logic   bus_noise          = 1'b1;
@@ -753,6 +760,8 @@ module goshenite_tb;
       core_recovering = 1'b0;
     align_fabric();
     host_accesses = host_accesses + 1;
+    if (status == OKAY && !write && address[11])
+      window_reads = window_reads + 1;
     if (status == ERROR)
       host_errors = host_errors + 1;
     else if (address[11])
@@ -982,6 +991,31 @@ module goshenite_tb;
     checked = {checked, $sformatf(", burst_cycles %0.2f over %0d bursts", mean, count - 3)};
   endtask
 
+  // ==========================================================================
+  // Projector RAM reads
+  // ==========================================================================
+
+  // Reads that no output uses are seen only at the macro pins, which a
+  // build counts by binding proj_ram_probe there. Each step loads its
+  // channel once, and each window read reads one word. A run that asks for
+  // the count with +proj_reads fails where no probe is bound.
+  function automatic void check_proj_reads();
+    longint expected;
+    if (!proj_ram_count::bound) begin
+      if ($test$plusargs("proj_reads"))
+        fail("+proj_reads given, but no proj_ram_probe is bound to the projector RAM");
+      else
+        checked = {checked, ", projector RAM reads not counted in this build"};
+      return;
+    end
+    expected = longint'(LOAD_READS) * longint'(output_bursts) + longint'(window_reads);
+    if (proj_ram_count::reads != expected)
+      fail($sformatf("%0d projector RAM reads, expected %0d for %0d steps and %0d window reads",
+                     proj_ram_count::reads, expected, output_bursts, window_reads));
+    checked = {checked, $sformatf(", %0d projector RAM reads for %0d steps and %0d window reads",
+                                  proj_ram_count::reads, output_bursts, window_reads)};
+  endfunction
+
   function automatic string stream_summary();
     return $sformatf("%0d of %0d beats in %0d bursts bit-exact, %0d input beats with %0d stalled cycles, latency max %0d over %0d bursts, %0d host accesses (%0d ERROR), longest wait %0d register and %0d window fabric cycles",
                      expect_index - mismatches, expect_count, output_bursts, input_beats, input_stall_cycles,
@@ -1034,6 +1068,7 @@ module goshenite_tb;
     // The nominal rate never holds a beat back
     if (ready_mode == READY_HIGH && case_name == "workload" && input_stall_cycles != 0)
       fail($sformatf("s_snap_tready held beats back for %0d cycles at the nominal rate", input_stall_cycles));
+    check_proj_reads();
   endtask
 
   // ==========================================================================
@@ -1044,7 +1079,7 @@ module goshenite_tb;
                                     input logic [23:0] value, output int wait_cycles);
     logic [31:0] data;
     int          status;
-    host_check(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "race set-up");
+    host_check(ADDR_ID, 32'hFFFFFFFF, id_value, "race set-up");
     bus_acquire();
     ahb_transfer(1'b1, window_address(channel, row, column), {8'h00, value}, 3'd2, data, status, wait_cycles);
     bus_release();
@@ -1115,6 +1150,7 @@ module goshenite_tb;
     finish_case();
     checked = $sformatf("%s; replay of %s with %0d stalled cycles: %s, %0d case reads skipped",
                         checked, case_name, stall_cycles, stream_summary(), skipped_reads);
+    check_proj_reads();
   endtask
 
   // ==========================================================================
@@ -1230,7 +1266,7 @@ module goshenite_tb;
 
             // Access in the first cycle the slave listens again
             ahb_transfer(1'b0, ADDR_ID, 32'h0, 3'd2, data, status, wait_cycles);
-            if (status != OKAY || data != ID_VALUE)
+            if (status != OKAY || data != id_value)
               fail($sformatf("first access after fabric reset: status %0d, ID %h", status, data));
             ahb_transfer(1'b0, target, 32'h0, 3'd2, data, status, wait_cycles);
             if (status != OKAY) begin
@@ -1307,13 +1343,13 @@ module goshenite_tb;
   // Registers back at their reset values once the fill has ended
   task automatic check_after_core_reset(input string what, input int spare);
     host_poll(ADDR_STATUS, 32'h1, 32'h0, {what, ", fill end"});
-    host_check(ADDR_ID,     32'hFFFFFFFF, ID_VALUE,     what);
+    host_check(ADDR_ID,     32'hFFFFFFFF, id_value,     what);
     host_check(ADDR_ENABLE, 32'hFFFFFFFF, ENABLE_RESET, what);
     host_check(ADDR_BUSY,   32'hFFFFFFFF, 32'h0,        what);
     host_check(ADDR_DROPS,  32'hFFFFFFFF, 32'h0,        what);
     host_check(window_address(spare, 15, 0), 32'h00FFFFFF, 32'h0, what);
     host_check(window_address(spare, 0, 0),  32'h00FFFFFF, {8'h0, UNIT_ENTRY}, what);
-    host_check(window_address(spare, 1, 1),  32'h00FFFFFF, 32'h0, what);
+    host_check(window_address(spare, 1, 1),  32'h00FFFFFF, rank == 2 ? {8'h0, UNIT_ENTRY} : 32'h0, what);
   endtask
 
   // Accesses that may meet the core in reset end with OKAY or ERROR
@@ -1325,7 +1361,7 @@ module goshenite_tb;
     forever begin
       host_read(ADDR_ID, data, status);
       if (status == OKAY) begin
-        if (data != ID_VALUE)
+        if (data != id_value)
           fail($sformatf("%s: ID read %h", what, data));
         break;
       end
@@ -1418,7 +1454,7 @@ module goshenite_tb;
 
           if (status == OKAY) begin
             okay_count = okay_count + 1;
-            if (kind == 0 && data != ID_VALUE)
+            if (kind == 0 && data != id_value)
               fail($sformatf("ID read across core reset gave %h", data));
             if (kind == 3 && data[23:0] != UNIT_ENTRY)
               fail($sformatf("window read across core reset gave %h", data));
@@ -1560,7 +1596,7 @@ module goshenite_tb;
     end
     if (!hreadyout)
       fail($sformatf("ID read in scan mode did not end in %0d fabric cycles", ACCESS_LIMIT));
-    else if (hresp || hrdata != ID_VALUE)
+    else if (hresp || hrdata != id_value)
       fail($sformatf("ID read at the first fabric edge after release in scan mode gave hresp %b, %h",
                      hresp, hrdata));
     #(DRIVE_NS);
@@ -1573,6 +1609,7 @@ module goshenite_tb;
     finish_case();
     checked = $sformatf("scan mode: s_snap_tready at the first core edge and an ID read at the first fabric edge after release, %0d wait cycles; replay of %s: %s",
                         wait_cycles, case_name, stream_summary());
+    check_proj_reads();
   endtask
 
   // ==========================================================================
@@ -1673,6 +1710,7 @@ module goshenite_tb;
     void'($value$plusargs("ready=%s", ready_name));
     void'($value$plusargs("access=%s", access_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rank=%d", rank));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     if ($value$plusargs("period_ns=%f", value))
       core_period = value;
@@ -1680,6 +1718,12 @@ module goshenite_tb;
       fabric_period = value;
     if ($value$plusargs("fabric_phase_ns=%f", value))
       fabric_phase = value;
+
+    if (rank != 1 && rank != 2) begin
+      fail($sformatf("unknown +rank=%0d", rank));
+      finish_run();
+    end
+    id_value = ID_BASE | 32'(rank);
 
     test_random  = 32'h9E3779B9 ^ 32'(seed);
     ready_random = 32'h7F4A7C15 ^ (32'(seed) << 8);
