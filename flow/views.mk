@@ -11,28 +11,31 @@ VIEWS_DB         ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS        ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_DIR        ?= build/views
 VIEWS_THREADS    ?= 2
+VIEWS_PLATFORM   = $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEWS_SRAM_LIBS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # Parasitics are extracted from the routed database. A trial on a database
 # that is not routed yet takes VIEWS_PARASITICS=placement.
 VIEWS_PARASITICS ?= extract
 
 VIEWS_CORNERS = slow fast
+VIEWS_MODES   = func shift
 VIEWS_FILES   = goshenite.gds goshenite.lef goshenite.v goshenite_power.v \
                 $(foreach corner,$(VIEWS_CORNERS),goshenite_$(corner).lib goshenite_$(corner).spef) \
-                func.sdc shift.sdc
+                $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner).sdc))
 
 VIEWS_ENV = DESIGN_NAME=goshenite \
             PROJECT_ROOT=$(CURDIR) \
-            PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-            SRAM_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib \
-            RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+            PLATFORM_DIR=$(VIEWS_PLATFORM) \
+            SRAM_LIB_DIR=$(VIEWS_SRAM_LIBS) \
+            RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules \
             VIEWS_DB=$(abspath $(VIEWS_DB)) \
             VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
             VIEWS_PARASITICS=$(VIEWS_PARASITICS)
 
 VIEWS_OPENROAD = $(VIEWS_ENV) openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
-.PHONY: views
+.PHONY: views views-models
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 
@@ -58,17 +61,59 @@ $(VIEWS_DIR)/goshenite.v $(VIEWS_DIR)/goshenite_power.v &: $(VIEWS_DB) flow/view
 	$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/netlist.log flow/views_netlist.tcl
 
 # ============================================================================
-# Timing
+# Parasitics
 # ============================================================================
 
-# One openroad session for each corner
-$(VIEWS_DIR)/goshenite_%.lib $(VIEWS_DIR)/goshenite_%.spef: $(VIEWS_DB) flow/views_timing.tcl \
-    constraints/func.sdc | $(VIEWS_DIR)/logs
-	VIEWS_CORNER=$* $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/timing_$*.log flow/views_timing.tcl
+$(VIEWS_DIR)/goshenite_%.spef: $(VIEWS_DB) flow/views_spef.tcl flow/views_design.tcl | $(VIEWS_DIR)/logs
+	VIEWS_CORNER=$* $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/spef_$*.log flow/views_spef.tcl
 
 # ============================================================================
 # Constraints
 # ============================================================================
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc | $(VIEWS_DIR)/logs
-	cp $< $@
+# One file for each mode and corner, because the port delays carry the
+# corner's mean clock arrival. Each is read alone in a fresh OpenSTA
+# session before it takes its place.
+VIEWS_SDC_INPUTS = $(VIEWS_DB) $(VIEWS_DIR)/goshenite.v flow/views_sdc.tcl flow/views_design.tcl \
+                   scripts/check_views_sdc.py
+
+define views_sdc
+	VIEWS_MODE=$(1) VIEWS_CORNER=$* VIEWS_SDC=$(abspath $@).new \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/sdc_$(1)_$*.log flow/views_sdc.tcl
+	$(PYTHON) scripts/check_views_sdc.py --mode $(1) --corner $* --sdc $@.new \
+	  --views $(VIEWS_DIR) --platform $(VIEWS_PLATFORM) --sram-libs $(VIEWS_SRAM_LIBS) \
+	  --threads $(VIEWS_THREADS) --work $(VIEWS_DIR)/logs/check_sdc_$(1)_$*
+	mv $@.new $@
+endef
+
+$(VIEWS_DIR)/func_%.sdc: constraints/func.sdc $(VIEWS_DIR)/goshenite_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
+	$(call views_sdc,func)
+
+$(VIEWS_DIR)/shift_%.sdc: constraints/shift.sdc $(VIEWS_DIR)/goshenite_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
+	$(call views_sdc,shift)
+
+# ============================================================================
+# Timing models
+# ============================================================================
+
+# Each model is written from the corner's hand-off constraints of function
+# mode, and kept once its pins and arcs match the netlist.
+$(VIEWS_DIR)/goshenite_%.lib: $(VIEWS_DIR)/goshenite_%.spef $(VIEWS_DIR)/func_%.sdc $(VIEWS_DIR)/goshenite.v \
+    flow/views_timing.tcl flow/views_design.tcl scripts/check_views_lib.py signoff/goshenite.toml | $(VIEWS_DIR)/logs
+	VIEWS_CORNER=$* VIEWS_LIB=$(abspath $@).new \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/timing_$*.log flow/views_timing.tcl
+	$(PYTHON) scripts/check_views_lib.py --lib $@.new --netlist $(VIEWS_DIR)/goshenite.v \
+	  --sdc $(VIEWS_DIR)/func_$*.sdc --config signoff/goshenite.toml --report $(VIEWS_DIR)/logs/check_lib_$*.rpt
+	mv $@.new $@
+
+# Models against the flat netlist and a sign-off output of the same layout,
+# which make views does not run because sign-off comes after it
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
+
+views-models: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+	for corner in $(VIEWS_CORNERS); do \
+	  $(PYTHON) scripts/views_models.py --views $(VIEWS_DIR) --corner $$corner --signoff $(VIEWS_SIGNOFF) \
+	    --platform $(VIEWS_PLATFORM) --sram-libs $(VIEWS_SRAM_LIBS) --threads $(VIEWS_THREADS) \
+	    --work $(VIEWS_DIR)/logs/models_$$corner | tee $(VIEWS_DIR)/logs/models_$$corner.rpt; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done

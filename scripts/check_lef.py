@@ -15,6 +15,15 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 TOLERANCE = 0.001
 
+# Port edge by interface
+EDGES = [
+    (re.compile(r"^s_snap_"), "notch"),
+    (re.compile(r"^m_proj_"), "south"),
+    (re.compile(r"^h[a-z]+(\[\d+\])?$"), "west"),
+    (re.compile(r"^(core_clk|fabric_clk|core_rst_n|fabric_rst_n)$"), "west"),
+    (re.compile(r"^scan_(mode|en|in|out)(\[\d+\])?$"), "west"),
+]
+
 failures = []
 lines = []
 
@@ -244,6 +253,59 @@ def check_pins(macro, block):
     note(f"{signals} signal pins checked against the database's terminals")
 
 
+def port_edge(name):
+    return next((edge for pattern, edge in EDGES if pattern.search(name)), None)
+
+
+def on_edge(points, edge, die, notch):
+    """Whether a pin shape lies inside the L and touches its edge."""
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    if edge == "west":
+        return abs(min(xs) - die[0]) <= TOLERANCE and die[1] <= min(ys) and max(ys) <= die[3]
+    if edge == "south":
+        return abs(min(ys) - die[1]) <= TOLERANCE and die[0] <= min(xs) and max(xs) <= die[2]
+    if edge == "notch":
+        return (abs(max(xs) - notch[0]) <= TOLERANCE and min(xs) >= die[0]
+                and notch[1] <= min(ys) and max(ys) <= notch[3])
+    return False
+
+
+def check_edges(macro):
+    lines.append("")
+    lines.append("Edges")
+    if macro["size"] is None:
+        fail("no SIZE, so the edges are unknown")
+        return
+    die = (0.0, 0.0) + macro["size"]
+    notch = (die[2] / 2, die[3] / 2, die[2], die[3])
+    counts = {}
+    layers = {}
+    for name, pin in sorted(macro["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        edge = port_edge(name)
+        if edge is None:
+            fail(f"signal pin {name} belongs to no interface edge")
+            continue
+        off = [layer for layer, points in pin["shapes"] if not on_edge(points, edge, die, notch)]
+        if off:
+            fail(f"signal pin {name} has shapes on {', '.join(sorted(set(off)))} off its {edge} edge")
+        counts[edge] = counts.get(edge, 0) + 1
+        layers.setdefault(edge, set()).update(layer for layer, _ in pin["shapes"])
+    for edge, text in (("west", "west edge, x = 0: AHB-Lite, clocks, resets and scan"),
+                       ("south", "south edge, y = 0: projected stream"),
+                       ("notch", f"notch's east-facing edge, x = {notch[0]:.3f}: channelizer stream")):
+        note(f"{counts.get(edge, 0):3d} pins on the {text}, on {', '.join(sorted(layers.get(edge, []))) or 'no layer'}")
+
+    on_chip_layer = [name for name, pin in macro["pins"].items() for layer, _ in pin["shapes"] if layer == CHIP_LAYER]
+    on_chip_layer += ["an obstruction" for layer, _ in macro["obstructions"] if layer == CHIP_LAYER]
+    if on_chip_layer:
+        fail(f"{CHIP_LAYER} holds shapes of {', '.join(sorted(set(on_chip_layer))[:5])}")
+    else:
+        note(f"no pin or obstruction on {CHIP_LAYER}")
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -280,6 +342,7 @@ def main():
     check_outline(macros[name], die, notch)
     check_notch(macros[name], notch)
     check_pins(macros[name], block)
+    check_edges(macros[name])
 
     verdict = "FAIL" if failures else "PASS"
     lines.append("")
