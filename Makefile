@@ -10,7 +10,7 @@ CONFIG       := signoff/goshenite.toml
 THREADS      ?= 8
 
 .PHONY: all cases check-cases model-test bench rank2 mutants coverage xprop scan-shift clean \
-        signoff signoff-run final-reports final-scan final-utilization final-regfile
+        signoff signoff-run final-reports final-scan final-utilization final-regfile final-clocks
 
 all: place
 
@@ -82,7 +82,7 @@ signoff:
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT)
 
-final-reports: final-utilization final-regfile final-scan xprop
+final-reports: final-utilization final-regfile final-clocks final-scan xprop views-models
 
 $(FINAL_REPORTS):
 	mkdir -p $@
@@ -97,6 +97,13 @@ final-regfile:
 	  PATHS_STAGE=6_final \
 	  PATHS_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  PATHS_SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+# Clock tree at both corners, with sign-off's parasitics
+final-clocks:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report \
+	  CLOCK_STAGE=6_final \
+	  CLOCK_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
 final-scan: | $(FINAL_REPORTS)
 	$(PYTHON) scripts/scan_shift.py $(FINAL_DB) --out $(FINAL_REPORTS)/scan

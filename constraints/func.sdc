@@ -14,6 +14,11 @@ set_clock_uncertainty -setup 0.2  [get_clocks core_clk]
 set_clock_uncertainty -setup 0.4  [get_clocks fabric_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks {core_clk fabric_clk}]
 
+# Every pin of the clock trees is held to 150 ps, so that the tree builder
+# repeats long clock wires and the SRAMs' access times are those of a sharp
+# clock edge.
+set_max_transition 0.150 -clock_path [get_clocks {core_clk fabric_clk}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
@@ -130,3 +135,18 @@ set async_resets [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 7.5 -ignore_clock_latency -from $async_resets
 # Removal at the synchronizers is covered by their second stage.
 set_false_path -hold -from $async_resets
+
+# ============================================================================
+# core_clk: register-file path group
+# ============================================================================
+
+# The tracker's register file has its own group, so that repair and the
+# reports weigh its reads and writes apart from the MAC loop. Its rows are
+# the flops under tracker.operands (the row clock gates have no Q), and its
+# inputs are the address and write nets that keep the instance's name.
+set regfile_rows   [get_cells -of_objects [get_pins tracker.operands.*/Q]]
+set regfile_inputs [get_nets {tracker.operands.read*_addr* tracker.operands.write*}]
+
+group_path -name regfile -from $regfile_rows
+group_path -name regfile -to $regfile_rows
+group_path -name regfile -through $regfile_inputs

@@ -14,6 +14,9 @@ set_clock_uncertainty -setup 0.2  [get_clocks core_clk]
 set_clock_uncertainty -setup 0.4  [get_clocks fabric_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks {core_clk fabric_clk}]
 
+# Clock pins are held to 150 ps in both modes, as in function mode.
+set_max_transition 0.150 -clock_path [get_clocks {core_clk fabric_clk}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay

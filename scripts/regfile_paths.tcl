@@ -10,11 +10,12 @@ set stage [expr {[info exists ::env(PATHS_STAGE)] ? $::env(PATHS_STAGE) : "3_pla
 
 # A routed stage is timed in function mode against the built tree, with the
 # parasitics that sign-off extracted for each corner (PATHS_SPEF_SLOW and
-# PATHS_SPEF_FAST). The flow's own constraints, which leave the scan
-# controls free, are not read then.
+# PATHS_SPEF_FAST). Earlier stages are timed with the flow's constraints and
+# parasitics estimated from placement. Either way the constraints are read
+# from the project, because they form the register-file group.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$stage.odb
 if {[info exists ::env(PATHS_SPEF_SLOW)]} {
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(RESULTS_DIR)/$stage.odb
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
   set_propagated_clock [all_clocks]
@@ -27,90 +28,20 @@ if {[info exists ::env(PATHS_SPEF_SLOW)]} {
   }
   set parasitics "extracted at sign-off, function mode"
 } else {
-  load_design $stage.odb $stage.sdc
+  set ::clock_tree_built [expr {![string match 3_* $stage]}]
+  read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
 
-# ============================================================================
-# Register-file path group
-# ============================================================================
-
-# The register file's instance path is found from the RTL, by following
-# instantiations from the top module down to module regfile. Synthesis
-# keeps that path at the front of the cells' names, joined by slashes where
-# the hierarchy is kept and by dots in a flat netlist.
-proc module_instances {} {
-  set modules {}
-  foreach file [glob $::env(PROJECT_ROOT)/rtl/*.sv] {
-    set channel [open $file]
-    set text [regsub -all {//[^\n]*} [read $channel] ""]
-    close $channel
-    foreach {all name body} [regexp -all -inline {\mmodule\s+(\w+)(.*?)\mendmodule} $text] {
-      dict set modules $name $body
-    }
-  }
-  set ::module_bodies $modules
-  set children {}
-  dict for {name body} $modules {
-    set found {}
-    foreach {all child instance} [regexp -all -inline {\m(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(} $body] {
-      if {[dict exists $modules $child]} {
-        lappend found $child $instance
-      }
-    }
-    dict set children $name $found
-  }
-  return $children
-}
-
-proc instance_path {children module target} {
-  foreach {child instance} [dict get $children $module] {
-    if {$child eq $target} {
-      return $instance
-    }
-    set below [instance_path $children $child $target]
-    if {$below ne ""} {
-      return $instance.$below
-    }
-  }
-  return ""
-}
-
-set regfile [instance_path [module_instances] $::env(DESIGN_NAME) regfile]
-if {$regfile eq ""} {
-  utl::error FLW 950 "No instance of module regfile under $::env(DESIGN_NAME) in the RTL"
-}
-
-# Writes end at the file's rows, and reads start at a row or, through the
-# bypass and the address decode, at the file's inputs. The group takes
-# paths from or to a row and paths through an input's net.
-set rows {}
-foreach cell [all_registers -cells] {
-  if {[string first "$regfile." [get_full_name $cell]] == 0 ||
-      [string first "[string map {. /} $regfile]/" [get_full_name $cell]] == 0} {
-    lappend rows $cell
-  }
-}
-if {![llength $rows]} {
-  utl::error FLW 952 "No register under $regfile"
-}
-
-set inputs {}
-foreach {all port} [regexp -all -inline {\minput\s+logic\s*(?:\[[^]]*\])?\s*(\w+)} \
-    [dict get $::module_bodies regfile]] {
-  if {$port in {clk scan_en}} continue
-  foreach separator {. /} {
-    lappend inputs {*}[get_nets -quiet "[string map [list . $separator] $regfile]$separator$port*"]
-  }
-}
-if {![llength $inputs]} {
-  utl::error FLW 953 "No input net of $regfile in the netlist"
-}
-
-group_path -name regfile -from $rows
-group_path -name regfile -to $rows
-group_path -name regfile -through $inputs
+# The group is formed in the constraints, from these registers and nets.
+set rows   [get_cells -of_objects [get_pins tracker.operands.*/Q]]
+set inputs [get_nets {tracker.operands.read*_addr* tracker.operands.write*}]
+set regfile tracker.operands
 
 # ============================================================================
 # Slack by corner
