@@ -4,159 +4,733 @@ Goshenite-RFN integration notes
 
 .. sectnum::
 
-Hand-off views
-==============
+Design
+======
 
-The block is delivered as one hard macro, ``goshenite``. ``make views``
-writes its views into ``build/views/`` from the flow's final database
-(``6_final.odb`` and ``6_final.gds`` of the ``base`` variant), and none of
-them is committed. The make variables ``VIEWS_RESULTS`` and ``VIEWS_DB``
-point the target at another results folder or database.
+``goshenite`` is the Goshenite-RFN interference spatial nuller, hardened
+flat in IHP SG13G2 and delivered to the chip as one hard macro. Its outline
+is an L, a rectangle whose north-east quarter is left to the chip for the
+channelizer's corner-turn memory. The block runs ``core_clk`` at 7.5 ns and
+``fabric_clk`` at 15.0 ns, asynchronous to each other. It contains seven
+SRAMs and 30,602 logic cells (run route-4), and every flop is on one of eight scan
+chains. Signals use Metal1 to Metal5, the supply pins are TopMetal1 straps,
+and TopMetal2 belongs to the chip.
 
-The views are listed in the following table.
+The ports and their protocols are specified in the interface document
+(Goshenite-RFN interface, sections Ports and Resets). The floorplan and the
+clocking are derived in the specification (Goshenite-RFN interference
+spatial nuller, sections Floorplan and Clocks, resets and modes).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 44 32
+The figures come from run route-4, which is ``make signoff`` on a clean
+checkout of commit 66f7c36 and ended with SIGNOFF PASS (run record
+route-4). Each table names the report that gave its figures. Some figures
+were read from that run's database, GDS or sign-off parasitics with
+OpenROAD or KLayout outside the flow, and the tables say which. No make
+target writes those.
 
-   * - File
-     - Contents
-     - Made by
-   * - ``goshenite.gds``
-     - layout with the standard cells and SRAMs merged
-     - copy of ``6_final.gds``
-   * - ``goshenite.lef``
-     - abstract: size, L outline, pins, obstructions
-     - ``write_abstract_lef``, cut back to the L, then checked
-   * - ``goshenite_slow.lib``
-     - timing model at the slow corner
-     - ``write_timing_model``, in a session of its own
-   * - ``goshenite_fast.lib``
-     - timing model at the fast corner
-     - ``write_timing_model``, in a session of its own
-   * - ``goshenite_slow.spef``, ``goshenite_fast.spef``
-     - parasitics of every routed net
-     - OpenRCX in the same session as the corner's model
-   * - ``goshenite.v``
-     - netlist without supply pins, fill cells left out
-     - ``write_verilog``
-   * - ``goshenite_power.v``
-     - netlist with ``VDD`` and ``VSS`` on every instance, for LVS
-     - ``write_verilog -include_pwr_gnd``
-   * - ``func.sdc``, ``shift.sdc``
-     - constraints of the two modes
-     - copies of ``constraints/``
+Outline and placement
+=====================
 
-The logs of the openroad sessions and the LEF check go to
-``build/views/logs/``. Each session runs on two threads.
+Outline
+-------
 
-Abstract
---------
+The corners of the L are listed in the following table, counterclockwise
+from the origin, as given by the hand-off LEF of run route-4.
 
-The LEF's ``SIZE`` is the die's bounding box. The L is given as one polygon
-on the ``OVERLAP`` layer, which is the die without its north-east quarter,
-so a placer can put the corner-turn memory into the notch. Metal1 to
-TopMetal1 are obstructed over the block's used area, cut back to the L, so
-the notch holds no obstruction and TopMetal2 is free over the whole block.
-The signal pins lie on Metal2 and Metal3 at the outline's edges, and
-``VDD`` and ``VSS`` are the core grid's TopMetal1 straps. Each signal pin
-carries the gate and diffusion areas of the cell pins on its net
+====== =========== ===========
+Corner x (um)      y (um)
+====== =========== ===========
+1      0.00        0.00
+2      2,045.76    0.00
+3      2,045.76    684.18
+4      1,022.88    684.18
+5      1,022.88    1,368.36
+6      0.00        1,368.36
+====== =========== ===========
+
+The LEF's ``SIZE`` is the bounding box, 2,045.76 x 1,368.36 um. The L is
+one polygon on the ``OVERLAP`` layer with the corners above, and its area
+is 2,099,502 um2.
+
+Notch
+-----
+
+The notch spans x 1,022.88 to 2,045.76 um and y 684.18 to 1,368.36 um.
+The block has no row, cell, wire, grid shape or obstruction in it, and the
+LEF declares none there. The chip may place any cell or macro in the notch
+and route through it on every layer. The chip's placer must honour the
+``OVERLAP`` polygon, or the notch's contents must be placed as fixed,
+because a tool that reads only ``SIZE`` treats the notch as part of the
+block.
+
+The ``s_snap`` pins face into the notch from its west edge (section Signal
+pins). Unless the channelizer's own pins meet them directly, the chip must
+keep a routing channel along that edge for their 71 wires.
+
+Edges and halo
+--------------
+
+The block keeps its cells 10.08 um inside every edge in x and 11.34 um in
+y, along the notch's edges too, so the chip needs no placement halo around
+the block. The chip's shapes must still keep the kit's spacing rules from
+the block's shapes at the edges. The nearest distance from each edge to a
+block shape on each layer is given in the following table, in um, leaving
+out the signal pins, which reach their edges. The distances were read from
+the routed database of run route-4 with OpenROAD, outside the flow.
+
+========= ======= ======= ======= ======= ========== ===========
+Layer     West    South   East    North   Notch west Notch floor
+========= ======= ======= ======= ======= ========== ===========
+cells     10.08   11.34   10.08   11.34   10.08      11.34
+Metal1    10.08   11.12   10.08   11.12   9.10       11.12
+Metal2    0.38    0.74    13.72   31.40   0.38       28.46
+Metal3    0.38    1.16    13.82   31.40   0.38       28.46
+Metal4    0.38    12.92   238.46  33.08   0.38       28.46
+Metal5    0.38    11.03   14.66   11.03   3.74       11.03
+TopMetal1 22.58   10.71   49.18   10.71   9.10       1.64
+========= ======= ======= ======= ======= ========== ===========
+
+The east edge is that of the south-east arm and the north edge that of the
+west half. The notch west edge is the east-facing edge at x = 1,022.88 um,
+and the notch floor is the north edge of the south-east arm at
+y = 684.18 um. The TopMetal1 straps of the south-east arm end 1.64 um below
+the notch floor, which is exactly the kit's minimum TopMetal1 spacing
+(TM1.b), so chip TopMetal1 in the notch may run along the floor itself.
+
+Routing over the block
+----------------------
+
+The LEF obstructs Metal1 to TopMetal1 over the whole L, so the chip routes
+over the block on TopMetal2 only. The obstruction stops 10.08 um short of
+the east edge and 10.71 um short of the north edge, and the block has no
+shape in either band (section Edges and halo).
+
+Signal pins
+===========
+
+The 261 signal pins are listed by interface in the following table. The
+positions are pin centres from the hand-off LEF of run route-4. That LEF
+was built again from the run's database with ``make views`` and is
+identical to the run's own. Bit 0 of every bus lies at its lowest
+coordinate.
+
+====================== ================= === ==== ===== ====== ======================
+Port                   Interface         Dir Bits Edge  Layer  Centres (um)
+====================== ================= === ==== ===== ====== ======================
+``fabric_clk``         clocks and resets in  1    west  Metal3 y 538.02
+``fabric_rst_n``                         in  1    west  Metal3 y 543.48
+``core_rst_n``                           in  1    west  Metal3 y 548.94
+``core_clk``                             in  1    west  Metal3 y 554.40
+``hrdata[31:0]``       AHB-Lite          out 32   west  Metal3 y 31.08 to 200.34
+``hresp``                                out 1    west  Metal3 y 205.38
+``hreadyout``                            out 1    west  Metal3 y 210.84
+``hwdata[31:0]``                         in  32   west  Metal3 y 216.30 to 385.56
+``haddr[11:0]``                          in  12   west  Metal3 y 391.02 to 451.08
+``htrans[1:0]``                          in  2    west  Metal3 y 456.54 to 462.00
+``hwrite``                               in  1    west  Metal3 y 467.46
+``hsize[2:0]``                           in  3    west  Metal3 y 472.92 to 483.42
+``hburst[2:0]``                          in  3    west  Metal3 y 488.88 to 499.80
+``hprot[3:0]``                           in  4    west  Metal3 y 505.26 to 521.64
+``hsel``                                 in  1    west  Metal3 y 527.10
+``hready``                               in  1    west  Metal3 y 532.56
+``scan_mode``          scan              in  1    west  Metal3 y 559.86
+``scan_en``                              in  1    west  Metal3 y 565.32
+``scan_in[7:0]``                         in  8    west  Metal3 y 570.78 to 609.00
+``scan_out[7:0]``                        out 8    west  Metal3 y 614.46 to 652.68
+``m_proj_tvalid``      projected stream  out 1    south Metal2 x 311.04
+``m_proj_tready``                        in  1    south Metal2 x 316.80
+``m_proj_tdata[63:0]``                   out 64   south Metal2 x 322.08 to 662.40
+``m_proj_tuser[7:0]``                    out 8    south Metal2 x 668.16 to 705.60
+``m_proj_tlast``                         out 1    south Metal2 x 711.36
+``s_snap_tvalid``      snapshot stream   in  1    notch Metal3 y 715.26
+``s_snap_tready``                        out 1    notch Metal3 y 724.08
+``s_snap_tdata[63:0]``                   in  64   notch Metal3 y 732.90 to 1,292.34
+``s_snap_tuser[3:0]``                    in  4    notch Metal3 y 1,301.16 to 1,328.04
+``s_snap_tlast``                         in  1    notch Metal3 y 1,336.86
+====================== ================= === ==== ===== ====== ======================
+
+Each pin is a rectangle 0.2 um wide that reaches 1.0 um in from its edge
+(x 0 to 1 um on the west edge, y 0 to 1 um on the south edge and
+x 1,021.88 to 1,022.88 um on the notch). The pins lie on the routing
+tracks, 5.04 or 5.46 um apart on the west edge (115 pins), 5.28 or
+5.76 um on the south edge (75) and 8.82 or 9.24 um on the notch (71).
+
+Every pin carries the gate and diffusion area of the cell pins on its net
 (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so the chip's antenna check
-sees the gates and port buffers behind it.
+sees what lies behind it. ``hburst`` and ``hprot`` reach no cell, because
+the slave ignores them. Every other port meets a buffer first.
 
-The LEF is checked against the database before it is written
-(``scripts/check_lef.py``). The check fails when the ``OVERLAP`` geometry
-differs from the die minus the notch, when any obstruction or pin reaches
-into the notch, when a terminal of the database has no pin, or when a
-supply pin lies off TopMetal1.
+Power
+=====
 
-Timing models and parasitics
-----------------------------
+Supply pins
+-----------
 
-Each corner is written in an openroad session that loads that corner
-alone, because with both corners loaded the fast model would take the slow
-corner's clock latency. The session reads the corner's standard-cell and
-SRAM Liberty, extracts the routed nets with OpenRCX and the platform's
-rules, writes the SPEF and reads it back, and then reads ``func.sdc`` with
-the clock tree marked as built.
+The supply pins ``VDD`` and ``VSS`` are the core grid's TopMetal1 straps,
+which run north to south. They are listed in the following table, from the
+hand-off LEF of run route-4. Every strap is 2.20 um wide, the straps of one
+net repeat every 75.60 um, and each ``VDD`` strap lies 4.00 um east of a
+``VSS`` strap, edge to edge.
 
-The corners are given in the following table.
+==== ====== ================ ======================== ===============================
+Net  Straps Part of the L    Left edges, x (um)       Extent in y (um)
+==== ====== ================ ======================== ===============================
+VSS  14     west half        22.58 to 1,005.38        10.71 to 1,357.24 (three to
+                                                      1,357.65)
+VSS  13     south-east arm   1,080.98 to 1,988.18     10.71 to 682.54
+VDD  14     west half        28.78 to 1,011.58        11.12 to 1,357.24
+VDD  13     south-east arm   1,087.18 to 1,994.38     11.12 to 682.54
+==== ====== ================ ======================== ===============================
 
-====== ============================ ============================
-Corner Standard cells               SRAMs
-====== ============================ ============================
-slow   1.08 V, 125 C                1.08 V, 125 C
-fast   1.32 V, -40 C                1.32 V, -55 C
-====== ============================ ============================
+Below the straps the block has Metal1 rails under the standard-cell rows
+and Metal5 stripes over each SRAM, joined to the SRAM's Metal4 supply pins
+and to TopMetal1. The nominal supply is 1.20 V. The slow corner is 1.08 V
+and 125 C, and the fast corner 1.32 V and -40 C.
 
-The kit characterizes its fast SRAM views at -55 C only, which is the
-nearest to the standard cells' -40 C.
+TopMetal2 over the block
+------------------------
 
-The models describe function mode, with ``scan_mode`` and ``scan_en`` held
-low. Their clock arcs give the tree's insertion delay from the clock port
-to the registers, with no source latency. The driving cell that
-``func.sdc`` puts on every input is left out while the models are written,
-because its delay would otherwise be counted into every arc and the chip's
-timing adds the real driver. The models hold no on-chip variation, so the
-chip's derates apply to them as to any cell. ``VDD`` and ``VSS`` are
-``pg_pin`` entries.
+The block draws nothing on TopVia2 or TopMetal2. The GDS of run route-4
+holds no shape on either layer, as read with KLayout outside the flow. The
+chip's grid should land on every strap from TopMetal2, with stripes that
+cross the straps and a TopVia2 array at each crossing.
 
-The platform's extraction rules hold a single nominal model, so both SPEF
-files come from the same extraction. Sign-off times the block with its own
-extraction at each corner, so the models' figures can differ slightly from
-the figures in the README.
+The chip's TopMetal2 must meet the kit's layout rules for that layer
+(SG13G2 layout rules, section 5.25). The rules that a power grid meets
+most often are given in the following table.
+
+====== ============================================================= =======
+Rule   Requirement                                                   Value
+====== ============================================================= =======
+TM2.a  minimum width                                                 2.00 um
+TM2.b  minimum space                                                 2.00 um
+TM2.bR minimum space between two lines that run side by side for     5.00 um
+       more than 50.0 um, where at least one is wider than 5.0 um
+====== ============================================================= =======
+
+TM2.bR applies to power stripes and rings as to any other line. It is one
+of the kit's recommended rules, which its KLayout deck checks only when
+the recommended rules are switched on, so the chip's DRC run must switch
+them on.
+
+Static IR drop
+--------------
+
+The specification limits static IR drop to 3% of the supply on each rail,
+for the block and the chip's grid together. The block's share is its drop
+from the TopMetal1 pins to the cells. It is given in the following table,
+from sign-off's ir check of run route-4, with the workload's power at
+1.20 V and every TopMetal1 pin held at the ideal supply.
+
+==== ======= ===== ===================================================== ===============
+Rail Drop    Share Worst point                                           Left to the chip
+==== ======= ===== ===================================================== ===============
+VDD  2.45 mV 0.20% ``clkbuf_6_53_0_core_clk_regs`` at (284.4, 664.8) um  2.79%, 33.5 mV
+VSS  1.80 mV 0.15% ``delaybuf_44_core_clk`` at (902.2, 819.9) um         2.84%, 34.1 mV
+==== ======= ===== ===================================================== ===============
+
+The analysis holds each strap at the supply over its whole length. The
+drop along the TopMetal1 straps between the chip's TopVia2 landings, and
+in TopVia2 itself, is therefore part of the chip's share.
+
+Power on the workload
+---------------------
+
+The power on the testbench's workload run (``case=workload``, 229.7 us at
+the function periods) is given in the following table, from sign-off's
+power check of run route-4. It is the mean over the run, in function mode
+at the typical corner (1.20 V, 25 C). The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+=============================== ===========
+Group                           Power (mW)
+=============================== ===========
+clock network                   20.72
+flops                           13.35
+combinational logic             4.53
+SRAM macros                     10.34
+total                           48.94
+of which leakage                0.01
+=============================== ===========
+
+The total draws a mean current of 40.8 mA from the 1.20 V supply.
+
+Metal density
+-------------
+
+The block carries no metal fill. Its drawn density over the L is given in
+the following table beside the kit's minimum global density. The densities
+were read from the GDS of run route-4 with KLayout outside the flow, and
+sign-off did not check density.
+
+========= ================== ===================
+Layer     Density over the L Kit minimum (rule)
+========= ================== ===================
+Metal1    25.4%              35% (M1.j)
+Metal2    12.4%              35% (M2.j)
+Metal3    15.5%              35% (M3.j)
+Metal4    11.5%              35% (M4.j)
+Metal5    9.3%               35% (M5.j)
+TopMetal1 5.8%               25% (TM1.c)
+========= ================== ===================
+
+Every layer lies below the kit's minimum, so the chip's fill must cover
+the block. A fill step that reads only the LEF will find Metal1 to
+TopMetal1 obstructed over the L and must be run on the merged layout
+instead.
+
+Clocks
+======
+
+Periods and uncertainty
+-----------------------
+
+The clocks are listed in the following table. They are asynchronous, and
+the block needs no phase relation between them.
+
+============ ================ ============= ================= ================
+Clock port   Function period  Shift period  Setup uncertainty Hold uncertainty
+============ ================ ============= ================= ================
+core_clk     7.5 ns           40 ns         0.20 ns           0.05 ns
+fabric_clk   15.0 ns          40 ns         0.40 ns           0.05 ns
+============ ================ ============= ================= ================
+
+The block was closed with these uncertainties. Run route-4 met setup with
++0.013 ns at the slow corner, so the jitter of the chip's ``core_clk``
+must stay within the 0.20 ns setup uncertainty.
+
+Insertion delay
+---------------
+
+The insertion delay from each clock port to the block's clock pins is
+given in the following table, in ns. The mean over the flops is sign-off's
+clock arrival of run route-4, from which every port budget counts (section
+Port timing). The minimum and maximum were read from the same run's
+sign-off parasitics with OpenROAD, outside the flow. Every value lies
+midway between the early and the late arrival, with the constraints'
+``sg13g2_buf_4`` driving the clock port.
+
+========== ===== ===== ======== ========= ======== ======== ========= ========
+Clock      Sinks Count Slow min Slow mean Slow max Fast min Fast mean Fast max
+========== ===== ===== ======== ========= ======== ======== ========= ========
+core_clk   flops 3,994 2.125    2.422     2.938    0.963    1.093     1.361
+core_clk   SRAMs 7     2.704    2.970     3.404    1.229    1.353     1.560
+fabric_clk flops 72    0.481    0.499     0.511    0.202    0.219     0.230
+========== ===== ===== ======== ========= ======== ======== ========= ========
+
+The driver's own delay is part of these figures. Read in the same way
+without it, the mean is 0.075 ns lower for ``core_clk`` and 0.123 ns lower
+for ``fabric_clk`` at the slow corner, and 0.027 ns and 0.040 ns lower at
+the fast corner. The chip's tree should deliver each clock to the block's
+pin earlier than to its own registers at the block's ports by the mean
+insertion delay, so that both ends of every port path are clocked at the
+same time.
+
+Resets
+======
+
+The resets are listed in the following table. The minimum low times are
+those of the interface document (Goshenite-RFN interface, section Resets),
+which also gives the effect of each reset at the ports.
+
+============== ========== ================ ===========================================
+Reset          Domain     Minimum low time Ports after release
+============== ========== ================ ===========================================
+core_rst_n     core_clk   60 ns            ``s_snap_tready`` low until two core cycles
+                                           after release, AHB accesses end with ERROR
+                                           until the fabric side has seen the release,
+                                           and subspace accesses wait for the
+                                           256-cycle fill
+fabric_rst_n   fabric_clk 30 ns            AHB slave listens from the third rising edge
+                                           of ``fabric_clk`` after release
+============== ========== ================ ===========================================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock domain, so its release may come at any
+time. The block needs no reset order. Either reset can be asserted and
+released alone, and at power-up the chip asserts both for at least 60 ns
+and releases them in either order. Both clocks must run while a reset is
+asserted, because the minimum lengths count ``fabric_clk`` cycles and the
+testbench applies every reset with both clocks running. A low pulse
+shorter than the minimum is not allowed, so the reset source must be free
+of glitches. The testbench covers each reset alone, in traffic and at each
+cycle of a transfer between the clocks, and both together from a random
+start state (Goshenite-RFN verification plan, section Sequences).
+
+With ``scan_mode`` high the synchronizers are bypassed and the reset pins
+drive the flops directly. Both resets must then be held high while the
+chains shift.
+
+Port timing
+===========
+
+The budgets of the block's constraints are given in the following table,
+in ns. Both kinds of delay count from the mean clock arrival at the
+block's flops (section Insertion delay), not from the clock port. An
+input delay is the time that the chip may take from the clock edge at its
+launching register, clocked at that mean arrival, to the block's pin. An
+output delay is the time that the chip needs from the pin to its capturing
+register, setup included. Every minimum delay is 0, so the chip must hold
+its inputs to the block until the mean arrival, and the block's outputs
+change no earlier than that. The reasons for the budgets are given in the
+specification (Goshenite-RFN interference spatial nuller, section
+Budgets).
+
+================== =================================== ========== ==== =====
+Interface          Ports                               Clock      func shift
+================== =================================== ========== ==== =====
+snapshot stream    ``s_snap_*``                        core_clk   3.0  3.0
+projected stream   ``m_proj_*``                        core_clk   4.1  4.1
+AHB-Lite           ``h*``                              fabric_clk 6.8  6.8
+scan chains 0 to 6 ``scan_in[6:0]``, ``scan_out[6:0]`` core_clk   3.0  10.0
+scan chain 7       ``scan_in[7]``, ``scan_out[7]``     fabric_clk 3.0  10.0
+================== =================================== ========== ==== =====
+
+Each budget applies to the inputs and to the outputs of its interface
+alike. The constraints drive every input with ``sg13g2_buf_4`` and load
+every port with 10 fF. The resets have no clock relation and are bounded
+inside the block by a 7.5 ns maximum delay from the pin. ``scan_mode`` and
+``scan_en`` are constant in each mode and are not timed.
+
+The registers behind the ports lie close to the mean arrival, so the
+budgets hold at each of them. The largest distance of a port register from
+the mean is given in the following table, from sign-off's clocks check of
+run route-4, against sign-off's window of 0.5 ns.
+
+============ ============== ============ ============ ============
+Clock        Port registers Slow (ns)    Typical (ns) Fast (ns)
+============ ============== ============ ============ ============
+core_clk     238            0.414        0.257        0.180
+fabric_clk   65             0.017        0.017        0.017
+============ ============== ============ ============ ============
+
+With these budgets the worst output path had +1.83 ns of setup slack at
+the slow corner (``m_proj_tuser[0]``) and +0.17 ns of hold slack at the
+fast corner (``hresp``) in run route-4.
+
+Scan
+====
+
+The block has the two modes given in the following table. The chip must
+hold ``scan_mode`` and ``scan_en`` low in function mode.
+
+====== =========== ========= ========== ============ ===============================
+Mode   scan_mode   scan_en   core_clk   fabric_clk   Use
+====== =========== ========= ========== ============ ===============================
+func   0           0         7.5 ns     15.0 ns      normal operation
+shift  1           1         40 ns      40 ns        loading and unloading chains
+====== =========== ========= ========== ============ ===============================
+
+``scan_en`` selects the scan input of every scan flop and opens every
+clock gate through its test input. ``scan_mode`` bypasses the reset
+synchronizers (section Resets).
+
+The chains are listed in the following table, from the scan shift
+simulation of the final reports of run route-4, which shifted a pattern
+through every chain of the routed database.
+
+===== ================= ================== ========== =====
+Chain Input             Output             Clock      Flops
+===== ================= ================== ========== =====
+0     ``scan_in[0]``    ``scan_out[0]``    core_clk   570
+1     ``scan_in[1]``    ``scan_out[1]``    core_clk   571
+2     ``scan_in[2]``    ``scan_out[2]``    core_clk   570
+3     ``scan_in[3]``    ``scan_out[3]``    core_clk   571
+4     ``scan_in[4]``    ``scan_out[4]``    core_clk   570
+5     ``scan_in[5]``    ``scan_out[5]``    core_clk   571
+6     ``scan_in[6]``    ``scan_out[6]``    core_clk   571
+7     ``scan_in[7]``    ``scan_out[7]``    fabric_clk 72
+===== ================= ================== ========== =====
+
+A full load takes 571 shift cycles (22.84 us at 40 ns), and the pattern of
+chain 7 is padded to that length. No chain inverts, so ``scan_out[n]``
+shows the bit that entered ``scan_in[n]`` one chain length earlier. No
+chain crosses between the clocks, so both clocks can shift together. Each
+scan port has its own buffer at the pin.
+
+Timing models and constraints
+=============================
 
 Constraints
 -----------
 
-``func.sdc`` and ``shift.sdc`` give the block's port budgets. An input
-delay is the time that the chip may take from the clock edge to the
-block's pin, and an output delay is the time that the chip needs from the
-pin to its capturing register. Both count from the mean clock arrival at
-the block's registers. The chip's own SDC must hold ``scan_mode`` and
-``scan_en`` low in function mode and run both clocks at 40 ns in shift
-mode, as the two files do.
+``make views`` writes the hand-off constraints from the sign-off
+constraints of each mode, one file for each mode and corner
+(``func_slow.sdc``, ``func_fast.sdc``, ``shift_slow.sdc`` and
+``shift_fast.sdc``). Each reads in a plain STA session on ``goshenite.v``
+with the corner's Liberty and SPEF, and needs neither the sign-off tool nor
+the layout database.
 
-The files name the block's ports and leaf pins, so they are read on the
-block alone (``goshenite.v`` with the corner's SPEF), never inside the
-chip's hierarchy. Both source the sign-off tool's helper
-(``/opt/signoff/sdc.tcl``). They must be read with parasitics loaded and
-after ``set ::clock_tree_built 1``, because the mean arrival is measured on
-the built tree. Read earlier, the delays count from the clock port.
+The sign-off constraints count every port delay from a reference register
+that the sign-off tool picks on the built tree. In the hand-off files the
+clocks are propagated and every port delay is a number that counts from the
+clock port. The mean clock arrival at the block's registers is added to
+every input delay and taken from every output delay, so each budget still
+counts from the mean arrival. That arrival differs by 1.3 ns between the
+corners, and an SDC file holds one delay for each port and clock, so each
+corner has a file of its own. The mean arrivals of run route-4 are given in
+the following table. They are the same in both modes, and each file states
+its own in a comment.
 
-Outline and supplies
-====================
+========== ========= =========
+Clock      Slow (ns) Fast (ns)
+========== ========= =========
+core_clk   2.422     1.093
+fabric_clk 0.499     0.219
+========== ========= =========
 
-The outline is an L. The north-east quarter of the bounding box is left
-free for the channelizer's corner-turn memory and holds no rows, cells,
-wires or grid. The LEF describes the L with an overlap obstruction. The
-supplies ``VDD`` and ``VSS`` are pins on TopMetal1, and the block draws
-nothing on TopMetal2, which stays with the chip. The chip's grid connects
-to the TopMetal1 straps from TopMetal2.
+For example, ``func_slow.sdc`` gives the ``s_snap`` inputs a maximum input
+delay of 5.422 ns (the 3.0 ns budget after 2.422 ns) and ``s_snap_tready``
+a maximum output delay of 0.578 ns. The minimum delays are the mean arrival
+itself for inputs and its negative for outputs. The uncertainties, derates,
+clock slew limit, case analysis, driving cells, loads, crossing and reset
+exceptions and the ``regfile`` path group are those of the sign-off
+constraints, copied with their comments.
 
-Static IR drop is limited to 3% of the supply for the whole chip. The
-block's own drop, from its TopMetal1 pins, must therefore leave room for
-the drop of the chip's grid above it, and the block's figure is given in
-the README.
+The resets have no input delay in the sign-off constraints, because only
+their 7.5 ns bound times them, and OpenSTA's ``check_setup`` reports such
+an input as missing its input delay. The hand-off files give each reset an input
+delay of 0 on the clock of most of the registers that it reaches
+(``core_rst_n`` on ``core_clk``, ``fabric_rst_n`` on ``fabric_clk``). The
+bound and the hold exception still decide every path from a reset.
 
-Clocks and resets
-=================
+Each file is read alone in a fresh OpenSTA session before ``make views``
+keeps it (``scripts/check_views_sdc.py``). The check fails on any warning
+while the Liberty, netlist, SPEF or constraints are read, so on every name
+that matches nothing, and on any line of ``check_setup -verbose``. It then
+measures the mean arrival again in that session and fails where a port
+delay, counted back from it, lies more than 5 ps from the budget that
+OpenSTA reads from the sign-off constraints. Every other command must equal
+the sign-off constraints as OpenSTA reads them. On the database of run
+route-4 the four files passed, with at most 1.3 ps between a budget and
+the sign-off constraints' budget. A copy of ``func_slow.sdc`` with a
+misspelt port, the ``m_proj_tready`` budget counted from the clock port and
+``fabric_clk`` left ideal fails the check (``tests/cases/views_sdc_bad``).
 
-``core_clk`` and ``fabric_clk`` are asynchronous and need no phase
-relation. Each reset is asserted asynchronously and may be released at any
-time, because it is released through a synchronizer inside the block. The
-minimum low times and the effect of each reset are given in the interface
-document (Goshenite-RFN interface, section Resets).
+Sign-off counts each budget from its reference register's arrival, derated
+like every clock path, and not from the mean itself. On the same layout its
+``core_clk`` input paths therefore have 0.137 ns less slack and its output
+paths 0.137 ns more than the hand-off constraints give at the slow corner,
+and 0.056 ns at the fast corner (section Models against sign-off). For
+``fabric_clk`` the difference is 0.025 ns at the slow corner. The hand-off
+constraints keep the budgets as specified.
 
-Both streams register their outputs and land their inputs in flops, so the
-block can abut the channelizer with the 3.0 ns budget on ``s_snap`` and
-drive ``m_proj`` across the die with 4.1 ns.
+Parasitics
+----------
 
-Test
-====
+The platform's extraction rules are nominal. The slow SPEF has every
+capacitance of the nominal extraction scaled by 1.12 and the fast SPEF by
+0.88, which is how sign-off derives its corners from the same rules. The
+views' parasitics of run route-4 equal sign-off's, as compared on 5,000
+nets at each corner outside the flow.
 
-``scan_mode`` and ``scan_en`` are tied low in function. In ``shift`` mode
-both clocks run at 40 ns. Chains 0 to 6 hold the ``core_clk`` flops and
-chain 7 the ``fabric_clk`` flops. In the layout of run route-3 the core
-chains hold 570 or 571 flops and the fabric chain 72, so a full load takes
-571 shift cycles. Each scan port has its own buffer in the block.
+Timing models
+-------------
+
+``goshenite_slow.lib`` and ``goshenite_fast.lib`` are written by
+``write_timing_model`` from the routed database with the corner's SPEF and
+``func_<corner>.sdc``, one corner in each OpenROAD session. They describe
+function mode only. The driving cell is left out while a model is written,
+because the chip's timing adds its own driver, and the clock arcs carry the
+tree's insertion delay from the clock pin inward.
+
+``write_timing_model`` sets the derates aside, and a chip's derates never
+reach a setup or hold arc. Written as they are, the input arcs left out the
+block's 5% on-chip variation and were 0.28 ns optimistic on ``s_snap``
+at the slow corner. Every setup and hold arc is therefore measured again on
+the derated block, in the way the tool measures it (data delay less the
+capture clock's delay plus the library's margin), and written into the
+model. The chip must not derate these check arcs again. The clock-to-output
+arcs are delays, which the chip derates like those of any cell.
+
+The arcs of each model are given in the following table. A model is kept
+only once every port of ``goshenite.v`` is one of its pins with its
+direction and these arcs (``scripts/check_views_lib.py``). The unread
+inputs and constant outputs are those listed in the sign-off configuration.
+
+================================== ===== =========================================
+Ports                              Count Arcs
+================================== ===== =========================================
+``core_clk``, ``fabric_clk``       2     clock, minimum and maximum tree path
+data inputs                        120   setup and hold to their clock
+``core_rst_n``, ``fabric_rst_n``   2     setup to each clock that they reach
+outputs                            112   clock to output, tables on load
+``scan_mode``, ``scan_en``         2     none, constant in function mode
+unread inputs, constant outputs    23    none
+``VDD``, ``VSS``                   2     ``pg_pin``
+================================== ===== =========================================
+
+Models against sign-off
+-----------------------
+
+The models' worst port paths are compared with sign-off of the same layout
+in the following two tables, for run route-4. Each model is timed as the
+only cell of a top level with the block's ports, under the commands of
+``func_<corner>.sdc`` that name ports and clocks only. The flat column is
+``goshenite.v`` with the corner's SPEF and the whole hand-off file in
+OpenSTA. The sign-off column is the worst slack that sign-off recorded at
+each interface. Sign-off keeps only the worst path of each endpoint, so an
+interface whose inputs never set an endpoint's worst path has no figure
+there (n/r). The model figures are estimates, because the model is an
+abstract of the block. The tables come from ``make views-models``
+(``scripts/views_models.py``) and all slacks are in ns.
+
+The slow corner is given in the following table.
+
+================== === ===== ======== ===== ===== ================ ============
+Interface          Dir Check Sign-off Flat  Model Model - sign-off Model - flat
+================== === ===== ======== ===== ===== ================ ============
+channelizer stream in  setup 0.289    0.426 0.418 +0.129           -0.007
+channelizer stream in  hold  0.564    0.671 0.674 +0.110           +0.003
+channelizer stream out setup 2.610    2.473 2.515 -0.095           +0.041
+channelizer stream out hold  1.329    1.223 1.185 -0.144           -0.037
+projected stream   in  setup 0.620    0.756 0.740 +0.121           -0.016
+projected stream   in  hold  n/r      1.002 1.018 n/r              +0.017
+projected stream   out setup 1.835    1.698 1.739 -0.095           +0.041
+projected stream   out hold  0.596    0.489 0.452 -0.144           -0.037
+AHB-Lite           in  setup 5.624    5.649 5.627 +0.003           -0.022
+AHB-Lite           in  hold  0.428    0.454 0.476 +0.048           +0.023
+AHB-Lite           out setup 6.956    6.932 6.991 +0.035           +0.059
+AHB-Lite           out hold  0.528    0.503 0.450 -0.079           -0.053
+scan               in  setup 2.309    2.446 2.437 +0.128           -0.009
+scan               in  hold  0.455    0.481 0.520 +0.065           +0.039
+scan               out setup 2.520    2.383 2.425 -0.095           +0.041
+scan               out hold  0.652    0.627 0.574 -0.078           -0.053
+resets             in  setup 6.950    6.950 6.982 +0.032           +0.032
+================== === ===== ======== ===== ===== ================ ============
+
+The fast corner is given in the following table.
+
+================== === ===== ======== ===== ===== ================ ============
+Interface          Dir Check Sign-off Flat  Model Model - sign-off Model - flat
+================== === ===== ======== ===== ===== ================ ============
+channelizer stream in  setup 2.749    2.805 2.802 +0.053           -0.003
+channelizer stream in  hold  0.159    0.212 0.219 +0.060           +0.007
+channelizer stream out setup 3.716    3.659 3.672 -0.044           +0.012
+channelizer stream out hold  0.429    0.376 0.365 -0.064           -0.011
+projected stream   in  setup 2.186    2.242 2.236 +0.051           -0.005
+projected stream   in  hold  n/r      0.356 0.362 n/r              +0.006
+projected stream   out setup 2.649    2.593 2.605 -0.044           +0.012
+projected stream   out hold  0.203    0.150 0.139 -0.064           -0.011
+AHB-Lite           in  setup 6.932    6.942 6.936 +0.005           -0.006
+AHB-Lite           in  hold  0.134    0.146 0.152 +0.018           +0.006
+AHB-Lite           out setup 7.473    7.462 7.478 +0.005           +0.015
+AHB-Lite           out hold  0.174    0.162 0.148 -0.025           -0.014
+scan               in  setup 3.540    3.596 3.594 +0.054           -0.002
+scan               in  hold  0.123    0.134 0.144 +0.021           +0.009
+scan               out setup 3.616    3.560 3.572 -0.044           +0.012
+scan               out hold  0.212    0.200 0.187 -0.025           -0.014
+resets             in  setup 7.289    7.289 7.297 +0.008           +0.008
+================== === ===== ======== ===== ===== ================ ============
+
+Against the flat netlist the models are within 0.04 ns on every input at
+the slow corner and within 0.015 ns on every port at the fast corner. At
+the slow corner the clock-to-output arcs are up to 0.06 ns optimistic for
+setup and 0.05 ns pessimistic for hold, because a model is written with an
+ideal edge on its clock pin, where the first clock buffer behind a driver
+like ``sg13g2_buf_4`` is about 0.04 ns slower. The differences against
+sign-off also hold the offset between the mean arrival and sign-off's
+reference register (section Constraints). The largest optimism against
+sign-off, 0.129 ns on the channelizer inputs at the slow corner, comes from
+that offset and not from the model.
+
+The following is not covered by the views.
+
+* Scan shift mode has no model, and ``scan_mode`` and ``scan_en`` carry
+  no arcs. A chip that times shift mode times the block flat with
+  ``shift_<corner>.sdc``.
+* The kit characterizes its fast SRAM views at -55 C, against -40 C for
+  the standard cells, so the fast model and fast constraints rest on that
+  mismatch.
+* The comparison above is made by ``make views-models``, with
+  ``VIEWS_SIGNOFF`` naming a sign-off output of the same layout. ``make
+  views`` does not run it, because sign-off runs after the views.
+
+Hand-off views
+==============
+
+The views are listed in the following table. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``goshenite.gds``
+     - layout, with the standard cells and SRAMs merged
+   * - ``goshenite.lef``
+     - abstract with the L, the pins and the obstructions
+   * - ``goshenite_slow.lib``, ``goshenite_fast.lib``
+     - timing models (section Timing models and constraints)
+   * - ``goshenite_slow.spef``, ``goshenite_fast.spef``
+     - parasitics of every routed net
+   * - ``goshenite.v``
+     - netlist without supply pins or fill cells
+   * - ``goshenite_power.v``
+     - netlist with ``VDD`` and ``VSS`` on every instance, for LVS
+   * - ``*.sdc``
+     - constraints of the modes ``func`` and ``shift``
+
+``make views`` writes them from the flow's final database and GDS
+(``6_final.odb`` and ``6_final.gds``), with the logs of its sessions in
+``logs/`` beside them, and ``make signoff`` runs it after the repair
+stage. A single view is rebuilt by naming its file, for
+example ``make build/views/goshenite.lef``. The LEF is kept only once it
+has passed its check against the database (``scripts/check_lef.py``),
+which compares the outline, the notch, the pins and the supply layer.
+
+The make variables of the target are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Variable
+     - Default
+     - Use
+   * - ``VIEWS_RESULTS``
+     - results folder of ``FLOW_VARIANT`` (``base``)
+     - folder that holds the final database and GDS
+   * - ``VIEWS_DB``
+     - ``$(VIEWS_RESULTS)/6_final.odb``
+     - database that the views are written from
+   * - ``VIEWS_GDS``
+     - ``$(VIEWS_RESULTS)/6_final.gds``
+     - layout that is copied
+   * - ``VIEWS_DIR``
+     - ``build/views``
+     - output folder
+   * - ``VIEWS_THREADS``
+     - 2
+     - threads of each OpenROAD session
+   * - ``VIEWS_PARASITICS``
+     - ``extract``
+     - ``placement`` for a trial on a database that is not routed yet
+
+The views of another build are written into a folder of their own, for
+example with
+``make views VIEWS_RESULTS=/path/to/results VIEWS_DIR=build/views-trial``.
+
+Open points
+===========
+
+The following points were not established, or were found short, for the
+figures of run route-4.
+
+* The minimum and maximum insertion delays, the edge distances, the
+  absence of TopMetal2 and the metal densities were read outside the flow,
+  and no make target reproduces them.
+* The block carries no metal fill, every metal layer lies below the kit's
+  minimum global density over the L, and sign-off did not check density.
+* The block draws no TopMetal2, so it cannot break TM2.bR, but the rule is
+  not checked by default and must be checked on the chip's grid.
+* The static IR drop assumes ideal straps along their whole length and the
+  typical corner's power. No power or IR figure exists at the fast corner.
+* Power leaves out glitches, because the activity comes from a simulation
+  without cell delays.
+* No capture mode is constrained. ``scan_en`` is constant in both modes,
+  so its fan-out to every scan flop and clock gate is not timed, and a
+  test that switches it must allow for that.
+* The kit's extra DRC rules were not run on the block, and the SRAMs are
+  the kit's black boxes in the block's DRC and LVS.
