@@ -97,14 +97,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 # Clock tree
 # ============================================================================
 
-# The Liberty fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-
-# Port budgets follow the built tree, so the constraints are read again
-# after the tree and timing is repaired there.
+# The arm's trunks and the tree's clustering and buffers are set before
+# the tree is built. Port budgets follow the built tree, so the constraints
+# are read again after it and timing is repaired there.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
 # Detailed routing and sign-off extraction took up to 0.08 ns of hold and
 # 0.4 ns of setup from the slack at global route, so both are repaired

@@ -1,19 +1,254 @@
 # ============================================================================
 # cts.tcl
-# Port budgets against the built tree, then repair
+# Clock trunks, SRAM clock drivers and tree settings
 # ============================================================================
 
-# The port delays count from the mean clock arrival at the registers, which
-# only exists once the tree is built, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+source $::env(FLOW_DIR)/geometry.tcl
 
-estimate_parasitics -placement
-repair_timing_helper
+set block [ord::get_db_block]
+set dbu   [::geometry::dbu]
 
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+# ============================================================================
+# Tree settings
+# ============================================================================
 
-# Tree and repair buffers join the supply nets.
-global_connect
+# The flops of the arm sit in pin bands two to six rows tall along the
+# strips, and a leaf of eight must keep its wire short enough for 150 ps at
+# the slow corner, so clusters are at most 50 um across. Branches get a
+# buffer every 100 um of wire.
+set_cts_config -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 100 -buf_list sg13g2_buf_16 \
+  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16
+
+# ============================================================================
+# Geometry
+# ============================================================================
+
+proc box_um {inst} {
+  set box [$inst getBBox]
+  set dbu [::geometry::dbu]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+               [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+proc pin_um {iterm} {
+  set dbu [::geometry::dbu]
+  lassign [$iterm getAvgXY] -> x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc inside {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+# A channel runs between the pin edges of two facing strips.
+proc channel_box {upper lower} {
+  lassign [box_um [::geometry::macro $upper]] -> upper_y0 upper_x1
+  lassign [box_um [::geometry::macro $lower]] lower_x0 -> lower_x1 lower_y1
+  return [list $lower_x0 $lower_y1 [expr {max($upper_x1, $lower_x1)}] $upper_y0]
+}
+
+lassign [::geometry::die] die_w die_h
+lassign [::geometry::core_notch] notch_x0 notch_y0
+lassign [box_um [::geometry::macro cov_ram1]] -> -> cov_x1 cov_y1
+
+set regions [dict create \
+  arm_channel_1 [channel_box snap_ram0 snap_ram1] \
+  arm_channel_2 [channel_box snap_ram2 snap_ram3] \
+  arm_column    [list 0.0 $notch_y0 $notch_x0 $die_h] \
+  south_east    [list $notch_x0 0.0 $die_w $notch_y0]]
+
+# ============================================================================
+# Clock buffers placed by script
+# ============================================================================
+
+# A buffer at (X, Y) um, fed from net FROM, driving the pins SINKS on a net
+# of its own
+proc clock_buffer {name x y from sinks {cell sg13g2_buf_16}} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [::geometry::to_dbu $x] [::geometry::to_dbu $y]
+  $inst setPlacementStatus PLACED
+
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $from
+  [$inst findITerm X] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  utl::info FLW 962 [format "%s at (%.1f, %.1f) drives %d sinks" $name $x $y [llength $sinks]]
+  return $inst
+}
+
+proc inputs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# The tree builder centres a tree's root on its sinks and joins the driver
+# to it by wire alone. That wire ran 925 um from the port's buffer at
+# 0.32 ns of slew, and 700 um from the step gate's. A chain with a buffer
+# every 300 um at most takes the driver DRIVER to the centre of its sinks.
+proc chain_to_centre {driver} {
+  set net [[$driver findITerm X] getNet]
+  set sinks [inputs $net]
+  set x_min Inf
+  set y_min Inf
+  set x_max -Inf
+  set y_max -Inf
+  foreach iterm $sinks {
+    lassign [pin_um $iterm] x y
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  lassign [pin_um [$driver findITerm X]] x_start y_start
+  set x_centre [expr {($x_min + $x_max) / 2.0}]
+  set y_centre [expr {($y_min + $y_max) / 2.0}]
+  set steps [expr {int(ceil((abs($x_centre - $x_start) + abs($y_centre - $y_start)) / 300.0))}]
+
+  set feed $net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set buffer [clock_buffer [$driver getName]_$step \
+      [expr {$x_start + $fraction * ($x_centre - $x_start)}] \
+      [expr {$y_start + $fraction * ($y_centre - $y_start)}] \
+      $feed [expr {$step == $steps ? $sinks : {}}]]
+    set feed [[$buffer findITerm X] getNet]
+  }
+}
+
+# ============================================================================
+# Root
+# ============================================================================
+
+# The port drives one buffer beside it, so the wire to the tree's roots
+# across the block is driven by a buffer of the tree's cell.
+set port_net [$block findNet core_clk]
+set port_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set port_box [$port_pin getBBox]
+set root [clock_buffer clkroot_core_clk \
+  [expr {[$port_box xMax] / double($dbu) + 10.0}] [expr {[$port_box yMin] / double($dbu)}] \
+  $port_net [inputs $port_net]]
+set root_net [[$root findITerm X] getNet]
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_um $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# A gate drives its subtree's root, which the tree builder centres on the
+# gate's flops. Global placement left some register-file row gates 200 um
+# from their rows, and their own drive gave 0.35 ns of slew there. Even
+# beside the root, 0.16 ns remained, because the gate (sg13g2_slgcp_1) is
+# weak against the root's sg13g2_buf_16. A gate of one row is therefore
+# moved to the centroid of its flops and drives a sg13g2_buf_4 beside it.
+# The step and lane gates clock hundreds of flops across the block, so
+# they drive a sg13g2_buf_16 beside them, which a chain takes to the centre
+# of their sinks.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*gcp* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks [inputs $gated]
+  set name clkgate_[string map {. _ \\ {} [ _ ] _} [$inst getName]]
+  if {[llength $sinks] > 64} {
+    lassign [box_um $inst] x0 y0 x1
+    chain_to_centre [clock_buffer $name [expr {$x1 + 2.0}] $y0 $gated $sinks]
+  } else {
+    lassign [centroid $sinks] x y
+    $inst setLocation [::geometry::to_dbu $x] [::geometry::to_dbu $y]
+    clock_buffer $name [expr {$x + 4.0}] $y $gated $sinks sg13g2_buf_4
+  }
+}
+
+# ============================================================================
+# Regional trunks
+# ============================================================================
+
+# The tree builder puts branch points at the centres of its regions. In the
+# arm these lie inside the strips, and legalization moved the buffers below
+# the arm, so their wires ran round the strips' east end. The few flops of
+# the south-east arm hung on one branch 400 to 700 um west of them. Each
+# channel, the arm's east column and the south-east arm get a trunk buffer
+# of their own, so each is a tree whose region is free of strips.
+set groups {}
+foreach iterm [inputs $root_net] {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isSequential] || [$master findMTerm Q] eq "NULL"} continue
+  lassign [pin_um $iterm] x y
+  dict for {name box} $regions {
+    if {[inside $x $y $box]} {
+      dict lappend groups $name $iterm
+      break
+    }
+  }
+}
+
+# Channel trunks at the channels' east mouths
+set column_sinks [dict get $groups arm_column]
+foreach name {arm_channel_1 arm_channel_2} {
+  lassign [dict get $regions $name] x0 y0 x1 y1
+  set trunk [clock_buffer clktrunk_$name [expr {$x1 - 20.0}] [expr {($y0 + $y1) / 2.0}] $root_net \
+    [dict get $groups $name]]
+  lappend column_sinks [$trunk findITerm A]
+}
+
+# The east column's trunk stands at its foot, above cov_ram1's corner.
+clock_buffer clktrunk_arm_column [expr {($cov_x1 + $notch_x0) / 2.0}] [expr {$cov_y1 + 10.0}] \
+  $root_net $column_sinks
+
+# The south-east trunk stands at the centroid of its flops.
+set south_east [dict get $groups south_east]
+lassign [centroid $south_east] x y
+clock_buffer clktrunk_south_east $x $y $root_net $south_east
+
+# ============================================================================
+# SRAM clock drivers
+# ============================================================================
+
+# The tree builder clusters SRAMs in fours up to 1,569 um apart, and one of
+# its buffers drove five SRAM clock pins across the arm at 0.34 ns of slew.
+# Each SRAM gets a buffer of its own one row beyond its pin band, fed from
+# the trunk of the channel that its pins face, or from the root.
+set offset [expr {$::geometry::pin_band + $::geometry::row_height}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm A_CLK]
+  lassign [pin_um $clock_pin] x y
+  lassign [box_um $inst] -> y0 -> y1
+  set y_driver [expr {abs($y - $y0) < abs($y - $y1) ? $y0 - $offset : $y1 + $offset}]
+
+  set feed $root_net
+  foreach name {arm_channel_1 arm_channel_2} {
+    if {[inside $x $y_driver [dict get $regions $name]]} {
+      set feed [$block findNet clktrunk_${name}_net]
+    }
+  }
+  set wrapper [lindex [split [$inst getName] .] 0]
+  clock_buffer clkdrv_$wrapper $x $y_driver $feed [list $clock_pin]
+}
+
+# ============================================================================
+# Root chain
+# ============================================================================
+
+chain_to_centre $root

@@ -52,4 +52,25 @@ namespace eval ::geometry {
   proc snap_up {value origin pitch} {
     return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
   }
+
+  # The macro held by wrapper instance NAME
+  proc macro {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK"} continue
+      if {[regexp "^${name}\[./\]" [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      utl::error FLW 930 "Expected one macro under $name, found [llength $found]"
+    }
+    return [lindex $found 0]
+  }
+
+  proc macro_size {name} {
+    set master [[macro $name] getMaster]
+    set dbu [dbu]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+  }
 }

@@ -13,27 +13,6 @@ set row_h     $::geometry::row_height
 set site_w    $::geometry::site_width
 set back_gap  $::geometry::back_gap
 
-# The macro held by wrapper instance NAME
-proc ::geometry::macro {name} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    if {[regexp "^${name}\[./\]" [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    utl::error FLW 930 "Expected one macro under $name, found [llength $found]"
-  }
-  return [lindex $found 0]
-}
-
-proc ::geometry::macro_size {name} {
-  set master [[::geometry::macro $name] getMaster]
-  set dbu [::geometry::dbu]
-  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
-}
-
 # Lower-left corner in um, orientation R0 or MX
 proc ::geometry::place {name x y orient} {
   set inst [::geometry::macro $name]
