@@ -10,7 +10,7 @@ CONFIG       := signoff/goshenite.toml
 THREADS      ?= 8
 
 .PHONY: all cases check-cases model-test bench rank2 mutants coverage xprop scan-shift clean \
-        signoff signoff-run final-reports final-scan final-utilization final-regfile final-clocks
+        signoff signoff-run final-reports final-scan final-utilization final-regfile final-clocks final-paths
 
 all: place
 
@@ -82,7 +82,7 @@ signoff:
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT)
 
-final-reports: final-utilization final-regfile final-clocks final-scan xprop views-models
+final-reports: final-utilization final-regfile final-clocks final-paths final-scan xprop views-models
 
 $(FINAL_REPORTS):
 	mkdir -p $@
@@ -104,6 +104,10 @@ final-clocks:
 	  CLOCK_STAGE=6_final \
 	  CLOCK_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+# Worst sign-off paths by class
+final-paths: | $(FINAL_REPORTS)
+	$(PYTHON) scripts/path_classes.py $(SIGNOFF_OUT) --out $(FINAL_REPORTS)/path_classes.rpt
 
 final-scan: | $(FINAL_REPORTS)
 	$(PYTHON) scripts/scan_shift.py $(FINAL_DB) --out $(FINAL_REPORTS)/scan
