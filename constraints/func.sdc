@@ -143,10 +143,13 @@ set_false_path -hold -from $async_resets
 # The tracker's register file has its own group, so that repair and the
 # reports weigh its reads and writes apart from the MAC loop. Its rows are
 # the flops under tracker.operands (the row clock gates have no Q), and its
-# inputs are the address and write nets that keep the instance's name.
+# inputs are the address and write nets that keep the instance's name. The
+# group names pins, because write_sdc drops a list of cells from it.
 set regfile_rows   [get_cells -of_objects [get_pins tracker.operands.*/Q]]
+set regfile_clocks [get_pins -of_objects $regfile_rows -filter "direction == input && is_clock == 1"]
+set regfile_data   [get_pins -of_objects $regfile_rows -filter "direction == input && is_clock == 0"]
 set regfile_inputs [get_nets {tracker.operands.read*_addr* tracker.operands.write*}]
 
-group_path -name regfile -from $regfile_rows
-group_path -name regfile -to $regfile_rows
+group_path -name regfile -from $regfile_clocks
+group_path -name regfile -to $regfile_data
 group_path -name regfile -through $regfile_inputs
