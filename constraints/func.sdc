@@ -141,15 +141,15 @@ set_false_path -hold -from $async_resets
 # ============================================================================
 
 # The tracker's register file has its own group, so that repair and the
-# reports weigh its reads and writes apart from the MAC loop. Its rows are
-# the flops under tracker.operands (the row clock gates have no Q), and its
-# inputs are the address and write nets that keep the instance's name. The
-# group names pins, because write_sdc drops a list of cells from it.
-set regfile_rows   [get_cells -of_objects [get_pins tracker.operands.*/Q]]
-set regfile_clocks [get_pins -of_objects $regfile_rows -filter "direction == input && is_clock == 1"]
-set regfile_data   [get_pins -of_objects $regfile_rows -filter "direction == input && is_clock == 0"]
-set regfile_inputs [get_nets {tracker.operands.read*_addr* tracker.operands.write*}]
+# reports weigh its reads and writes apart from the MAC loop. The group
+# takes the paths through the rows' outputs, their data inputs and the
+# file's address and write nets. It names nets, because the flow swaps
+# every flop for its scan twin after synthesis, and a group that named the
+# flops' pins came out of write_sdc empty after that.
+set regfile_outputs [get_nets -of_objects [get_pins tracker.operands.*/Q]]
+set regfile_writes  [get_nets -of_objects [get_pins tracker.operands.*/D]]
+set regfile_inputs  [get_nets {tracker.operands.read*_addr* tracker.operands.write*}]
 
-group_path -name regfile -from $regfile_clocks
-group_path -name regfile -to $regfile_data
+group_path -name regfile -through $regfile_outputs
+group_path -name regfile -through $regfile_writes
 group_path -name regfile -through $regfile_inputs
