@@ -87,7 +87,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/regfile.sdc"
     ]
   },
   "goal": {

@@ -135,21 +135,3 @@ set async_resets [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 7.5 -ignore_clock_latency -from $async_resets
 # Removal at the synchronizers is covered by their second stage.
 set_false_path -hold -from $async_resets
-
-# ============================================================================
-# core_clk: register-file path group
-# ============================================================================
-
-# The tracker's register file has its own group, so that repair and the
-# reports weigh its reads and writes apart from the MAC loop. The group
-# takes the paths through the rows' outputs, their data inputs and the
-# file's address and write nets. It names nets, because the flow swaps
-# every flop for its scan twin after synthesis, and a group that named the
-# flops' pins came out of write_sdc empty after that.
-set regfile_outputs [get_nets -of_objects [get_pins tracker.operands.*/Q]]
-set regfile_writes  [get_nets -of_objects [get_pins tracker.operands.*/D]]
-set regfile_inputs  [get_nets {tracker.operands.read*_addr* tracker.operands.write*}]
-
-group_path -name regfile -through $regfile_outputs
-group_path -name regfile -through $regfile_writes
-group_path -name regfile -through $regfile_inputs

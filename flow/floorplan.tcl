@@ -66,3 +66,7 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 utl::info FLW 911 "$replaced scan flops, SCE on scan_en"
+
+# The register-file path group names flop pins, which scan replacement has
+# just renewed, so it is read only now.
+read_sdc $::env(PROJECT_ROOT)/constraints/regfile.sdc

@@ -77,19 +77,23 @@ $(VIEWS_DIR)/goshenite_%.spef: $(VIEWS_DB) flow/views_spef.tcl flow/views_design
 VIEWS_SDC_INPUTS = $(VIEWS_DB) $(VIEWS_DIR)/goshenite.v flow/views_sdc.tcl flow/views_design.tcl \
                    scripts/check_views_sdc.py
 
+# The constraint files of each mode, as sign-off reads them
+VIEWS_SOURCES_func  = constraints/func.sdc constraints/regfile.sdc
+VIEWS_SOURCES_shift = constraints/shift.sdc
+
 define views_sdc
-	VIEWS_MODE=$(1) VIEWS_CORNER=$* VIEWS_SDC=$(abspath $@).new \
+	VIEWS_MODE=$(1) VIEWS_CORNER=$* VIEWS_SDC=$(abspath $@).new VIEWS_SOURCES="$(VIEWS_SOURCES_$(1))" \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/sdc_$(1)_$*.log flow/views_sdc.tcl
 	$(PYTHON) scripts/check_views_sdc.py --mode $(1) --corner $* --sdc $@.new \
 	  --views $(VIEWS_DIR) --platform $(VIEWS_PLATFORM) --sram-libs $(VIEWS_SRAM_LIBS) \
-	  --threads $(VIEWS_THREADS) --work $(VIEWS_DIR)/logs/check_sdc_$(1)_$*
+	  --threads $(VIEWS_THREADS) --work $(VIEWS_DIR)/logs/check_sdc_$(1)_$* --source $(VIEWS_SOURCES_$(1))
 	mv $@.new $@
 endef
 
-$(VIEWS_DIR)/func_%.sdc: constraints/func.sdc $(VIEWS_DIR)/goshenite_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/func_%.sdc: $(VIEWS_SOURCES_func) $(VIEWS_DIR)/goshenite_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
 	$(call views_sdc,func)
 
-$(VIEWS_DIR)/shift_%.sdc: constraints/shift.sdc $(VIEWS_DIR)/goshenite_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/shift_%.sdc: $(VIEWS_SOURCES_shift) $(VIEWS_DIR)/goshenite_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
 	$(call views_sdc,shift)
 
 # ============================================================================

@@ -302,19 +302,19 @@ def main():
     parser.add_argument("--views", required=True, help="folder with goshenite.v and the corner's SPEF")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--sram-libs", required=True)
-    parser.add_argument("--source", help="sign-off constraints; default constraints/MODE.sdc")
+    parser.add_argument("--source", nargs="+", help="sign-off constraints in reading order; default constraints/MODE.sdc")
     parser.add_argument("--work", required=True, help="folder for the sessions and the report")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
 
-    source = args.source or os.path.join("constraints", args.mode + ".sdc")
+    sources = args.source or [os.path.join("constraints", args.mode + ".sdc")]
     spef = os.path.join(args.views, f"goshenite_{args.corner}.spef")
     os.makedirs(args.work, exist_ok=True)
     report = os.path.join(args.work, "check.rpt")
 
     lines.append(f"Hand-off {args.sdc}, mode {args.mode}, corner {args.corner}")
-    for path in (args.sdc, source, spef, os.path.join(args.views, "goshenite.v"), HELPER):
+    for path in (args.sdc, *sources, spef, os.path.join(args.views, "goshenite.v"), HELPER):
         if not os.path.isfile(path):
             fail(f"no file {path}")
     if not failures:
@@ -325,7 +325,7 @@ def main():
         # Budgets as the sign-off constraints give them, before the tree
         reference_sdc = os.path.join(args.work, "source.sdc")
         reference = run_session(args, "source", design + [
-            'puts "@@ sdc"', f"source {tcl_word(source)}",
+            'puts "@@ sdc"', *[f"source {tcl_word(source)}" for source in sources],
             'puts "@@ written"', f"write_sdc -no_timestamp -digits 4 {tcl_word(reference_sdc)}"])
 
         # The hand-off alone, then the helper measures the mean arrival

@@ -18,6 +18,7 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 if {[info exists ::env(PATHS_SPEF_SLOW)]} {
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+  read_sdc $::env(PROJECT_ROOT)/constraints/regfile.sdc
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
     set spef $::env(PATHS_SPEF_[string toupper $corner])
@@ -30,6 +31,7 @@ if {[info exists ::env(PATHS_SPEF_SLOW)]} {
 } else {
   set ::clock_tree_built [expr {![string match 3_* $stage]}]
   read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+  read_sdc $::env(PROJECT_ROOT)/constraints/regfile.sdc
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
@@ -39,8 +41,8 @@ if {[info exists ::env(PATHS_SPEF_SLOW)]} {
 }
 
 # The group is formed in the constraints, from these registers and nets.
-set rows   [get_cells -of_objects [get_pins tracker.operands.*/Q]]
-set inputs [get_nets {tracker.operands.read*_addr* tracker.operands.write*}]
+set rows    $::regfile_rows
+set inputs  $::regfile_inputs
 set regfile tracker.operands
 
 # ============================================================================

@@ -22,7 +22,7 @@ gds   = "$results/$final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/regfile.sdc"]
 
 [[mode]]
 name = "shift"
