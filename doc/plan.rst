@@ -481,18 +481,41 @@ below the SRAM arm, whose clock arrives near the mean. A flop beside an
 SRAM in the arm arrived 0.63 ns after the mean in run route-2, which is
 outside the sign-off window of 0.5 ns. Each scan port has its own buffer.
 
-The clock trees are built by the flow's tree builder with clusters of at
-most eight sinks and a buffer at least every 100 um. It places the branch
-buffers of the SRAM arm inside the strips, and legalization moves them
-below the arm, so their wires run up to 1,600 um round the strips' east
-end. The repair stage after routing therefore gives such a net a tree
-buffer half way along its routed wire, and a tree buffer beside a port or
-clock gate that drives it. A net qualifies when a register or SRAM clock
-pin on it has over 150 ps of slew at the slow corner, or a tree buffer's
-input over 300 ps. The buffer inputs get the wider limit because each
-repeater adds about 0.15 ns of clock arrival, and a second repeater on the
-branch to the ``s_snap`` port registers put them 0.52 ns after the mean in
-a trial (run record route-4).
+The tree builder alone places branch points at the centres of its regions,
+which in the SRAM arm lie inside the strips, and legalization moved those
+buffers below the arm, so their wires ran up to 1,600 um round the strips'
+east end. The top of each tree is therefore placed by script before the
+tree is built, and the tree builder fills in the rest with clusters of at
+most eight sinks, 50 um across, and a buffer at least every 100 um. The
+script places the following buffers, all of the tree's cell except where
+stated.
+
+* A trunk buffer for each channel between facing strips, at its east
+  mouth, for the flops in the channel, one at the foot of the arm's east
+  column for its flops and the two channel trunks, and one at the centroid
+  of the flops of the south-east arm.
+* A driver for each SRAM one row beyond its pin band, fed from the trunk
+  of the channel its pins face or from the root.
+* A buffer beside the clock port, and a buffer beside each of the two
+  gates that clock hundreds of flops (step and lanes). A chain with a
+  buffer every 300 um at most takes each of them to the centre of its
+  sinks, because the tree builder joins a tree's driver to its centred
+  root by wire alone.
+* Each register-file row gate is moved to the centroid of its 24 flops and
+  drives a sg13g2_buf_4 beside it, because the gate's own drive is too weak
+  for the root of its subtree.
+
+After the tree, the delay buffers that the tree builder puts ahead of an
+SRAM's driver to match its clock to the flops are skipped one by one while
+the SRAM's read has at least 0.2 ns less setup slack than its write, and
+the next buffer up stands within 400 um of the driver. The read spends
+5.2 ns in the SRAM at the slow corner, so an SRAM's clock may lead its
+read flops, which also moves the hold of its inputs further from failing.
+Every clock pin, tree buffers and gates included, is held to 150 ps by the
+constraints. The repair stage after routing still gives a clock net a
+repeater where a register or SRAM clock pin exceeds 150 ps at the slow
+corner, or a tree buffer's input 300 ps, but only as a guard (run record
+route-5).
 
 Floorplan
 =========

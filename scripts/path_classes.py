@@ -11,7 +11,6 @@ mode, the worst paths of each class.
 """
 
 import argparse
-import csv
 import re
 import sys
 from pathlib import Path
@@ -37,9 +36,10 @@ def classify(end, start):
 
 def read_slacks(path):
     rows = []
-    with open(path, newline="") as handle:
-        for fields in csv.reader(handle, delimiter="\t"):
-            if not fields or fields[0] != "slack":
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack":
                 continue
             if len(fields) < 7:
                 sys.exit(f"path_classes: short slack row in {path}: {fields}")
