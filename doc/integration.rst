@@ -12,21 +12,22 @@ flat in IHP SG13G2 and delivered to the chip as one hard macro. Its outline
 is an L, a rectangle whose north-east quarter is left to the chip for the
 channelizer's corner-turn memory. The block runs ``core_clk`` at 7.5 ns and
 ``fabric_clk`` at 15.0 ns, asynchronous to each other. It contains seven
-SRAMs and 30,602 logic cells (run route-4), and every flop is on one of eight scan
-chains. Signals use Metal1 to Metal5, the supply pins are TopMetal1 straps,
-and TopMetal2 belongs to the chip.
+SRAMs and 30,602 logic cells (run route-5), and every flop is on one of
+eight scan chains. Signals use Metal1 to Metal5, the supply pins are
+TopMetal1 straps, and TopMetal2 belongs to the chip.
 
 The ports and their protocols are specified in the interface document
 (Goshenite-RFN interface, sections Ports and Resets). The floorplan and the
 clocking are derived in the specification (Goshenite-RFN interference
 spatial nuller, sections Floorplan and Clocks, resets and modes).
 
-The figures come from run route-4, which is ``make signoff`` on a clean
-checkout of commit 66f7c36 and ended with SIGNOFF PASS (run record
-route-4). Each table names the report that gave its figures. Some figures
-were read from that run's database, GDS or sign-off parasitics with
-OpenROAD or KLayout outside the flow, and the tables say which. No make
-target writes those.
+The figures come from run route-5, which is ``make signoff`` on a clean
+checkout of commit db354b9 (run record route-5). Its sign-off passed every
+check except the record check, because the commit still held the recorded
+figures of the previous layout. Each table names the report that gave its
+figures. Some figures were read from that run's database, GDS or sign-off
+parasitics with OpenROAD or KLayout outside the flow, and the tables say
+which. No make target writes those.
 
 Outline and placement
 =====================
@@ -35,7 +36,7 @@ Outline
 -------
 
 The corners of the L are listed in the following table, counterclockwise
-from the origin, as given by the hand-off LEF of run route-4.
+from the origin, as given by the hand-off LEF of run route-5.
 
 ====== =========== ===========
 Corner x (um)      y (um)
@@ -76,7 +77,7 @@ the block. The chip's shapes must still keep the kit's spacing rules from
 the block's shapes at the edges. The nearest distance from each edge to a
 block shape on each layer is given in the following table, in um, leaving
 out the signal pins, which reach their edges. The distances were read from
-the routed database of run route-4 with OpenROAD, outside the flow.
+the routed database of run route-5 with OpenROAD, outside the flow.
 
 ========= ======= ======= ======= ======= ========== ===========
 Layer     West    South   East    North   Notch west Notch floor
@@ -84,9 +85,9 @@ Layer     West    South   East    North   Notch west Notch floor
 cells     10.08   11.34   10.08   11.34   10.08      11.34
 Metal1    10.08   11.12   10.08   11.12   9.10       11.12
 Metal2    0.38    0.74    13.72   31.40   0.38       28.46
-Metal3    0.38    1.16    13.82   31.40   0.38       28.46
-Metal4    0.38    12.92   238.46  33.08   0.38       28.46
-Metal5    0.38    11.03   14.66   11.03   3.74       11.03
+Metal3    0.38    1.16    13.82   31.40   0.38       10.82
+Metal4    1.34    12.92   230.30  33.08   0.38       10.82
+Metal5    1.34    11.03   14.66   11.03   0.86       11.03
 TopMetal1 22.58   10.71   49.18   10.71   9.10       1.64
 ========= ======= ======= ======= ======= ========== ===========
 
@@ -109,9 +110,8 @@ Signal pins
 ===========
 
 The 261 signal pins are listed by interface in the following table. The
-positions are pin centres from the hand-off LEF of run route-4. That LEF
-was built again from the run's database with ``make views`` and is
-identical to the run's own. Bit 0 of every bus lies at its lowest
+positions are pin centres from the hand-off LEF of run route-5. No pin or
+strap has moved since run route-4. Bit 0 of every bus lies at its lowest
 coordinate.
 
 ====================== ================= === ==== ===== ====== ======================
@@ -168,7 +168,7 @@ Supply pins
 
 The supply pins ``VDD`` and ``VSS`` are the core grid's TopMetal1 straps,
 which run north to south. They are listed in the following table, from the
-hand-off LEF of run route-4. Every strap is 2.20 um wide, the straps of one
+hand-off LEF of run route-5. Every strap is 2.20 um wide, the straps of one
 net repeat every 75.60 um, and each ``VDD`` strap lies 4.00 um east of a
 ``VSS`` strap, edge to edge.
 
@@ -190,7 +190,7 @@ and 125 C, and the fast corner 1.32 V and -40 C.
 TopMetal2 over the block
 ------------------------
 
-The block draws nothing on TopVia2 or TopMetal2. The GDS of run route-4
+The block draws nothing on TopVia2 or TopMetal2. The GDS of run route-5
 holds no shape on either layer, as read with KLayout outside the flow. The
 chip's grid should land on every strap from TopMetal2, with stripes that
 cross the straps and a TopVia2 array at each crossing.
@@ -219,14 +219,14 @@ Static IR drop
 The specification limits static IR drop to 3% of the supply on each rail,
 for the block and the chip's grid together. The block's share is its drop
 from the TopMetal1 pins to the cells. It is given in the following table,
-from sign-off's ir check of run route-4, with the workload's power at
+from sign-off's ir check of run route-5, with the workload's power at
 1.20 V and every TopMetal1 pin held at the ideal supply.
 
 ==== ======= ===== ===================================================== ===============
 Rail Drop    Share Worst point                                           Left to the chip
 ==== ======= ===== ===================================================== ===============
-VDD  2.45 mV 0.20% ``clkbuf_6_53_0_core_clk_regs`` at (284.4, 664.8) um  2.79%, 33.5 mV
-VSS  1.80 mV 0.15% ``delaybuf_44_core_clk`` at (902.2, 819.9) um         2.84%, 34.1 mV
+VDD  1.48 mV 0.12% ``hold19534`` at (800.8, 1043.6) um                   2.88%, 34.5 mV
+VSS  1.01 mV 0.08% ``delaybuf_37_core_clk`` at (519.1, 578.0) um         2.92%, 35.0 mV
 ==== ======= ===== ===================================================== ===============
 
 The analysis holds each strap at the supply over its whole length. The
@@ -238,39 +238,39 @@ Power on the workload
 
 The power on the testbench's workload run (``case=workload``, 229.7 us at
 the function periods) is given in the following table, from sign-off's
-power check of run route-4. It is the mean over the run, in function mode
+power check of run route-5. It is the mean over the run, in function mode
 at the typical corner (1.20 V, 25 C). The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 =============================== ===========
 Group                           Power (mW)
 =============================== ===========
-clock network                   20.72
+clock network                   18.64
 flops                           13.35
-combinational logic             4.53
+combinational logic             4.40
 SRAM macros                     10.34
-total                           48.94
+total                           46.72
 of which leakage                0.01
 =============================== ===========
 
-The total draws a mean current of 40.8 mA from the 1.20 V supply.
+The total draws a mean current of 38.9 mA from the 1.20 V supply.
 
 Metal density
 -------------
 
 The block carries no metal fill. Its drawn density over the L is given in
 the following table beside the kit's minimum global density. The densities
-were read from the GDS of run route-4 with KLayout outside the flow, and
+were read from the GDS of run route-5 with KLayout outside the flow, and
 sign-off did not check density.
 
 ========= ================== ===================
 Layer     Density over the L Kit minimum (rule)
 ========= ================== ===================
-Metal1    25.4%              35% (M1.j)
-Metal2    12.4%              35% (M2.j)
-Metal3    15.5%              35% (M3.j)
-Metal4    11.5%              35% (M4.j)
-Metal5    9.3%               35% (M5.j)
+Metal1    25.2%              35% (M1.j)
+Metal2    12.3%              35% (M2.j)
+Metal3    15.3%              35% (M3.j)
+Metal4    11.4%              35% (M4.j)
+Metal5    9.2%               35% (M5.j)
 TopMetal1 5.8%               25% (TM1.c)
 ========= ================== ===================
 
@@ -295,36 +295,47 @@ core_clk     7.5 ns           40 ns         0.20 ns           0.05 ns
 fabric_clk   15.0 ns          40 ns         0.40 ns           0.05 ns
 ============ ================ ============= ================= ================
 
-The block was closed with these uncertainties. Run route-4 met setup with
-+0.013 ns at the slow corner, so the jitter of the chip's ``core_clk``
-must stay within the 0.20 ns setup uncertainty.
+The block was closed with these uncertainties. Run route-5 met setup with
++0.113 ns at the slow corner and hold with +0.100 ns at the fast corner.
+The setup slack leaves little beyond the uncertainty, so the jitter of the
+chip's ``core_clk`` must stay within the 0.20 ns setup uncertainty.
 
 Insertion delay
 ---------------
 
+The top of each clock tree is placed by script before the tree is built,
+with a trunk buffer for each region of the arms, a driver beside each
+SRAM, a buffer beside each large clock gate and a chain of buffers from
+the port's own buffer to the root (Goshenite-RFN interference spatial
+nuller, section Clocks, resets and modes). In run route-5 every clock pin
+had a slew under 150 ps at the slow corner, the worst being a tree
+buffer's input at 141 ps, and the skew over the ``core_clk`` flops was
+0.308 ns at the slow corner and 0.145 ns at the fast corner.
+
 The insertion delay from each clock port to the block's clock pins is
-given in the following table, in ns. The mean over the flops is sign-off's
-clock arrival of run route-4, from which every port budget counts (section
-Port timing). The minimum and maximum were read from the same run's
-sign-off parasitics with OpenROAD, outside the flow. Every value lies
-midway between the early and the late arrival, with the constraints'
-``sg13g2_buf_4`` driving the clock port.
+given in the following table, in ns, from the final clock tree report of
+run route-5 (``make final-clocks``), which times the routed database with
+sign-off's parasitics. Every value lies midway between the early and the
+late arrival, with the constraints' ``sg13g2_buf_4`` driving the clock
+port. The mean over the flops equals sign-off's clock arrival, from which
+every port budget counts (section Port timing).
 
 ========== ===== ===== ======== ========= ======== ======== ========= ========
 Clock      Sinks Count Slow min Slow mean Slow max Fast min Fast mean Fast max
 ========== ===== ===== ======== ========= ======== ======== ========= ========
-core_clk   flops 3,994 2.125    2.422     2.938    0.963    1.093     1.361
-core_clk   SRAMs 7     2.704    2.970     3.404    1.229    1.353     1.560
-fabric_clk flops 72    0.481    0.499     0.511    0.202    0.219     0.230
+core_clk   flops 3,994 2.588    2.805     2.896    1.161    1.248     1.306
+core_clk   SRAMs 7     1.443    2.498     2.779    0.643    1.119     1.245
+fabric_clk flops 72    0.483    0.501     0.513    0.203    0.220     0.231
 ========== ===== ===== ======== ========= ======== ======== ========= ========
 
-The driver's own delay is part of these figures. Read in the same way
-without it, the mean is 0.075 ns lower for ``core_clk`` and 0.123 ns lower
-for ``fabric_clk`` at the slow corner, and 0.027 ns and 0.040 ns lower at
-the fast corner. The chip's tree should deliver each clock to the block's
-pin earlier than to its own registers at the block's ports by the mean
-insertion delay, so that both ends of every port path are clocked at the
-same time.
+An SRAM's clock may lead its read flops, so the SRAMs' minimum lies well
+below the flops'. The driver's own delay is part of these figures. Read in
+the same way without it, with OpenROAD outside the flow, the mean is
+0.077 ns lower for ``core_clk`` and 0.125 ns lower for ``fabric_clk`` at
+the slow corner, and 0.028 ns and 0.041 ns lower at the fast corner. The
+chip's tree should deliver each clock to the block's pin earlier than to
+its own registers at the block's ports by the mean insertion delay, so
+that both ends of every port path are clocked at the same time.
 
 Resets
 ======
@@ -395,18 +406,18 @@ inside the block by a 7.5 ns maximum delay from the pin. ``scan_mode`` and
 The registers behind the ports lie close to the mean arrival, so the
 budgets hold at each of them. The largest distance of a port register from
 the mean is given in the following table, from sign-off's clocks check of
-run route-4, against sign-off's window of 0.5 ns.
+run route-5, against sign-off's window of 0.5 ns.
 
 ============ ============== ============ ============ ============
 Clock        Port registers Slow (ns)    Typical (ns) Fast (ns)
 ============ ============== ============ ============ ============
-core_clk     238            0.414        0.257        0.180
-fabric_clk   65             0.017        0.017        0.017
+core_clk     238            0.209        0.129        0.081
+fabric_clk   65             0.018        0.017        0.017
 ============ ============== ============ ============ ============
 
-With these budgets the worst output path had +1.83 ns of setup slack at
-the slow corner (``m_proj_tuser[0]``) and +0.17 ns of hold slack at the
-fast corner (``hresp``) in run route-4.
+With these budgets the worst output path had +1.99 ns of setup slack at
+the slow corner (``m_proj_tdata[50]``) and +0.17 ns of hold slack at the
+fast corner (``m_proj_tdata[46]``) in run route-5.
 
 Scan
 ====
@@ -426,7 +437,7 @@ clock gate through its test input. ``scan_mode`` bypasses the reset
 synchronizers (section Resets).
 
 The chains are listed in the following table, from the scan shift
-simulation of the final reports of run route-4, which shifted a pattern
+simulation of the final reports of run route-5, which shifted a pattern
 through every chain of the routed database.
 
 ===== ================= ================== ========== =====
@@ -466,22 +477,22 @@ that the sign-off tool picks on the built tree. In the hand-off files the
 clocks are propagated and every port delay is a number that counts from the
 clock port. The mean clock arrival at the block's registers is added to
 every input delay and taken from every output delay, so each budget still
-counts from the mean arrival. That arrival differs by 1.3 ns between the
+counts from the mean arrival. That arrival differs by 1.6 ns between the
 corners, and an SDC file holds one delay for each port and clock, so each
-corner has a file of its own. The mean arrivals of run route-4 are given in
+corner has a file of its own. The mean arrivals of run route-5 are given in
 the following table. They are the same in both modes, and each file states
 its own in a comment.
 
 ========== ========= =========
 Clock      Slow (ns) Fast (ns)
 ========== ========= =========
-core_clk   2.422     1.093
-fabric_clk 0.499     0.219
+core_clk   2.805     1.248
+fabric_clk 0.501     0.220
 ========== ========= =========
 
 For example, ``func_slow.sdc`` gives the ``s_snap`` inputs a maximum input
-delay of 5.422 ns (the 3.0 ns budget after 2.422 ns) and ``s_snap_tready``
-a maximum output delay of 0.578 ns. The minimum delays are the mean arrival
+delay of 5.805 ns (the 3.0 ns budget after 2.805 ns) and ``s_snap_tready``
+a maximum output delay of 0.195 ns. The minimum delays are the mean arrival
 itself for inputs and its negative for outputs. The uncertainties, derates,
 clock slew limit, case analysis, driving cells, loads, crossing and reset
 exceptions and the ``regfile`` path group are those of the sign-off
@@ -502,16 +513,16 @@ measures the mean arrival again in that session and fails where a port
 delay, counted back from it, lies more than 5 ps from the budget that
 OpenSTA reads from the sign-off constraints. Every other command must equal
 the sign-off constraints as OpenSTA reads them. On the database of run
-route-4 the four files passed, with at most 1.3 ps between a budget and
+route-5 the four files passed, with at most 0.6 ps between a budget and
 the sign-off constraints' budget. A copy of ``func_slow.sdc`` with a
 misspelt port, the ``m_proj_tready`` budget counted from the clock port and
 ``fabric_clk`` left ideal fails the check (``tests/cases/views_sdc_bad``).
 
 Sign-off counts each budget from its reference register's arrival, derated
 like every clock path, and not from the mean itself. On the same layout its
-``core_clk`` input paths therefore have 0.137 ns less slack and its output
-paths 0.137 ns more than the hand-off constraints give at the slow corner,
-and 0.056 ns at the fast corner (section Models against sign-off). For
+``core_clk`` input paths therefore have 0.140 ns less slack and its output
+paths 0.140 ns more than the hand-off constraints give at the slow corner,
+and 0.063 ns at the fast corner (section Models against sign-off). For
 ``fabric_clk`` the difference is 0.025 ns at the slow corner. The hand-off
 constraints keep the budgets as specified.
 
@@ -521,8 +532,9 @@ Parasitics
 The platform's extraction rules are nominal. The slow SPEF has every
 capacitance of the nominal extraction scaled by 1.12 and the fast SPEF by
 0.88, which is how sign-off derives its corners from the same rules. The
-views' parasitics of run route-4 equal sign-off's, as compared on 5,000
-nets at each corner outside the flow.
+views' parasitics of run route-5 equal sign-off's to within the rounding
+of the last digit, as compared capacitor by capacitor on all 42,326 nets
+at each corner outside the flow.
 
 Timing models
 -------------
@@ -564,7 +576,7 @@ Models against sign-off
 -----------------------
 
 The models' worst port paths are compared with sign-off of the same layout
-in the following two tables, for run route-4. Each model is timed as the
+in the following two tables, for run route-5. Each model is timed as the
 only cell of a top level with the block's ports, under the commands of
 ``func_<corner>.sdc`` that name ports and clocks only. The flat column is
 ``goshenite.v`` with the corner's SPEF and the whole hand-off file in
@@ -580,23 +592,23 @@ The slow corner is given in the following table.
 ================== === ===== ======== ===== ===== ================ ============
 Interface          Dir Check Sign-off Flat  Model Model - sign-off Model - flat
 ================== === ===== ======== ===== ===== ================ ============
-channelizer stream in  setup 0.289    0.426 0.418 +0.129           -0.007
-channelizer stream in  hold  0.564    0.671 0.674 +0.110           +0.003
-channelizer stream out setup 2.610    2.473 2.515 -0.095           +0.041
-channelizer stream out hold  1.329    1.223 1.185 -0.144           -0.037
-projected stream   in  setup 0.620    0.756 0.740 +0.121           -0.016
-projected stream   in  hold  n/r      1.002 1.018 n/r              +0.017
-projected stream   out setup 1.835    1.698 1.739 -0.095           +0.041
-projected stream   out hold  0.596    0.489 0.452 -0.144           -0.037
-AHB-Lite           in  setup 5.624    5.649 5.627 +0.003           -0.022
-AHB-Lite           in  hold  0.428    0.454 0.476 +0.048           +0.023
-AHB-Lite           out setup 6.956    6.932 6.991 +0.035           +0.059
-AHB-Lite           out hold  0.528    0.503 0.450 -0.079           -0.053
-scan               in  setup 2.309    2.446 2.437 +0.128           -0.009
-scan               in  hold  0.455    0.481 0.520 +0.065           +0.039
-scan               out setup 2.520    2.383 2.425 -0.095           +0.041
-scan               out hold  0.652    0.627 0.574 -0.078           -0.053
-resets             in  setup 6.950    6.950 6.982 +0.032           +0.032
+channelizer stream in  setup 0.205    0.346 0.338 +0.133           -0.008
+channelizer stream in  hold  0.443    0.583 0.603 +0.160           +0.019
+channelizer stream out setup 2.589    2.449 2.490 -0.099           +0.042
+channelizer stream out hold  1.343    1.203 1.166 -0.178           -0.038
+projected stream   in  setup 0.577    0.718 0.701 +0.124           -0.016
+projected stream   in  hold  n/r      0.982 0.999 n/r              +0.017
+projected stream   out setup 1.986    1.845 1.887 -0.098           +0.042
+projected stream   out hold  0.467    0.327 0.289 -0.178           -0.038
+AHB-Lite           in  setup 5.600    5.625 5.602 +0.003           -0.022
+AHB-Lite           in  hold  0.424    0.449 0.474 +0.050           +0.025
+AHB-Lite           out setup 6.975    6.950 7.010 +0.035           +0.060
+AHB-Lite           out hold  0.528    0.503 0.449 -0.079           -0.054
+scan               in  setup 2.361    2.501 2.492 +0.131           -0.009
+scan               in  hold  0.466    0.491 0.531 +0.065           +0.040
+scan               out setup 2.558    2.417 2.459 -0.099           +0.041
+scan               out hold  0.659    0.634 0.581 -0.079           -0.054
+resets             in  setup 6.967    6.967 7.000 +0.033           +0.033
 ================== === ===== ======== ===== ===== ================ ============
 
 The fast corner is given in the following table.
@@ -604,23 +616,23 @@ The fast corner is given in the following table.
 ================== === ===== ======== ===== ===== ================ ============
 Interface          Dir Check Sign-off Flat  Model Model - sign-off Model - flat
 ================== === ===== ======== ===== ===== ================ ============
-channelizer stream in  setup 2.749    2.805 2.802 +0.053           -0.003
-channelizer stream in  hold  0.159    0.212 0.219 +0.060           +0.007
-channelizer stream out setup 3.716    3.659 3.672 -0.044           +0.012
-channelizer stream out hold  0.429    0.376 0.365 -0.064           -0.011
-projected stream   in  setup 2.186    2.242 2.236 +0.051           -0.005
-projected stream   in  hold  n/r      0.356 0.362 n/r              +0.006
-projected stream   out setup 2.649    2.593 2.605 -0.044           +0.012
-projected stream   out hold  0.203    0.150 0.139 -0.064           -0.011
-AHB-Lite           in  setup 6.932    6.942 6.936 +0.005           -0.006
-AHB-Lite           in  hold  0.134    0.146 0.152 +0.018           +0.006
-AHB-Lite           out setup 7.473    7.462 7.478 +0.005           +0.015
-AHB-Lite           out hold  0.174    0.162 0.148 -0.025           -0.014
-scan               in  setup 3.540    3.596 3.594 +0.054           -0.002
-scan               in  hold  0.123    0.134 0.144 +0.021           +0.009
-scan               out setup 3.616    3.560 3.572 -0.044           +0.012
-scan               out hold  0.212    0.200 0.187 -0.025           -0.014
-resets             in  setup 7.289    7.289 7.297 +0.008           +0.008
+channelizer stream in  setup 2.735    2.797 2.794 +0.060           -0.003
+channelizer stream in  hold  0.128    0.190 0.196 +0.068           +0.006
+channelizer stream out setup 3.694    3.632 3.644 -0.051           +0.012
+channelizer stream out hold  0.447    0.385 0.374 -0.073           -0.011
+projected stream   in  setup 2.175    2.237 2.232 +0.057           -0.005
+projected stream   in  hold  n/r      0.333 0.339 n/r              +0.006
+projected stream   out setup 2.694    2.632 2.644 -0.051           +0.012
+projected stream   out hold  0.166    0.104 0.093 -0.073           -0.011
+AHB-Lite           in  setup 6.923    6.933 6.927 +0.004           -0.006
+AHB-Lite           in  hold  0.133    0.145 0.151 +0.018           +0.007
+AHB-Lite           out setup 7.481    7.471 7.486 +0.005           +0.015
+AHB-Lite           out hold  0.176    0.164 0.150 -0.026           -0.014
+scan               in  setup 3.568    3.630 3.628 +0.060           -0.002
+scan               in  hold  0.126    0.138 0.147 +0.021           +0.009
+scan               out setup 3.658    3.595 3.607 -0.050           +0.012
+scan               out hold  0.214    0.202 0.188 -0.026           -0.014
+resets             in  setup 7.294    7.295 7.303 +0.008           +0.008
 ================== === ===== ======== ===== ===== ================ ============
 
 Against the flat netlist the models are within 0.04 ns on every input at
@@ -631,8 +643,9 @@ ideal edge on its clock pin, where the first clock buffer behind a driver
 like ``sg13g2_buf_4`` is about 0.04 ns slower. The differences against
 sign-off also hold the offset between the mean arrival and sign-off's
 reference register (section Constraints). The largest optimism against
-sign-off, 0.129 ns on the channelizer inputs at the slow corner, comes from
-that offset and not from the model.
+sign-off, 0.160 ns on the hold of the channelizer inputs at the slow
+corner, comes mostly from that offset (0.140 ns), and 0.019 ns of it from
+the model.
 
 The following is not covered by the views.
 
@@ -716,11 +729,12 @@ Open points
 ===========
 
 The following points were not established, or were found short, for the
-figures of run route-4.
+figures of run route-5.
 
-* The minimum and maximum insertion delays, the edge distances, the
-  absence of TopMetal2 and the metal densities were read outside the flow,
-  and no make target reproduces them.
+* The driver's share of the insertion delay, the edge distances, the
+  absence of TopMetal2, the metal densities and the comparison of the
+  views' parasitics with sign-off's were read outside the flow, and no
+  make target reproduces them.
 * The block carries no metal fill, every metal layer lies below the kit's
   minimum global density over the L, and sign-off did not check density.
 * The block draws no TopMetal2, so it cannot break TM2.bR, but the rule is

@@ -29,6 +29,9 @@ route-2          GDS, sign-off     -0.347           -4.846           -0.027    0
 route-3          GDS, sign-off     -0.490           -2.066           -0.014    0        0    1,035,582
 route-3 repaired GDS, sign-off     0.064            0.000            0.099     0        0     1,037,466
 route-4          GDS, sign-off     0.013            0.000            0.032     0        0    1,039,850
+cts-c1 to c10    clock tree        0.153            0.000            0.100     --       --   --
+c10              GDS, sign-off     0.113            0.000            0.100     0        0    1,027,374
+route-5          GDS, sign-off     0.113            0.000            0.100     0        0    1,027,374
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -42,6 +45,13 @@ fast one. Their DRC column counts markers of the kit's main rules. The
 repaired route-3 layout is the output of ``make eco`` on route-3. route-4
 is ``make signoff`` from a clean checkout of commit 66f7c36, the first run
 signed off (SIGNOFF PASS).
+
+The clock tree trials c1 to c10 ran the tree stage alone on route-4's
+placement; their row gives the last trial's slack at the tree, with
+placement parasitics and the flow's constraints. c10 took that tree
+through routing, the repair stage and sign-off, and route-5, the clean
+``make signoff`` of commit db354b9, rebuilt the same layout bit for bit.
+Both are recorded in route-5.
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.
