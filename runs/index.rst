@@ -32,6 +32,7 @@ route-4          GDS, sign-off     0.013            0.000            0.032     0
 cts-c1 to c10    clock tree        0.153            0.000            0.100     --       --   --
 c10              GDS, sign-off     0.113            0.000            0.100     0        0    1,027,374
 route-5          GDS, sign-off     0.113            0.000            0.100     0        0    1,027,374
+route-6          GDS, sign-off     0.113            0.000            0.100     0        0    1,027,374
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -49,9 +50,10 @@ signed off (SIGNOFF PASS).
 The clock tree trials c1 to c10 ran the tree stage alone on route-4's
 placement; their row gives the last trial's slack at the tree, with
 placement parasitics and the flow's constraints. c10 took that tree
-through routing, the repair stage and sign-off, and route-5, the clean
-``make signoff`` of commit db354b9, rebuilt the same layout bit for bit.
-Both are recorded in route-5.
+through routing, the repair stage and sign-off. route-5 and route-6, the
+clean ``make signoff`` of commits db354b9 and 6bbbeb7, rebuilt the same
+layout bit for bit, and route-6 ended SIGNOFF PASS. All are recorded in
+route-5.
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.

@@ -4,8 +4,8 @@ route-5: the clock tree built right at CTS
 
 This record covers the clock tree trials on the placement of route-4, a
 trial of the whole flow from that placement (variant c10), and the clean
-``make signoff`` of commit db354b9 (route-5), whose layout is that of
-c10. The placement is that of
+``make signoff`` of commits db354b9 (route-5) and 6bbbeb7 (route-6),
+whose layouts are that of c10. The placement is that of
 route-4. The clock tree, the constraints and the repair are new.
 
 Cause
@@ -143,6 +143,22 @@ fixed. The final reports gave 50.70% over the L, +0.147 ns setup (slow)
 and +0.100 ns hold (fast) in the register-file group, and every scan
 chain returned its pattern. The clean run of the commit that holds the
 new record is route-6.
+
+route-6 is ``make signoff`` in a fresh clone of commit 6bbbeb7, which
+holds the record of c10 and the fixed path classes, with an empty build
+folder at 8 threads. It took 139 min and ended with exit status 0. Its
+final database is again bit for bit c10's.
+
+.. code-block:: text
+
+   SIGNOFF PASS goshenite: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SCAN PASS
+   XPROP PASS
+   views_models done: 0 failures
+
+The lock check is not applicable in a clone. The record run of commit
+6bbbeb7 in this checkout, on the same layout, ended SIGNOFF PASS with the
+lock check passed.
 
 Before and after
 ================

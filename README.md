@@ -9,42 +9,45 @@ burst. The block is hardened flat in IHP SG13G2 as `goshenite`, with a
 133 MHz core clock, a 66.7 MHz AHB-Lite host port, seven SRAMs, an L-shaped
 outline and full scan.
 
-![Routed layout of run route-5](runs/route.png)
+![Routed layout of run route-6](runs/route.png)
 
 ## Targets and results
 
 Figures come from the runs named, with records in `runs/`. The layout
-figures are from run route-5: `make signoff` in a fresh clone of commit
-db354b9 (RTL frozen at commit cfc9a18), whose layout is bit for bit that
-of trial c10 (runs/route-5.rst). Its sign-off passed every check but the
-record check, whose figures were still route-4's. A whole
-`signoff run --record` in this checkout on that layout then ended
-SIGNOFF PASS, with the lock check passed, and wrote `runs/signoff.csv`
-(commit 6bbbeb7).
+figures are from run route-6: `make signoff` in a fresh clone of commit
+6bbbeb7 (RTL frozen at commit cfc9a18), which built the layout, ran the
+whole `signoff run` and the final reports in 139 min at 8 threads, and
+ended **SIGNOFF PASS** (29 checks passed). A clone has no locked limits
+beside it, so a whole `signoff run --record` in this checkout on the
+same layout (that of trial c10) ended SIGNOFF PASS with the lock check
+passed, and wrote the `runs/signoff.csv` of commit 6bbbeb7. The clean run
+of the commit before it, db354b9 (route-5), built the same layout bit for
+bit and failed only the record check, whose figures were still route-4's
+(runs/route-5.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV, extracted | 7.5 ns, WNS >= 0 | +0.113 ns (func, slow); -0.242 ns before the repair stage | route-5 |
-| Fabric clock | 15.0 ns | met (slack check passes in all 39 items) | route-5 |
-| Hold at fast corner, func and shift | >= 0 | +0.100 ns | route-5 |
-| Register-file path group, worst slack | reported at both corners | +0.147 ns setup slow, +0.100 ns hold fast | route-5, `make final-reports` |
-| Clock-pin slew | at most 150 ps (sign-off, typical); 150 ps on every clock pin (constraints) | every clock pin under 150 ps at the slow corner: tree buffers 141 ps, SRAMs 34 ps, flops 89 ps; sign-off 59 ps on flops at typical | route-5, `make final-reports`, sign-off |
-| Port registers near the mean clock arrival | sign-off window of 0.5 ns | 0.209 ns (core_clk, slow) | route-5 |
-| Uncertainty, I/O delays, derates, modes | as specified | sdc, constrained, exceptions pass in func and shift | route-5 |
+| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV, extracted | 7.5 ns, WNS >= 0 | +0.113 ns (func, slow); -0.242 ns before the repair stage | route-6 |
+| Fabric clock | 15.0 ns | met (slack check passes in all 39 items) | route-6 |
+| Hold at fast corner, func and shift | >= 0 | +0.100 ns | route-6 |
+| Register-file path group, worst slack | reported at both corners | +0.147 ns setup slow, +0.100 ns hold fast | route-6, `make final-reports` |
+| Clock-pin slew | at most 150 ps (sign-off, typical); 150 ps on every clock pin (constraints) | every clock pin under 150 ps at the slow corner: tree buffers 141 ps, SRAMs 34 ps, flops 89 ps; sign-off 59 ps on flops at typical | route-6, `make final-reports`, sign-off |
+| Port registers near the mean clock arrival | sign-off window of 0.5 ns | 0.209 ns (core_clk, slow) | route-6 |
+| Uncertainty, I/O delays, derates, modes | as specified | sdc, constrained, exceptions pass in func and shift | route-6 |
 | Throughput | one burst per 2,176 cycles | 2,176 cycles, bit-exact | bench `case=workload` |
 | Latency, last snapshot to last projected beat | at most 4,400 cycles | 2,888 nominal, 3,522 back to back | bench `case=workload`, `case=backtoback` |
-| Bit-exact output | every beat | 12 of 12 runs pass, and on both netlists (gatesim) | route-5 sign-off |
-| Coverage | 90% of lines and branches | 96.8% and 93.2% with the further benches; 96.8% and 93.0% by the design's own twelve runs | route-5 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (17 of 20 by the design's own runs) | route-5 sign-off |
-| Cell count | about 31,000 | 30,602 logic cells | route-5 sign-off (size) |
-| Outline | the L of 2,045.76 x 1,368.36 um, at most 2,800,000 um2 | 2,799,336 um2; 45.81% over the L at the floorplan, 50.70% routed | sign-off goals, `scripts/utilization.py` on route-5 |
-| Full scan | 8 chains, no chain across domains | 7 chains of 570 to 571 core flops, 1 of 72 fabric flops; every chain returns its pattern in the routed database | route-5, `make final-scan` |
-| Power on the workload | reported | 46.7 mW | route-5 sign-off (power) |
-| Static IR drop | within 3% per rail, fed over the TopMetal1 pins | 0.12% | route-5 sign-off (ir) |
-| Routing overflow | none | 0 on every layer | route-5 |
-| DRC, LVS, antennas | clean | DRC passes (main rules; extra rules left out, see Open); LVS passes (SRAMs as the kit's black boxes); antenna passes | route-5 sign-off |
-| Hand-off views | GDS, LEF with the L, Liberty slow and fast, netlist, SPEF, constraints that read alone | built by `make views`; the four constraint files read alone in OpenSTA with no unmatched name and a clean `check_setup`; models within 0.06 ns of the flat netlist | route-5 (`make views`, `views-models`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the lock check passed, on the route-5 layout in this checkout; the clean run ended SIGNOFF FAIL on the record check alone | route-5, 6bbbeb7 |
+| Bit-exact output | every beat | 12 of 12 runs pass, and on both netlists (gatesim) | route-6 sign-off |
+| Coverage | 90% of lines and branches | 96.8% and 93.2% with the further benches; 96.8% and 93.0% by the design's own twelve runs | route-6 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (17 of 20 by the design's own runs) | route-6 sign-off |
+| Cell count | about 31,000 | 30,602 logic cells | route-6 sign-off (size) |
+| Outline | the L of 2,045.76 x 1,368.36 um, at most 2,800,000 um2 | 2,799,336 um2; 45.81% over the L at the floorplan, 50.70% routed | sign-off goals, `scripts/utilization.py` on route-6 |
+| Full scan | 8 chains, no chain across domains | 7 chains of 570 to 571 core flops, 1 of 72 fabric flops; every chain returns its pattern in the routed database | route-6, `make final-scan` |
+| Power on the workload | reported | 46.7 mW | route-6 sign-off (power) |
+| Static IR drop | within 3% per rail, fed over the TopMetal1 pins | 0.12% | route-6 sign-off (ir) |
+| Routing overflow | none | 0 on every layer | route-6 |
+| DRC, LVS, antennas | clean | DRC passes (main rules; extra rules left out, see Open); LVS passes (SRAMs as the kit's black boxes); antenna passes | route-6 sign-off |
+| Hand-off views | GDS, LEF with the L, Liberty slow and fast, netlist, SPEF, constraints that read alone | built by `make views`; the four constraint files read alone in OpenSTA with no unmatched name and a clean `check_setup`; models within 0.06 ns of the flat netlist | route-6 (`make views`, `views-models`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | route-6, 6bbbeb7 |
 
 ## Status
 
@@ -55,6 +58,7 @@ Closed:
 - testbench with twelve runs that reach the coverage bar alone, four further runs, RANK 2 runs (`make rank2`), mutants, the four-state simulation, coverage in CI
 - constraints for `func` and `shift`, with a 150 ps limit on every clock pin and the register-file group in `constraints/regfile.sdc`
 - the clock tree built right by CTS: trunks, SRAM drivers, gate buffers and root chains placed before the tree, SRAM clock taps after it; the repair stage gave no clock repeater (runs/route-5.rst)
+- `make signoff` from a clean checkout to SIGNOFF PASS (route-6)
 - hand-off views, with constraints per mode and corner that read alone in OpenSTA, and integration notes (doc/integration.rst)
 
 Open:
