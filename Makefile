@@ -10,7 +10,8 @@ CONFIG       := signoff/goshenite.toml
 THREADS      ?= 8
 
 .PHONY: all cases check-cases model-test bench rank2 mutants coverage xprop scan-shift clean \
-        signoff signoff-run final-reports final-scan final-utilization final-regfile final-clocks final-paths
+        signoff signoff-run final-reports final-scan final-utilization final-regfile final-clocks final-paths \
+        final-rank2-registers
 
 all: place
 
@@ -82,7 +83,8 @@ signoff:
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT)
 
-final-reports: final-utilization final-regfile final-clocks final-paths final-scan xprop views-models
+final-reports: final-utilization final-regfile final-clocks final-paths final-scan final-rank2-registers xprop \
+               views-models
 
 $(FINAL_REPORTS):
 	mkdir -p $@
@@ -111,6 +113,11 @@ final-paths: | $(FINAL_REPORTS)
 
 final-scan: | $(FINAL_REPORTS)
 	$(PYTHON) scripts/scan_shift.py $(FINAL_DB) --out $(FINAL_REPORTS)/scan
+
+# No flop of RANK 2 state in the synthesized or the final netlist
+final-rank2-registers: | $(FINAL_REPORTS)
+	set -o pipefail; $(PYTHON) scripts/rank2_registers.py $(FLOW_RESULTS)/1_2_yosys.v | tee $(FINAL_REPORTS)/rank2_registers.rpt
+	set -o pipefail; $(PYTHON) scripts/rank2_registers.py $(FLOW_RESULTS)/6_final.v | tee -a $(FINAL_REPORTS)/rank2_registers.rpt
 
 clean:
 	rm -rf build/flow build/signoff

@@ -105,10 +105,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
 # Detailed routing and sign-off extraction took up to 0.08 ns of hold and
-# 0.4 ns of setup from the slack at global route, so both are repaired
-# with 0.1 ns in hand.
+# 0.4 ns of setup from the slack at global route, so hold is repaired with
+# 0.1 ns in hand. Setup is repaired with 0.2 ns, the core clock's setup
+# uncertainty, because at 0.1 ns the register-file group's worst read path
+# was left at +0.147 ns behind a fan-out of sg13g2_buf_1 cells.
 export HOLD_SLACK_MARGIN      = 0.10
-export SETUP_SLACK_MARGIN     = 0.10
+export SETUP_SLACK_MARGIN     = 0.20
 
 # The repair stage gives a clock net a repeater where a register's clock pin
 # is over the sign-off slew limit of 150 ps at the slow corner, or a tree

@@ -413,7 +413,7 @@ module tracker_seq #(
         cand_negate        = 1'b1;
         cand_preload       = 1'b1;
         cand_ra2           = addr_w(row_q, second_col);
-        cand_preload_shift = SHIFT8;
+        cand_preload_shift = (RANK == 2) ? SHIFT8 : SHIFT5;
         cand_round_shift   = 4'd8;
         cand_dst           = addr_u(row_q, 1'b1);
       end
@@ -797,7 +797,7 @@ module tracker_seq #(
                 floored_q <= 1'b1;
               end else begin
                 state   <= ST_P;
-                retry_q <= 1'b1;
+                retry_q <= (RANK == 2);
               end
             end
           end
@@ -903,15 +903,15 @@ module tracker_seq #(
       case (track_tag[5])
         TAG_NORM: begin
           below_q[norm_index] <= norm_below;
-          if (norm_index ? below_q[0] : !norm_below) begin
+          if ((RANK == 2) && (norm_index ? below_q[0] : !norm_below)) begin
             limit_q <= norm_result[23:8];
           end
         end
         TAG_NV: begin
-          usable_q <= !norm_below && norm_result >= {8'd0, limit_q};
+          usable_q <= (RANK == 2) && !norm_below && norm_result >= {8'd0, limit_q};
         end
         TAG_QF: begin
-          if (track_dst[5][3:0] == 4'd0 || weight < weight_q) begin
+          if ((RANK == 2) && (track_dst[5][3:0] == 4'd0 || weight < weight_q)) begin
             weight_q   <= weight;
             weak_row_q <= track_dst[5][3:0];
           end
@@ -1038,7 +1038,7 @@ module tracker_seq #(
     load_row[2] <= load_row[1];
     if (load_return[2]) begin
       write1_addr_q <= addr_u(load_row[2], 1'b1);
-      write1_data_q <= proj_rdata[47:24];
+      write1_data_q <= {(RANK == 2) ? proj_rdata[47:36] : 12'd0, proj_rdata[35:24]};
       write2_addr_q <= addr_u(load_row[2], 1'b0);
       write2_data_q <= proj_rdata[23:0];
     end else begin
