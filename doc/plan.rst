@@ -671,7 +671,10 @@ following table with that reason.
 ======== ============================== ======================================
 Commit   Change                         Reason
 ======== ============================== ======================================
-(none)
+00baea6  Updates of the RANK 2 state    The RANK 1 netlist kept 50 flops that
+         (rules 6 and 7, preload shift  only RANK 2 code uses (verification
+         of 8, column 2 of a subspace   plan, section Code of RANK 2 in the
+         load) are tied to RANK = 2     RANK 1 netlist)
 ======== ============================== ======================================
 
 Verification
