@@ -80,8 +80,11 @@ signoff:
 	$(MAKE) --no-print-directory -k final-reports || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 final-reports: final-utilization final-regfile final-clocks final-paths final-scan final-rank2-registers xprop \
                views-models
