@@ -371,13 +371,14 @@ eco_clock_repeaters
 
 repair_design_helper
 
-# A weak driver can stay over its capacitance limit, because its long net
-# to the SRAM strips is annotated from sign-off's extraction and repair_design
-# does not buffer it again. Each such driver gets a buffer of four times the
-# limit beside it, which takes over the whole net.
-proc eco_capacitance_violators {} {
+# A weak driver can stay over its capacitance limit, or its load pins over
+# their slew limit, because its long net to the SRAM strips is annotated
+# from sign-off's extraction and repair_design does not buffer it again.
+# Each such driver gets a buffer of four times the limit beside it, which
+# takes over the whole net. Clock nets are left to the clock repeaters.
+proc eco_violators {check} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types $check -violators
   set text [sta::redirect_string_end]
   set pins {}
   foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
@@ -386,9 +387,23 @@ proc eco_capacitance_violators {} {
   return [lsort -unique $pins]
 }
 
+proc eco_weak_drivers {} {
+  set drivers {}
+  foreach pin [concat [eco_violators -max_capacitance] [eco_violators -max_slew]] {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    if {[$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set isolated 0
-foreach driver [eco_capacitance_violators] {
+foreach driver [eco_weak_drivers] {
   set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -396,7 +411,7 @@ foreach driver [eco_capacitance_violators] {
     -location [list $x $y] -buffer_name eco_drive_$isolated -net_name eco_drive_net_$isolated
   incr isolated
 }
-utl::info FLW 964 "$isolated drivers given a buffer for their capacitance"
+utl::info FLW 964 "$isolated drivers given a buffer for their capacitance or their loads' slew"
 
 repair_timing_helper -setup
 repair_timing_helper -hold
