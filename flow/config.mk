@@ -66,6 +66,12 @@ export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_ASPECT      = 1.5
 
+# The outline was frozen with the RTL. flow/outline.tcl still derives the
+# outline from the synthesized area and reports it beside this one, so a
+# later RTL change shows its effect on the utilization without moving the
+# pins, straps or macros.
+export FLOORPLAN_DIE         = 2045.76 1368.36
+
 export REMOVE_ABC_BUFFERS = 1
 
 # Pin edges by interface, read by pins.tcl and checked by check_floorplan.py

@@ -1,6 +1,6 @@
 # ============================================================================
 # outline.tcl
-# L-shaped outline derived from the synthesized cell area
+# L-shaped outline, frozen, against the synthesized cell area
 # ============================================================================
 
 source $::env(FLOW_DIR)/geometry.tcl
@@ -97,6 +97,18 @@ set sites [expr {2 * int(ceil(($aspect * $height - 2 * $mx) / (2 * $site_w)))}]
 set die_h [expr {2 * $my + $rows * $row_h}]
 set die_w [expr {2 * $mx + $sites * $site_w}]
 
+# Frozen outline
+set derived_w $die_w
+set derived_h $die_h
+lassign $::env(FLOORPLAN_DIE) die_w die_h
+set frozen_sites [expr {($die_w - 2 * $mx) / $site_w}]
+set frozen_rows  [expr {($die_h - 2 * $my) / $row_h}]
+foreach count [list $frozen_sites $frozen_rows] {
+  if {abs($count - 2 * round($count / 2.0)) > 1e-6} {
+    utl::error FLW 904 "Frozen outline $die_w x $die_h um holds no even number of sites and rows"
+  }
+}
+
 set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_w $die_h]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $mx $my [expr {$die_w - $mx}] [expr {$die_h - $my}]]
 
@@ -108,7 +120,7 @@ set utility [expr {100.0 * ($cell_area + $macro_area) / $core_l}]
 # ============================================================================
 
 set report [open $::env(REPORTS_DIR)/2_outline.rpt w]
-puts $report "Outline derived from synth_stat.txt"
+puts $report "Outline derived from synth_stat.txt, and the frozen outline in use"
 puts $report ""
 puts $report [format "%-34s %12s %12s" "Part" "Count" "Area (um2)"]
 puts $report [format "%-34s %12s %12.0f" "logic cells, ABC buffers removed" "" $logic_area]
@@ -120,7 +132,8 @@ puts $report [format "%-34s %12s %12.0f" "core L at the target" "" $need]
 puts $report ""
 puts $report [format "%-34s %12.0f" "target utilization (%)" $::env(FLOORPLAN_UTILIZATION)]
 puts $report [format "%-34s %12.2f" "aspect ratio W / H" $aspect]
-puts $report [format "%-34s %12.2f x %.2f" "die (um)" $die_w $die_h]
+puts $report [format "%-34s %12.2f x %.2f" "die at the target (um)" $derived_w $derived_h]
+puts $report [format "%-34s %12.2f x %.2f" "die, frozen (um)" $die_w $die_h]
 puts $report [format "%-34s %12.2f x %.2f" "notch (um), north-east" [expr {$die_w / 2}] [expr {$die_h / 2}]]
 puts $report [format "%-34s %12.2f, %.2f" "core margin x, y (um)" $mx $my]
 puts $report [format "%-34s %12.0f" "core L area (um2)" $core_l]

@@ -1031,6 +1031,13 @@ module tracker_seq #(
     end
   end
 
+  // At RANK 1 the weakest row is never tracked, so row 0, the register's
+  // reset value, is used as a constant. Synthesis removes the register, and
+  // the netlist-to-RTL proof then finds the same constant in the RTL.
+  logic [3:0] weak_row;
+
+  assign weak_row = (RANK == 2) ? weak_row_q : 4'd0;
+
   // The unit vector for rule 7 is written through the load port, one row
   // per p term, in the cycle that the term reads it.
   always_ff @(posedge clk) begin
@@ -1045,7 +1052,7 @@ module tracker_seq #(
       write1_addr_q <= 7'(YM_BASE) + 7'(state == ST_QS);
       write1_data_q <= {12'd0, root_mantissa};
       write2_addr_q <= addr_w(row_q, second_col);
-      write2_data_q <= (row_q == weak_row_q) ? UNIT : 24'd0;
+      write2_data_q <= (row_q == weak_row) ? UNIT : 24'd0;
     end
   end
 
