@@ -555,6 +555,16 @@ The die is 3% larger on each side than the architecture's estimate of
 1,980 x 1,320 um, because scan flops and tie cells were not in its cell
 area.
 
+The flow sets this outline as frozen (``FLOORPLAN_DIE`` in
+``flow/config.mk``). ``flow/outline.tcl`` still derives the outline from the
+synthesized cells at 46% and reports it beside the frozen one, so an RTL
+change after the freeze shows as a change of utilization and moves no pin,
+strap or macro. With the changes listed in section RTL freeze, the cells
+at the floorplan are 524,694 um2 with 4,005 scan flops and 4,747 tie
+cells, and the utilization over the L is 45.35% (floorplan of commit
+1da19c3). Run route-7 was built before the outline was frozen in the flow
+and had a die of 2,035.20 x 1,360.80 um (run record route-7).
+
 The SRAMs block Metal1 to Metal4 and carry their supply pins upright on
 Metal4, so they are placed R0 or MX as horizontal strips with their pins
 facing the logic, and only Metal5 crosses them. Signals use Metal1 to Metal5.
@@ -675,6 +685,11 @@ Commit   Change                         Reason
          (rules 6 and 7, preload shift  only RANK 2 code uses (verification
          of 8, column 2 of a subspace   plan, section Code of RANK 2 in the
          load) are tied to RANK = 2     RANK 1 netlist)
+1da19c3  The weakest row is read as     Sign-off's netlist-to-RTL check of run
+         row 0 at RANK 1                route-7 found 11 bits of
+                                        ``write2_data`` that differ, because
+                                        synthesis removed the row's register
+                                        and the RTL model kept it free
 ======== ============================== ======================================
 
 Verification

@@ -33,6 +33,7 @@ cts-c1 to c10    clock tree        0.153            0.000            0.100     -
 c10              GDS, sign-off     0.113            0.000            0.100     0        0    1,027,374
 route-5          GDS, sign-off     0.113            0.000            0.100     0        0    1,027,374
 route-6          GDS, sign-off     0.113            0.000            0.100     0        0    1,027,374
+route-7          GDS, sign-off     0.229            0.000            0.095     0        0    1,016,201
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -54,6 +55,11 @@ through routing, the repair stage and sign-off. route-5 and route-6, the
 clean ``make signoff`` of commits db354b9 and 6bbbeb7, rebuilt the same
 layout bit for bit, and route-6 ended SIGNOFF PASS. All are recorded in
 route-5.
+
+route-7 is ``make signoff`` from a clean checkout of commit 00baea6, the
+first layout without the RANK 2 state and with setup repaired to 0.2 ns. It
+failed three checks, and its die was smaller than the frozen outline
+(record route-7).
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.
