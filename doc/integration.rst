@@ -12,7 +12,7 @@ flat in IHP SG13G2 and delivered to the chip as one hard macro. Its outline
 is an L, a rectangle whose north-east quarter is left to the chip for the
 channelizer's corner-turn memory. The block runs ``core_clk`` at 7.5 ns and
 ``fabric_clk`` at 15.0 ns, asynchronous to each other. It contains seven
-SRAMs and 30,602 logic cells (run route-5), and every flop is on one of
+SRAMs and 29,812 logic cells (run route-8), and every flop is on one of
 eight scan chains. Signals use Metal1 to Metal5, the supply pins are
 TopMetal1 straps, and TopMetal2 belongs to the chip.
 
@@ -21,12 +21,13 @@ The ports and their protocols are specified in the interface document
 clocking are derived in the specification (Goshenite-RFN interference
 spatial nuller, sections Floorplan and Clocks, resets and modes).
 
-The figures come from run route-5, which is ``make signoff`` on a clean
-checkout of commit db354b9 (run record route-5). Its sign-off passed every
-check except the record check, because the commit still held the recorded
-figures of the previous layout. Each table names the report that gave its
-figures. Some figures were read from that run's database, GDS or sign-off
-parasitics with OpenROAD or KLayout outside the flow, and the tables say
+The figures come from run route-8, which is ``make signoff`` with the
+release bars (``SIGNOFF_FLAGS=--release``) on a clean checkout of commit
+1da19c3. That run is not signed off. Its sign-off ended FAIL on the
+electrical and record checks, and no figure in these notes is taken from a
+check that failed. Each table names the report that gave its figures. Some
+figures were read from that run's database, GDS, views or sign-off
+parasitics with OpenROAD or KLayout outside the flow, and the text says
 which. No make target writes those.
 
 Outline and placement
@@ -36,7 +37,7 @@ Outline
 -------
 
 The corners of the L are listed in the following table, counterclockwise
-from the origin, as given by the hand-off LEF of run route-5.
+from the origin, as given by the hand-off LEF of run route-8.
 
 ====== =========== ===========
 Corner x (um)      y (um)
@@ -52,6 +53,16 @@ Corner x (um)      y (um)
 The LEF's ``SIZE`` is the bounding box, 2,045.76 x 1,368.36 um. The L is
 one polygon on the ``OVERLAP`` layer with the corners above, and its area
 is 2,099,502 um2.
+
+The flow holds this outline as frozen (Goshenite-RFN interference spatial
+nuller, section Floorplan), so a change of the RTL changes the utilization
+and moves no pin, strap or macro. Run route-7, an intermediate run of the
+change that removed the RANK 2 state, was built before the outline was
+frozen in the flow (run record route-7). Its die was derived from the
+smaller netlist and measured 2,035.20 x 1,360.80 um, and its pins and
+strap ends moved with it. The outline, every pin and every strap of run
+route-8 are again those of run route-5, as compared shape by shape in the
+two hand-off LEFs outside the flow.
 
 Notch
 -----
@@ -77,17 +88,17 @@ the block. The chip's shapes must still keep the kit's spacing rules from
 the block's shapes at the edges. The nearest distance from each edge to a
 block shape on each layer is given in the following table, in um, leaving
 out the signal pins, which reach their edges. The distances were read from
-the routed database of run route-5 with OpenROAD, outside the flow.
+the routed database of run route-8 with OpenROAD, outside the flow.
 
 ========= ======= ======= ======= ======= ========== ===========
 Layer     West    South   East    North   Notch west Notch floor
 ========= ======= ======= ======= ======= ========== ===========
 cells     10.08   11.34   10.08   11.34   10.08      11.34
 Metal1    10.08   11.12   10.08   11.12   9.10       11.12
-Metal2    0.38    0.74    13.72   31.40   0.38       28.46
-Metal3    0.38    1.16    13.82   31.40   0.38       10.82
-Metal4    1.34    12.92   230.30  33.08   0.38       10.82
-Metal5    1.34    11.03   14.66   11.03   0.86       11.03
+Metal2    0.38    0.32    12.86   31.40   0.38       13.34
+Metal3    0.38    0.32    12.86   31.40   0.38       2.84
+Metal4    0.38    0.32    224.06  40.22   0.86       2.84
+Metal5    2.30    0.32    14.66   11.03   1.34       11.03
 TopMetal1 22.58   10.71   49.18   10.71   9.10       1.64
 ========= ======= ======= ======= ======= ========== ===========
 
@@ -97,6 +108,13 @@ and the notch floor is the north edge of the south-east arm at
 y = 684.18 um. The TopMetal1 straps of the south-east arm end 1.64 um below
 the notch floor, which is exactly the kit's minimum TopMetal1 spacing
 (TM1.b), so chip TopMetal1 in the notch may run along the floor itself.
+
+Every shape within 1 um of the west, south or notch west edge belongs to
+a port's net. Most of them meet their pin there, but some run along the
+edge away from it, for up to 430 um (``s_snap_tuser[0]`` on Metal3 along
+the notch west edge). On Metal4 and Metal5 the wires of
+``m_proj_tdata[8]`` and ``m_proj_tdata[12]`` come within 0.32 um of the
+south edge.
 
 Routing over the block
 ----------------------
@@ -110,9 +128,9 @@ Signal pins
 ===========
 
 The 261 signal pins are listed by interface in the following table. The
-positions are pin centres from the hand-off LEF of run route-5. No pin or
-strap has moved since run route-4. Bit 0 of every bus lies at its lowest
-coordinate.
+positions are pin centres from the hand-off LEF of run route-8, and they
+equal those of run route-5 (section Outline). Bit 0 of every bus lies at
+its lowest coordinate.
 
 ====================== ================= === ==== ===== ====== ======================
 Port                   Interface         Dir Bits Edge  Layer  Centres (um)
@@ -157,8 +175,14 @@ tracks, 5.04 or 5.46 um apart on the west edge (115 pins), 5.28 or
 
 Every pin carries the gate and diffusion area of the cell pins on its net
 (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so the chip's antenna check
-sees what lies behind it. ``hburst`` and ``hprot`` reach no cell, because
-the slave ignores them. Every other port meets a buffer first.
+sees what lies behind it. In run route-8 the 18 inputs that the slave
+ignores (``hburst``, ``hprot``, ``haddr[1:0]``, ``htrans[0]`` and
+``hwdata[31:24]``) reach no cell, and the constant bits 24, 26, 27, 29
+and 31 of ``hrdata`` are driven by tie cells. Every other port meets a
+buffer first, which on 62 inputs sits behind a hold delay cell
+(``sg13g2_dlygate4sd3_1``). ``s_snap_tuser[3]`` also has an antenna diode
+beside its buffer, which its ``ANTENNADIFFAREA`` includes. These cells were
+read from the final database outside the flow.
 
 Power
 =====
@@ -168,7 +192,7 @@ Supply pins
 
 The supply pins ``VDD`` and ``VSS`` are the core grid's TopMetal1 straps,
 which run north to south. They are listed in the following table, from the
-hand-off LEF of run route-5. Every strap is 2.20 um wide, the straps of one
+hand-off LEF of run route-8. Every strap is 2.20 um wide, the straps of one
 net repeat every 75.60 um, and each ``VDD`` strap lies 4.00 um east of a
 ``VSS`` strap, edge to edge.
 
@@ -190,7 +214,7 @@ and 125 C, and the fast corner 1.32 V and -40 C.
 TopMetal2 over the block
 ------------------------
 
-The block draws nothing on TopVia2 or TopMetal2. The GDS of run route-5
+The block draws nothing on TopVia2 or TopMetal2. The GDS of run route-8
 holds no shape on either layer, as read with KLayout outside the flow. The
 chip's grid should land on every strap from TopMetal2, with stripes that
 cross the straps and a TopVia2 array at each crossing.
@@ -219,15 +243,15 @@ Static IR drop
 The specification limits static IR drop to 3% of the supply on each rail,
 for the block and the chip's grid together. The block's share is its drop
 from the TopMetal1 pins to the cells. It is given in the following table,
-from sign-off's ir check of run route-5, with the workload's power at
+from sign-off's ir check of run route-8, with the workload's power at
 1.20 V and every TopMetal1 pin held at the ideal supply.
 
-==== ======= ===== ===================================================== ===============
-Rail Drop    Share Worst point                                           Left to the chip
-==== ======= ===== ===================================================== ===============
-VDD  1.48 mV 0.12% ``hold19534`` at (800.8, 1043.6) um                   2.88%, 34.5 mV
-VSS  1.01 mV 0.08% ``delaybuf_37_core_clk`` at (519.1, 578.0) um         2.92%, 35.0 mV
-==== ======= ===== ===================================================== ===============
+==== ======= ===== ================================================= =============== ================
+Rail Drop    Share Worst point                                       At (um)         Left to the chip
+==== ======= ===== ================================================= =============== ================
+VDD  1.12 mV 0.09% ``clkbuf_1_1_0_clktrunk_arm_column_net``          (803.8, 1118.4) 2.91%, 34.9 mV
+VSS  1.07 mV 0.09% ``clkbuf_5_4__f_clktrunk_arm_channel_1_net_regs`` (346.8, 1168.4) 2.91%, 34.9 mV
+==== ======= ===== ================================================= =============== ================
 
 The analysis holds each strap at the supply over its whole length. The
 drop along the TopMetal1 straps between the chip's TopVia2 landings, and
@@ -238,39 +262,39 @@ Power on the workload
 
 The power on the testbench's workload run (``case=workload``, 229.7 us at
 the function periods) is given in the following table, from sign-off's
-power check of run route-5. It is the mean over the run, in function mode
+power check of run route-8. It is the mean over the run, in function mode
 at the typical corner (1.20 V, 25 C). The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 =============================== ===========
 Group                           Power (mW)
 =============================== ===========
-clock network                   18.64
-flops                           13.35
-combinational logic             4.40
+clock network                   18.76
+flops                           13.19
+combinational logic             4.47
 SRAM macros                     10.34
-total                           46.72
+total                           46.77
 of which leakage                0.01
 =============================== ===========
 
-The total draws a mean current of 38.9 mA from the 1.20 V supply.
+The total draws a mean current of 39.0 mA from the 1.20 V supply.
 
 Metal density
 -------------
 
 The block carries no metal fill. Its drawn density over the L is given in
 the following table beside the kit's minimum global density. The densities
-were read from the GDS of run route-5 with KLayout outside the flow, and
+were read from the GDS of run route-8 with KLayout outside the flow, and
 sign-off did not check density.
 
 ========= ================== ===================
 Layer     Density over the L Kit minimum (rule)
 ========= ================== ===================
-Metal1    25.2%              35% (M1.j)
-Metal2    12.3%              35% (M2.j)
-Metal3    15.3%              35% (M3.j)
-Metal4    11.4%              35% (M4.j)
-Metal5    9.2%               35% (M5.j)
+Metal1    25.0%              35% (M1.j)
+Metal2    12.2%              35% (M2.j)
+Metal3    15.1%              35% (M3.j)
+Metal4    11.3%              35% (M4.j)
+Metal5    9.0%               35% (M5.j)
 TopMetal1 5.8%               25% (TM1.c)
 ========= ================== ===================
 
@@ -295,8 +319,8 @@ core_clk     7.5 ns           40 ns         0.20 ns           0.05 ns
 fabric_clk   15.0 ns          40 ns         0.40 ns           0.05 ns
 ============ ================ ============= ================= ================
 
-The block was closed with these uncertainties. Run route-5 met setup with
-+0.113 ns at the slow corner and hold with +0.100 ns at the fast corner.
+The block was closed with these uncertainties. Run route-8 met setup with
++0.211 ns at the slow corner and hold with +0.091 ns at the fast corner.
 The setup slack leaves little beyond the uncertainty, so the jitter of the
 chip's ``core_clk`` must stay within the 0.20 ns setup uncertainty.
 
@@ -307,14 +331,14 @@ The top of each clock tree is placed by script before the tree is built,
 with a trunk buffer for each region of the arms, a driver beside each
 SRAM, a buffer beside each large clock gate and a chain of buffers from
 the port's own buffer to the root (Goshenite-RFN interference spatial
-nuller, section Clocks, resets and modes). In run route-5 every clock pin
+nuller, section Clocks, resets and modes). In run route-8 every clock pin
 had a slew under 150 ps at the slow corner, the worst being a tree
-buffer's input at 141 ps, and the skew over the ``core_clk`` flops was
-0.308 ns at the slow corner and 0.145 ns at the fast corner.
+buffer's input at 138 ps, and the skew over the ``core_clk`` flops was
+0.333 ns at the slow corner and 0.167 ns at the fast corner.
 
 The insertion delay from each clock port to the block's clock pins is
 given in the following table, in ns, from the final clock tree report of
-run route-5 (``make final-clocks``), which times the routed database with
+run route-8 (``make final-clocks``), which times the routed database with
 sign-off's parasitics. Every value lies midway between the early and the
 late arrival, with the constraints' ``sg13g2_buf_4`` driving the clock
 port. The mean over the flops equals sign-off's clock arrival, from which
@@ -323,16 +347,16 @@ every port budget counts (section Port timing).
 ========== ===== ===== ======== ========= ======== ======== ========= ========
 Clock      Sinks Count Slow min Slow mean Slow max Fast min Fast mean Fast max
 ========== ===== ===== ======== ========= ======== ======== ========= ========
-core_clk   flops 3,994 2.588    2.805     2.896    1.161    1.248     1.306
-core_clk   SRAMs 7     1.443    2.498     2.779    0.643    1.119     1.245
-fabric_clk flops 72    0.483    0.501     0.513    0.203    0.220     0.231
+core_clk   flops 3,933 2.574    2.791     2.907    1.153    1.244     1.320
+core_clk   SRAMs 7     1.424    2.443     2.693    0.637    1.094     1.206
+fabric_clk flops 72    0.455    0.462     0.467    0.191    0.199     0.204
 ========== ===== ===== ======== ========= ======== ======== ========= ========
 
 An SRAM's clock may lead its read flops, so the SRAMs' minimum lies well
 below the flops'. The driver's own delay is part of these figures. Read in
 the same way without it, with OpenROAD outside the flow, the mean is
-0.077 ns lower for ``core_clk`` and 0.125 ns lower for ``fabric_clk`` at
-the slow corner, and 0.028 ns and 0.041 ns lower at the fast corner. The
+0.075 ns lower for ``core_clk`` and 0.113 ns lower for ``fabric_clk`` at
+the slow corner, and 0.027 ns and 0.038 ns lower at the fast corner. The
 chip's tree should deliver each clock to the block's pin earlier than to
 its own registers at the block's ports by the mean insertion delay, so
 that both ends of every port path are clocked at the same time.
@@ -406,18 +430,18 @@ inside the block by a 7.5 ns maximum delay from the pin. ``scan_mode`` and
 The registers behind the ports lie close to the mean arrival, so the
 budgets hold at each of them. The largest distance of a port register from
 the mean is given in the following table, from sign-off's clocks check of
-run route-5, against sign-off's window of 0.5 ns.
+run route-8, against sign-off's window of 0.5 ns.
 
 ============ ============== ============ ============ ============
 Clock        Port registers Slow (ns)    Typical (ns) Fast (ns)
 ============ ============== ============ ============ ============
-core_clk     238            0.209        0.129        0.081
-fabric_clk   65             0.018        0.017        0.017
+core_clk     236            0.194        0.124        0.082
+fabric_clk   65             0.007        0.008        0.008
 ============ ============== ============ ============ ============
 
-With these budgets the worst output path had +1.99 ns of setup slack at
-the slow corner (``m_proj_tdata[50]``) and +0.17 ns of hold slack at the
-fast corner (``m_proj_tdata[46]``) in run route-5.
+With these budgets the worst output path had +2.43 ns of setup slack at
+the slow corner (``m_proj_tuser[6]``) and +0.16 ns of hold slack at the
+fast corner (``m_proj_tdata[21]``) in run route-8.
 
 Scan
 ====
@@ -437,27 +461,28 @@ clock gate through its test input. ``scan_mode`` bypasses the reset
 synchronizers (section Resets).
 
 The chains are listed in the following table, from the scan shift
-simulation of the final reports of run route-5, which shifted a pattern
+simulation of the final reports of run route-8, which shifted a pattern
 through every chain of the routed database.
 
 ===== ================= ================== ========== =====
 Chain Input             Output             Clock      Flops
 ===== ================= ================== ========== =====
-0     ``scan_in[0]``    ``scan_out[0]``    core_clk   570
-1     ``scan_in[1]``    ``scan_out[1]``    core_clk   571
-2     ``scan_in[2]``    ``scan_out[2]``    core_clk   570
-3     ``scan_in[3]``    ``scan_out[3]``    core_clk   571
-4     ``scan_in[4]``    ``scan_out[4]``    core_clk   570
-5     ``scan_in[5]``    ``scan_out[5]``    core_clk   571
-6     ``scan_in[6]``    ``scan_out[6]``    core_clk   571
+0     ``scan_in[0]``    ``scan_out[0]``    core_clk   561
+1     ``scan_in[1]``    ``scan_out[1]``    core_clk   562
+2     ``scan_in[2]``    ``scan_out[2]``    core_clk   562
+3     ``scan_in[3]``    ``scan_out[3]``    core_clk   562
+4     ``scan_in[4]``    ``scan_out[4]``    core_clk   562
+5     ``scan_in[5]``    ``scan_out[5]``    core_clk   562
+6     ``scan_in[6]``    ``scan_out[6]``    core_clk   562
 7     ``scan_in[7]``    ``scan_out[7]``    fabric_clk 72
 ===== ================= ================== ========== =====
 
-A full load takes 571 shift cycles (22.84 us at 40 ns), and the pattern of
+A full load takes 562 shift cycles (22.48 us at 40 ns), and the pattern of
 chain 7 is padded to that length. No chain inverts, so ``scan_out[n]``
 shows the bit that entered ``scan_in[n]`` one chain length earlier. No
 chain crosses between the clocks, so both clocks can shift together. Each
-scan port has its own buffer at the pin.
+scan port has its own buffer at the pin, and ``scan_in[6:3]`` and
+``scan_in[0]`` pass a hold delay cell before it.
 
 Timing models and constraints
 =============================
@@ -477,22 +502,22 @@ that the sign-off tool picks on the built tree. In the hand-off files the
 clocks are propagated and every port delay is a number that counts from the
 clock port. The mean clock arrival at the block's registers is added to
 every input delay and taken from every output delay, so each budget still
-counts from the mean arrival. That arrival differs by 1.6 ns between the
+counts from the mean arrival. That arrival differs by 1.5 ns between the
 corners, and an SDC file holds one delay for each port and clock, so each
-corner has a file of its own. The mean arrivals of run route-5 are given in
+corner has a file of its own. The mean arrivals of run route-8 are given in
 the following table. They are the same in both modes, and each file states
 its own in a comment.
 
 ========== ========= =========
 Clock      Slow (ns) Fast (ns)
 ========== ========= =========
-core_clk   2.805     1.248
-fabric_clk 0.501     0.220
+core_clk   2.791     1.244
+fabric_clk 0.462     0.199
 ========== ========= =========
 
 For example, ``func_slow.sdc`` gives the ``s_snap`` inputs a maximum input
-delay of 5.805 ns (the 3.0 ns budget after 2.805 ns) and ``s_snap_tready``
-a maximum output delay of 0.195 ns. The minimum delays are the mean arrival
+delay of 5.791 ns (the 3.0 ns budget after 2.791 ns) and ``s_snap_tready``
+a maximum output delay of 0.209 ns. The minimum delays are the mean arrival
 itself for inputs and its negative for outputs. The uncertainties, derates,
 clock slew limit, case analysis, driving cells, loads, crossing and reset
 exceptions and the ``regfile`` path group are those of the sign-off
@@ -513,17 +538,17 @@ measures the mean arrival again in that session and fails where a port
 delay, counted back from it, lies more than 5 ps from the budget that
 OpenSTA reads from the sign-off constraints. Every other command must equal
 the sign-off constraints as OpenSTA reads them. On the database of run
-route-5 the four files passed, with at most 0.6 ps between a budget and
+route-8 the four files passed, with at most 0.4 ps between a budget and
 the sign-off constraints' budget. A copy of ``func_slow.sdc`` with a
 misspelt port, the ``m_proj_tready`` budget counted from the clock port and
 ``fabric_clk`` left ideal fails the check (``tests/cases/views_sdc_bad``).
 
 Sign-off counts each budget from its reference register's arrival, derated
 like every clock path, and not from the mean itself. On the same layout its
-``core_clk`` input paths therefore have 0.140 ns less slack and its output
-paths 0.140 ns more than the hand-off constraints give at the slow corner,
-and 0.063 ns at the fast corner (section Models against sign-off). For
-``fabric_clk`` the difference is 0.025 ns at the slow corner. The hand-off
+``core_clk`` input paths therefore have 0.14 ns less slack and its output
+paths 0.14 ns more than the hand-off constraints give at the slow corner,
+and 0.06 ns at the fast corner (section Models against sign-off). For
+``fabric_clk`` the difference is 0.02 ns at the slow corner. The hand-off
 constraints keep the budgets as specified.
 
 Parasitics
@@ -532,8 +557,8 @@ Parasitics
 The platform's extraction rules are nominal. The slow SPEF has every
 capacitance of the nominal extraction scaled by 1.12 and the fast SPEF by
 0.88, which is how sign-off derives its corners from the same rules. The
-views' parasitics of run route-5 equal sign-off's to within the rounding
-of the last digit, as compared capacitor by capacitor on all 42,326 nets
+views' parasitics of run route-8 equal sign-off's to within the rounding
+of the last digit, as compared capacitor by capacitor on all 41,332 nets
 at each corner outside the flow.
 
 Timing models
@@ -547,13 +572,15 @@ because the chip's timing adds its own driver, and the clock arcs carry the
 tree's insertion delay from the clock pin inward.
 
 ``write_timing_model`` sets the derates aside, and a chip's derates never
-reach a setup or hold arc. Written as they are, the input arcs left out the
-block's 5% on-chip variation and were 0.28 ns optimistic on ``s_snap``
-at the slow corner. Every setup and hold arc is therefore measured again on
-the derated block, in the way the tool measures it (data delay less the
-capture clock's delay plus the library's margin), and written into the
-model. The chip must not derate these check arcs again. The clock-to-output
-arcs are delays, which the chip derates like those of any cell.
+reach a setup or hold arc. Written as they are, the input arcs leave out
+the block's 5% on-chip variation. In run route-8 they were up to 0.285 ns
+optimistic on ``s_snap`` at the slow corner, as read outside the flow
+from a model written without the correction. Every setup and hold arc is
+therefore measured again on the derated block, in the way the tool
+measures it (data delay less the capture clock's delay plus the library's
+margin), and written into the model. The chip must not derate these
+check arcs again. The clock-to-output arcs are delays, which the chip
+derates like those of any cell.
 
 The arcs of each model are given in the following table. A model is kept
 only once every port of ``goshenite.v`` is one of its pins with its
@@ -576,7 +603,7 @@ Models against sign-off
 -----------------------
 
 The models' worst port paths are compared with sign-off of the same layout
-in the following two tables, for run route-5. Each model is timed as the
+in the following two tables, for run route-8. Each model is timed as the
 only cell of a top level with the block's ports, under the commands of
 ``func_<corner>.sdc`` that name ports and clocks only. The flat column is
 ``goshenite.v`` with the corner's SPEF and the whole hand-off file in
@@ -592,23 +619,23 @@ The slow corner is given in the following table.
 ================== === ===== ======== ===== ===== ================ ============
 Interface          Dir Check Sign-off Flat  Model Model - sign-off Model - flat
 ================== === ===== ======== ===== ===== ================ ============
-channelizer stream in  setup 0.205    0.346 0.338 +0.133           -0.008
-channelizer stream in  hold  0.443    0.583 0.603 +0.160           +0.019
-channelizer stream out setup 2.589    2.449 2.490 -0.099           +0.042
-channelizer stream out hold  1.343    1.203 1.166 -0.178           -0.038
-projected stream   in  setup 0.577    0.718 0.701 +0.124           -0.016
-projected stream   in  hold  n/r      0.982 0.999 n/r              +0.017
-projected stream   out setup 1.986    1.845 1.887 -0.098           +0.042
-projected stream   out hold  0.467    0.327 0.289 -0.178           -0.038
-AHB-Lite           in  setup 5.600    5.625 5.602 +0.003           -0.022
-AHB-Lite           in  hold  0.424    0.449 0.474 +0.050           +0.025
-AHB-Lite           out setup 6.975    6.950 7.010 +0.035           +0.060
-AHB-Lite           out hold  0.528    0.503 0.449 -0.079           -0.054
-scan               in  setup 2.361    2.501 2.492 +0.131           -0.009
-scan               in  hold  0.466    0.491 0.531 +0.065           +0.040
-scan               out setup 2.558    2.417 2.459 -0.099           +0.041
-scan               out hold  0.659    0.634 0.581 -0.079           -0.054
-resets             in  setup 6.967    6.967 7.000 +0.033           +0.033
+channelizer stream in  setup 0.690    0.830 0.817 +0.126           -0.014
+channelizer stream in  hold  0.382    0.521 0.543 +0.160           +0.021
+channelizer stream out setup 3.229    3.089 3.130 -0.099           +0.041
+channelizer stream out hold  0.864    0.725 0.688 -0.176           -0.037
+projected stream   in  setup 0.735    0.875 0.859 +0.124           -0.016
+projected stream   in  hold  n/r      0.866 0.882 n/r              +0.017
+projected stream   out setup 2.434    2.294 2.335 -0.099           +0.041
+projected stream   out hold  0.472    0.333 0.296 -0.176           -0.037
+AHB-Lite           in  setup 5.706    5.729 5.710 +0.004           -0.019
+AHB-Lite           in  hold  0.402    0.426 0.453 +0.050           +0.027
+AHB-Lite           out setup 6.961    6.938 6.992 +0.032           +0.055
+AHB-Lite           out hold  0.528    0.505 0.455 -0.073           -0.050
+scan               in  setup 2.370    2.510 2.502 +0.131           -0.009
+scan               in  hold  0.528    0.597 0.632 +0.104           +0.035
+scan               out setup 2.746    2.606 2.647 -0.099           +0.041
+scan               out hold  0.629    0.606 0.556 -0.073           -0.049
+resets             in  setup 6.970    6.970 6.997 +0.027           +0.027
 ================== === ===== ======== ===== ===== ================ ============
 
 The fast corner is given in the following table.
@@ -616,36 +643,36 @@ The fast corner is given in the following table.
 ================== === ===== ======== ===== ===== ================ ============
 Interface          Dir Check Sign-off Flat  Model Model - sign-off Model - flat
 ================== === ===== ======== ===== ===== ================ ============
-channelizer stream in  setup 2.735    2.797 2.794 +0.060           -0.003
-channelizer stream in  hold  0.128    0.190 0.196 +0.068           +0.006
-channelizer stream out setup 3.694    3.632 3.644 -0.051           +0.012
-channelizer stream out hold  0.447    0.385 0.374 -0.073           -0.011
-projected stream   in  setup 2.175    2.237 2.232 +0.057           -0.005
-projected stream   in  hold  n/r      0.333 0.339 n/r              +0.006
-projected stream   out setup 2.694    2.632 2.644 -0.051           +0.012
-projected stream   out hold  0.166    0.104 0.093 -0.073           -0.011
-AHB-Lite           in  setup 6.923    6.933 6.927 +0.004           -0.006
-AHB-Lite           in  hold  0.133    0.145 0.151 +0.018           +0.007
-AHB-Lite           out setup 7.481    7.471 7.486 +0.005           +0.015
-AHB-Lite           out hold  0.176    0.164 0.150 -0.026           -0.014
-scan               in  setup 3.568    3.630 3.628 +0.060           -0.002
-scan               in  hold  0.126    0.138 0.147 +0.021           +0.009
-scan               out setup 3.658    3.595 3.607 -0.050           +0.012
-scan               out hold  0.214    0.202 0.188 -0.026           -0.014
-resets             in  setup 7.294    7.295 7.303 +0.008           +0.008
+channelizer stream in  setup 2.944    3.006 3.003 +0.059           -0.003
+channelizer stream in  hold  0.091    0.154 0.159 +0.068           +0.005
+channelizer stream out setup 3.867    3.805 3.817 -0.050           +0.012
+channelizer stream out hold  0.322    0.260 0.249 -0.073           -0.011
+projected stream   in  setup 2.222    2.285 2.280 +0.057           -0.005
+projected stream   in  hold  0.231    0.293 0.299 +0.068           +0.006
+projected stream   out setup 2.891    2.829 2.841 -0.050           +0.012
+projected stream   out hold  0.162    0.100 0.090 -0.073           -0.011
+AHB-Lite           in  setup 6.969    6.977 6.973 +0.004           -0.005
+AHB-Lite           in  hold  0.135    0.146 0.153 +0.018           +0.007
+AHB-Lite           out setup 7.484    7.476 7.490 +0.005           +0.014
+AHB-Lite           out hold  0.181    0.169 0.156 -0.024           -0.013
+scan               in  setup 3.573    3.635 3.633 +0.060           -0.002
+scan               in  hold  0.105    0.167 0.174 +0.069           +0.007
+scan               out setup 3.709    3.647 3.659 -0.050           +0.012
+scan               out hold  0.214    0.202 0.190 -0.024           -0.012
+resets             in  setup 7.295    7.295 7.302 +0.007           +0.007
 ================== === ===== ======== ===== ===== ================ ============
 
 Against the flat netlist the models are within 0.04 ns on every input at
-the slow corner and within 0.015 ns on every port at the fast corner. At
-the slow corner the clock-to-output arcs are up to 0.06 ns optimistic for
-setup and 0.05 ns pessimistic for hold, because a model is written with an
+the slow corner and within 0.014 ns on every port at the fast corner. At
+the slow corner the clock-to-output arcs are up to 0.055 ns optimistic for
+setup and 0.050 ns pessimistic for hold, because a model is written with an
 ideal edge on its clock pin, where the first clock buffer behind a driver
 like ``sg13g2_buf_4`` is about 0.04 ns slower. The differences against
 sign-off also hold the offset between the mean arrival and sign-off's
 reference register (section Constraints). The largest optimism against
 sign-off, 0.160 ns on the hold of the channelizer inputs at the slow
-corner, comes mostly from that offset (0.140 ns), and 0.019 ns of it from
-the model.
+corner, comes mostly from that offset (0.14 ns), and 0.021 ns from the
+model against the flat netlist.
 
 The following is not covered by the views.
 
@@ -729,12 +756,24 @@ Open points
 ===========
 
 The following points were not established, or were found short, for the
-figures of run route-5.
+figures of run route-8.
 
-* The driver's share of the insertion delay, the edge distances, the
-  absence of TopMetal2, the metal densities and the comparison of the
-  views' parasitics with sign-off's were read outside the flow, and no
-  make target reproduces them.
+* Sign-off's electrical check failed at the slow corner in both modes,
+  because one inverter output (``_47323_/Y``, an ``sg13g2_inv_1``) drives
+  300.7 fF against its limit of 300 fF. Every slew, fanout and other
+  capacitance item passed.
+* Sign-off's record check failed, because the count of excepted endpoints
+  (1,210) differs from the recorded 1,202, which was taken from run
+  route-7.
+* The driver's share of the insertion delay, the edge distances, the cells
+  behind the ports, the absence of TopMetal2, the metal densities, the
+  optimism of the uncorrected input arcs, the comparison of the LEF with
+  that of run route-5 and the comparison of the views' parasitics with
+  sign-off's were read outside the flow, and no make target reproduces
+  them.
+* The hand-off LEF of run route-7 had a smaller outline and other pin and
+  strap positions (section Outline). A chip floorplan that was started from
+  it must take the LEF of run route-8.
 * The block carries no metal fill, every metal layer lies below the kit's
   minimum global density over the L, and sign-off did not check density.
 * The block draws no TopMetal2, so it cannot break TM2.bR, but the rule is
