@@ -69,6 +69,32 @@ proc eco_slow_clock_pins {} {
   return $count
 }
 
+# Pins over a slew or capacitance limit
+proc eco_violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# The violator list and count leave out a pin that is less than about 1 fF
+# over its capacitance limit, which sign-off fails (300.7 fF on a 300 fF
+# sg13g2_inv_1 output in run route-8), so the worst pin of each check is
+# read from the full report as well.
+proc eco_worst {check} {
+  sta::redirect_string_begin
+  report_check_types $check -digits 4
+  set text [sta::redirect_string_end]
+  if {[regexp -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-?[0-9.]+)} $text -> pin slack] && $slack < 0} {
+    return [list $pin]
+  }
+  return {}
+}
+
 eco_report "before"
 
 # A round that finds nothing to repair ends the rounds and leaves the
@@ -78,6 +104,7 @@ utl::info FLW 972 "$slow_clock_pins clock pins over their slew limit at the slow
 file delete $::env(RESULTS_DIR)/6_eco.clean
 if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0 &&
     [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+    ![llength [eco_worst -max_slew]] && ![llength [eco_worst -max_capacitance]] &&
     $slow_clock_pins == 0} {
   utl::info FLW 971 "Nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
@@ -376,20 +403,11 @@ repair_design_helper
 # from sign-off's extraction and repair_design does not buffer it again.
 # Each such driver gets a buffer of four times the limit beside it, which
 # takes over the whole net. Clock nets are left to the clock repeaters.
-proc eco_violators {check} {
-  sta::redirect_string_begin
-  report_check_types $check -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-
 proc eco_weak_drivers {} {
   set drivers {}
-  foreach pin [concat [eco_violators -max_capacitance] [eco_violators -max_slew]] {
+  set pins [concat [eco_violators -max_capacitance] [eco_worst -max_capacitance] \
+    [eco_violators -max_slew] [eco_worst -max_slew]]
+  foreach pin [lsort -unique $pins] {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
     if {[$net getSigType] eq "CLOCK"} continue
     foreach iterm [$net getITerms] {
