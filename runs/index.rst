@@ -34,6 +34,7 @@ c10              GDS, sign-off     0.113            0.000            0.100     0
 route-5          GDS, sign-off     0.113            0.000            0.100     0        0    1,027,374
 route-6          GDS, sign-off     0.113            0.000            0.100     0        0    1,027,374
 route-7          GDS, sign-off     0.229            0.000            0.095     0        0    1,016,201
+route-8          GDS, sign-off     0.211            0.000            0.091     0        0    1,016,304
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -60,6 +61,9 @@ route-7 is ``make signoff`` from a clean checkout of commit 00baea6, the
 first layout without the RANK 2 state and with setup repaired to 0.2 ns. It
 failed three checks, and its die was smaller than the frozen outline
 (record route-7).
+route-8 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of commit 1da19c3, on the frozen outline. It failed the electrical check
+by 0.7 fF on one pin and the record check (record route-8).
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.

@@ -9,68 +9,81 @@ burst. The block is hardened flat in IHP SG13G2 as `goshenite`, with a
 133 MHz core clock, a 66.7 MHz AHB-Lite host port, seven SRAMs, an L-shaped
 outline and full scan.
 
-![Routed layout of run route-6](runs/route.png)
+![Routed layout of run route-8](runs/route.png)
+
+## State
+
+**Not signed off, and release 1.0 is not made.** The design of commit
+1da19c3 was built by a clean `make signoff` with the release bars (run
+route-8: a fresh clone, empty build folder, 8 threads, 111 min). Its
+sign-off ended SIGNOFF FAIL with 27 checks passed and two failed:
+
+- electrical: one sg13g2_inv_1 output drives 300.7 fF against its limit of
+  300 fF at the slow corner. The repair stage missed it, because OpenSTA's
+  violator list leaves out a pin so little over. `flow/eco.tcl` now reads
+  the worst pin of each check as well (commit e48f39c, run record
+  route-8).
+- record: 1,210 excepted endpoints against the 1,202 recorded from route-7.
+  The figures must be recorded from the layout that the release rebuilds.
+
+The last layout signed off is that of commit 6bbbeb7 (route-6, SIGNOFF
+PASS). `signoff run --release` on that layout, in a clone of 6bbbeb7, also
+ended SIGNOFF PASS (runs/route-8.rst). Its RTL kept 50 flops of RANK 2
+state and its register-file group had +0.147 ns of setup, which the
+changes since remove (runs/route-7.rst, runs/route-8.rst).
 
 ## Targets and results
 
-Figures come from the runs named, with records in `runs/`. The layout
-figures are from run route-6: `make signoff` in a fresh clone of commit
-6bbbeb7 (RTL frozen at commit cfc9a18), which built the layout, ran the
-whole `signoff run` and the final reports in 139 min at 8 threads, and
-ended **SIGNOFF PASS** (29 checks passed). A clone has no locked limits
-beside it, so a whole `signoff run --record` in this checkout on the
-same layout (that of trial c10) ended SIGNOFF PASS with the lock check
-passed, and wrote the `runs/signoff.csv` of commit 6bbbeb7. The clean run
-of the commit before it, db354b9 (route-5), built the same layout bit for
-bit and failed only the record check, whose figures were still route-4's
-(runs/route-5.rst).
+Figures come from run route-8 unless another run is named, with records
+in `runs/`. No figure below comes from a check that failed.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV, extracted | 7.5 ns, WNS >= 0 | +0.113 ns (func, slow); -0.242 ns before the repair stage | route-6 |
-| Fabric clock | 15.0 ns | met (slack check passes in all 39 items) | route-6 |
-| Hold at fast corner, func and shift | >= 0 | +0.100 ns | route-6 |
-| Register-file path group, worst slack | reported at both corners | +0.147 ns setup slow, +0.100 ns hold fast | route-6, `make final-reports` |
-| Clock-pin slew | at most 150 ps (sign-off, typical); 150 ps on every clock pin (constraints) | every clock pin under 150 ps at the slow corner: tree buffers 141 ps, SRAMs 34 ps, flops 89 ps; sign-off 59 ps on flops at typical | route-6, `make final-reports`, sign-off |
-| Port registers near the mean clock arrival | sign-off window of 0.5 ns | 0.209 ns (core_clk, slow) | route-6 |
-| Uncertainty, I/O delays, derates, modes | as specified | sdc, constrained, exceptions pass in func and shift | route-6 |
+| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV, extracted | 7.5 ns, WNS >= 0 | +0.211 ns (func, slow); -0.275 ns before the repair stage | route-8 |
+| Fabric clock | 15.0 ns | met (slack check passes in all 39 items) | route-8 |
+| Hold at fast corner, func and shift | >= 0 | +0.091 ns | route-8 |
+| Register-file path group, worst slack | reported at both corners | +0.211 ns setup slow, +0.100 ns hold fast | route-8, `make final-reports` |
+| Clock-pin slew | at most 150 ps (sign-off, typical); 150 ps on every clock pin (constraints) | every clock pin under 150 ps at the slow corner: tree buffers 138 ps, SRAMs 34 ps, flops 86 ps; sign-off 58 ps at typical | route-8, `make final-reports`, sign-off |
+| Port registers near the mean clock arrival | sign-off window of 0.5 ns | 0.194 ns (core_clk, slow) | route-8 |
+| Uncertainty, I/O delays, derates, modes | as specified | sdc, constrained, exceptions pass in func and shift | route-8 |
 | Throughput | one burst per 2,176 cycles | 2,176 cycles, bit-exact | bench `case=workload` |
 | Latency, last snapshot to last projected beat | at most 4,400 cycles | 2,888 nominal, 3,522 back to back | bench `case=workload`, `case=backtoback` |
-| Bit-exact output | every beat | 12 of 12 runs pass, and on both netlists (gatesim) | route-6 sign-off |
-| Coverage | 90% of lines and branches | 96.8% and 93.2% with the further benches; 96.8% and 93.0% by the design's own twelve runs | route-6 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (17 of 20 by the design's own runs) | route-6 sign-off |
-| Cell count | about 31,000 | 30,602 logic cells | route-6 sign-off (size) |
-| Outline | the L of 2,045.76 x 1,368.36 um, at most 2,800,000 um2 | 2,799,336 um2; 45.81% over the L at the floorplan, 50.70% routed | sign-off goals, `scripts/utilization.py` on route-6 |
-| Full scan | 8 chains, no chain across domains | 7 chains of 570 to 571 core flops, 1 of 72 fabric flops; every chain returns its pattern in the routed database | route-6, `make final-scan` |
-| Power on the workload | reported | 46.7 mW | route-6 sign-off (power) |
-| Static IR drop | within 3% per rail, fed over the TopMetal1 pins | 0.12% | route-6 sign-off (ir) |
-| Routing overflow | none | 0 on every layer | route-6 |
-| DRC, LVS, antennas | clean | DRC passes (main rules; extra rules left out, see Open); LVS passes (SRAMs as the kit's black boxes); antenna passes | route-6 sign-off |
-| Hand-off views | GDS, LEF with the L, Liberty slow and fast, netlist, SPEF, constraints that read alone | built by `make views`; the four constraint files read alone in OpenSTA with no unmatched name and a clean `check_setup`; models within 0.06 ns of the flat netlist | route-6 (`make views`, `views-models`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | route-6, 6bbbeb7 |
+| Bit-exact output | every beat | 12 of 12 runs pass, and on both netlists (gatesim) | route-8 sign-off |
+| Coverage | 90% of lines and branches | 96.8% and 93.0% by the design's own twelve runs (release bars) | route-8 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own runs (release bars) | route-8 sign-off |
+| Cell count | about 31,000 | 29,812 logic cells | route-8 sign-off (size) |
+| Outline | the L of 2,045.76 x 1,368.36 um, at most 2,800,000 um2 | 2,799,336 um2; 45.35% over the L at the floorplan, 50.15% routed | sign-off goals, `scripts/utilization.py` on route-8 |
+| Full scan | 8 chains, no chain across domains | 7 chains of 561 to 562 core flops, 1 of 72 fabric flops; every chain returns its pattern in the routed database | route-8, `make final-scan` |
+| Power on the workload | reported | 46.8 mW | route-8 sign-off (power) |
+| Static IR drop | within 3% per rail, fed over the TopMetal1 pins | 0.09% | route-8 sign-off (ir) |
+| Routing overflow | none | 0 on every layer | route-8 |
+| DRC, LVS, antennas | clean | DRC passes (main rules; the release bars leave the extra rules out above 10,000 cells); LVS passes (SRAMs as the kit's black boxes); antenna passes | route-8 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | one capacitance miss of 0.7 fF (see State) | route-8 sign-off (electrical) |
+| Hand-off views | GDS, LEF with the L, Liberty slow and fast, netlist, SPEF, constraints that read alone | built by `make views`; the four constraint files read alone in OpenSTA with no unmatched name and a clean `check_setup`; models checked against the flat netlist and sign-off with 0 failures | route-8 (`make views`, `views-models`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (electrical, record) | route-8, 1da19c3 |
 
 ## Status
 
 Closed:
 
 - specification, bit-exact reference model and its cases, the review table
-- full RTL at RANK 1, frozen at commit cfc9a18 (plan, section RTL freeze)
+- full RTL at RANK 1, frozen at commit cfc9a18, with two changes listed in the plan (section RTL freeze): RANK 2 state tied to RANK 2, and the weakest row read as a constant at RANK 1
+- no flop of RANK 2 state in the RANK 1 netlists (`scripts/rank2_registers.py`, in CI and `make final-reports`; it fails on trial c10's netlist with 50)
 - testbench with twelve runs that reach the coverage bar alone, four further runs, RANK 2 runs (`make rank2`), mutants, the four-state simulation, coverage in CI
 - constraints for `func` and `shift`, with a 150 ps limit on every clock pin and the register-file group in `constraints/regfile.sdc`
-- the clock tree built right by CTS: trunks, SRAM drivers, gate buffers and root chains placed before the tree, SRAM clock taps after it; the repair stage gave no clock repeater (runs/route-5.rst)
-- `make signoff` from a clean checkout to SIGNOFF PASS (route-6)
-- hand-off views, with constraints per mode and corner that read alone in OpenSTA, and integration notes (doc/integration.rst)
+- the outline frozen in the flow (`FLOORPLAN_DIE`); route-7 had shown that an RTL change moved it
+- the clock tree built right by CTS (runs/route-5.rst) and setup repaired with 0.2 ns in hand, which took the register-file group from +0.147 to +0.211 ns
+- hand-off views with constraints per mode and corner that read alone in OpenSTA, and integration notes at route-8 (doc/integration.rst)
 
 Open:
 
-- the register-file group has +0.147 ns of setup at the slow corner, down from +0.324 ns in route-4: its worst path, from an address flop through a fan-out of sg13g2_buf_1 cells, grew by 0.31 ns and lies above the repair stage's 0.1 ns margin (runs/route-5.rst)
-- the RANK 1 netlist keeps 50 flops of RANK 2 state with their logic, because synthesis keeps the unreachable states decoded; removing them needs a change to the frozen RTL (verification plan, section Code of RANK 2 in the RANK 1 netlist)
-- two control-logic mutants survive the RANK 1 draw: weakest-row tracking (caught at RANK 2) and the preload read-port hazard (a term that is never true at either rank); the `proj_en` mutant is caught by a further bench only
-- sign-off's rtl check rests 2 of 14,117 compare points on random simulation rather than a proof (a note, the check passes)
-- the kit's extra DRC rules are left out (`[decks] extra_rules = false`, as at a release above 10,000 cells)
+- sign-off of the current design and release 1.0 (see State): a clean run of the repair fix, its figures recorded from that run's layout, and a second clean run with the release bars that rebuilds that layout
+- one control-logic mutant survives every draw: the preload read-port hazard, a term that is never true at either rank; `retry_q` inverted survives the RANK 1 draw and is caught by all four RANK 2 runs; the `proj_en` mutant is caught by a further bench only, which does not count at a release
+- sign-off's rtl check rests 26 of 13,972 compare points on 20,000 random cycles rather than a proof (a note; the check passes); it was 2 points before the RANK 2 change
+- the decode of the RANK 2 states (`ST_P` to `ST_QS`) stays in the RANK 1 netlist, as logic without registers of its own
+- the kit's extra DRC rules are left out (`[decks] extra_rules = false`, as the release bars do above 10,000 cells)
 - the block has no metal fill, so every metal layer is below the kit's minimum density (doc/integration.rst)
 - the specification's Metal5 straps over the core are left out (plan, section Floorplan)
-- release 1.0 and its clean `make signoff` are not made yet
 
 ## Tools
 
@@ -92,8 +105,9 @@ It runs the model's tests, checks that the committed cases match their
 generator, runs `signoff run signoff/goshenite.toml --only lock,design,bench,coverage,mutants`,
 the testbench at RANK 2 (`make rank2`), the four-state simulation, the
 flow through global placement with its
-constraint, macro, supply and floorplan checks, and `signoff run --early`
-on the placed database.
+constraint, macro, supply and floorplan checks, the search for RANK 2
+flops in the synthesized netlist, and `signoff run --early` on the placed
+database.
 
 The main make targets are listed below.
 
@@ -111,8 +125,8 @@ The main make targets are listed below.
 | `make eco` | the repair stage: up to four rounds of sign-off's parasitics, clock repeaters, repair and routing, then the GDS again |
 | `make views` | the hand-off views in `build/views`, each checked |
 | `make rank2` | the testbench on the RTL built at RANK 2 |
-| `make final-reports` | utilization over the L, the register-file group, the clock tree, the worst paths by class, the scan shift, the four-state simulation and the models against sign-off, on the final layout |
-| `make signoff` | all of the above from a clean checkout, then the whole `signoff run` and the final reports |
+| `make final-reports` | utilization over the L, the register-file group, the clock tree, the worst paths by class, the scan shift, the four-state simulation, the search for RANK 2 flops and the models against sign-off, on the final layout |
+| `make signoff` | all of the above from a clean checkout, then the whole `signoff run` and the final reports; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 A stage can be run in a variant of its own with `FLOW_VARIANT=name`, and
 the flow's thread count is pinned by `FLOW_CORES` (8 by default).
