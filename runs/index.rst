@@ -35,6 +35,7 @@ route-5          GDS, sign-off     0.113            0.000            0.100     0
 route-6          GDS, sign-off     0.113            0.000            0.100     0        0    1,027,374
 route-7          GDS, sign-off     0.229            0.000            0.095     0        0    1,016,201
 route-8          GDS, sign-off     0.211            0.000            0.091     0        0    1,016,304
+r8eco            GDS, sign-off     0.211            0.000            0.092     0        0    1,016,314
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -64,6 +65,8 @@ failed three checks, and its die was smaller than the frozen outline
 route-8 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 of commit 1da19c3, on the frozen outline. It failed the electrical check
 by 0.7 fF on one pin and the record check (record route-8).
+r8eco is one round of the repair stage of commit e48f39c on a copy of
+route-8's database, signed off in the checkout (record route-8).
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.

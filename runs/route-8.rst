@@ -117,5 +117,20 @@ violation left.
    [INFO FLW-0962] 3 nets to route again
    [INFO FLW-0961] after repair, global-route parasitics: setup WNS 0.211 TNS 0.000 slow, hold WNS 0.100 fast, 0 slew, 0 capacitance
 
-A clean run of commit e48f39c does not rebuild this layout exactly,
-because its repair stage also reads the worst pins in the rounds before.
+``signoff run --release`` on that layout in the checkout, at commit
+14090b8 whose pending list still held the two capacitance rows, ended
+SIGNOFF FAIL with 28 checks passed, the lock among them. The electrical
+check failed only because nothing failed under those rows any more, and
+the record check on the excepted endpoints (1,210), as in route-8. Setup
+was +0.211 ns and hold +0.092 ns.
+
+.. code-block:: text
+
+   fail pending/capacitance/func/slow_1p08V_125C: nothing fails under the pending row goshenite:electrical:capacitance/func/slow_1p08V_125C: remove the row
+   fail excepted_endpoints: 1210, recorded as 1202 (within 0.02) [open: ...]
+   SIGNOFF FAIL goshenite (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The capacitance rows were then removed from the pending list. A clean run
+of commit e48f39c does not rebuild this layout exactly, because its repair
+stage also reads the worst pins in the rounds before, so no figures were
+recorded from it.

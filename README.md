@@ -21,8 +21,10 @@ sign-off ended SIGNOFF FAIL with 27 checks passed and two failed:
 - electrical: one sg13g2_inv_1 output drives 300.7 fF against its limit of
   300 fF at the slow corner. The repair stage missed it, because OpenSTA's
   violator list leaves out a pin so little over. `flow/eco.tcl` now reads
-  the worst pin of each check as well (commit e48f39c, run record
-  route-8).
+  the worst pin of each check as well (commit e48f39c). One round of it on
+  a copy of route-8's database (r8eco) buffered the driver, and sign-off
+  with the release bars on that copy then failed nothing but the record
+  (run record route-8).
 - record: 1,210 excepted endpoints against the 1,202 recorded from route-7.
   The figures must be recorded from the layout that the release rebuilds.
 
@@ -77,7 +79,7 @@ Closed:
 
 Open:
 
-- sign-off of the current design and release 1.0 (see State): a clean run of the repair fix, its figures recorded from that run's layout, and a second clean run with the release bars that rebuilds that layout
+- sign-off of the current design and release 1.0 (see State): a clean run of the repair fix, its figures recorded from that run's layout, and a second clean run with the release bars that rebuilds that layout; until then the record check stands in `signoff/pending`
 - one control-logic mutant survives every draw: the preload read-port hazard, a term that is never true at either rank; `retry_q` inverted survives the RANK 1 draw and is caught by all four RANK 2 runs; the `proj_en` mutant is caught by a further bench only, which does not count at a release
 - sign-off's rtl check rests 26 of 13,972 compare points on 20,000 random cycles rather than a proof (a note; the check passes); it was 2 points before the RANK 2 change
 - the decode of the RANK 2 states (`ST_P` to `ST_QS`) stays in the RANK 1 netlist, as logic without registers of its own
