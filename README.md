@@ -22,9 +22,10 @@ sign-off ended SIGNOFF FAIL with 27 checks passed and two failed:
   300 fF at the slow corner. The repair stage missed it, because OpenSTA's
   violator list leaves out a pin so little over. `flow/eco.tcl` now reads
   the worst pin of each check as well (commit e48f39c). One round of it on
-  a copy of route-8's database (r8eco) buffered the driver, and sign-off
-  with the release bars on that copy then failed nothing but the record
-  (run record route-8).
+  a copy of route-8's database (r8eco) buffered the driver. Sign-off with
+  the release bars on that copy passed the capacitance, and failed only
+  the record and the two pending rows of the capacitance, which it asked
+  to remove (run record route-8).
 - record: 1,210 excepted endpoints against the 1,202 recorded from route-7.
   The figures must be recorded from the layout that the release rebuilds.
 
