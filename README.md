@@ -13,27 +13,15 @@ outline and full scan.
 
 ## State
 
-**Not signed off, and release 1.0 is not made.** The design of commit
-1da19c3 was built by a clean `make signoff` with the release bars (run
-route-8: a fresh clone, empty build folder, 8 threads, 111 min). Its
-sign-off ended SIGNOFF FAIL with 27 checks passed and two failed:
-
-- electrical: one sg13g2_inv_1 output drives 300.7 fF against its limit of
-  300 fF at the slow corner. The repair stage missed it, because OpenSTA's
-  violator list leaves out a pin so little over. `flow/eco.tcl` now reads
-  the worst pin of each check as well (commit e48f39c). One round of it on
-  a copy of route-8's database (r8eco) buffered the driver. Sign-off with
-  the release bars on that copy passed the capacitance, and failed only
-  the record and the two pending rows of the capacitance, which it asked
-  to remove (run record route-8).
-- record: 1,210 excepted endpoints against the 1,202 recorded from route-7.
-  The figures must be recorded from the layout that the release rebuilds.
-
-The last layout signed off is that of commit 6bbbeb7 (route-6, SIGNOFF
-PASS). `signoff run --release` on that layout, in a clone of 6bbbeb7, also
-ended SIGNOFF PASS (runs/route-8.rst). Its RTL kept 50 flops of RANK 2
-state and its register-file group had +0.147 ns of setup, which the
-changes since remove (runs/route-7.rst, runs/route-8.rst).
+**Not signed off yet at this commit.** Run route-9, a clean `make signoff`
+of commit f53d48c with the release bars (a fresh clone, empty build
+folder, 8 threads, 20:33 to 22:22 UTC), passed every check but the record,
+whose figures came from route-7 (1,210 excepted endpoints against 1,202).
+The figures of `runs/signoff.csv` are now recorded from route-9's layout
+by `signoff run --record` in the checkout, and `signoff/pending` is empty.
+A second clean `make signoff` with the release bars must rebuild that
+layout bit for bit for release 1.0. The table below still gives route-8's
+figures.
 
 ## Targets and results
 
