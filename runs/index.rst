@@ -36,6 +36,7 @@ route-6          GDS, sign-off     0.113            0.000            0.100     0
 route-7          GDS, sign-off     0.229            0.000            0.095     0        0    1,016,201
 route-8          GDS, sign-off     0.211            0.000            0.091     0        0    1,016,304
 r8eco            GDS, sign-off     0.211            0.000            0.092     0        0    1,016,314
+route-9          GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -67,6 +68,9 @@ of commit 1da19c3, on the frozen outline. It failed the electrical check
 by 0.7 fF on one pin and the record check (record route-8).
 r8eco is one round of the repair stage of commit e48f39c on a copy of
 route-8's database, signed off in the checkout (record route-8).
+route-9 is the same command on commit f53d48c, with the repair stage that
+reads the worst pins. It failed only the record check, whose figures were
+then recorded from its layout (record route-9).
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.
