@@ -12,7 +12,7 @@ flat in IHP SG13G2 and delivered to the chip as one hard macro. Its outline
 is an L, a rectangle whose north-east quarter is left to the chip for the
 channelizer's corner-turn memory. The block runs ``core_clk`` at 7.5 ns and
 ``fabric_clk`` at 15.0 ns, asynchronous to each other. It contains seven
-SRAMs and 29,812 logic cells (run route-8), and every flop is on one of
+SRAMs and 29,812 logic cells (run route-9), and every flop is on one of
 eight scan chains. Signals use Metal1 to Metal5, the supply pins are
 TopMetal1 straps, and TopMetal2 belongs to the chip.
 
@@ -21,14 +21,20 @@ The ports and their protocols are specified in the interface document
 clocking are derived in the specification (Goshenite-RFN interference
 spatial nuller, sections Floorplan and Clocks, resets and modes).
 
-The figures come from run route-8, which is ``make signoff`` with the
+The figures come from run route-9, which is ``make signoff`` with the
 release bars (``SIGNOFF_FLAGS=--release``) on a clean checkout of commit
-1da19c3. That run is not signed off. Its sign-off ended FAIL on the
-electrical and record checks, and no figure in these notes is taken from a
-check that failed. Each table names the report that gave its figures. Some
-figures were read from that run's database, GDS, views or sign-off
-parasitics with OpenROAD or KLayout outside the flow, and the text says
-which. No make target writes those.
+f53d48c. Its RTL, constraints and flow up to detailed routing are those of
+run route-8 (commit 1da19c3). The repair stage now also reads the worst
+pin of each slew and capacitance check from OpenSTA's full report, and in
+its second round it buffered one more driver than in run route-8. Its
+sign-off failed only the record check, whose figures came from run
+route-7. The figures were then recorded from its layout. Run route-10,
+the same command on the release commit 54f5ec6, rebuilt that layout bit
+for bit and ended SIGNOFF PASS, so the figures are those of release 1.0.
+Each table names the report that gave its figures. Some figures were read from that run's
+database, netlist, GDS, views or sign-off parasitics with OpenROAD,
+KLayout or Python outside the flow, and the text says which. No make
+target writes those.
 
 Outline and placement
 =====================
@@ -37,7 +43,7 @@ Outline
 -------
 
 The corners of the L are listed in the following table, counterclockwise
-from the origin, as given by the hand-off LEF of run route-8.
+from the origin, as given by the hand-off LEF of run route-9.
 
 ====== =========== ===========
 Corner x (um)      y (um)
@@ -61,8 +67,8 @@ change that removed the RANK 2 state, was built before the outline was
 frozen in the flow (run record route-7). Its die was derived from the
 smaller netlist and measured 2,035.20 x 1,360.80 um, and its pins and
 strap ends moved with it. The outline, every pin and every strap of run
-route-8 are again those of run route-5, as compared shape by shape in the
-two hand-off LEFs outside the flow.
+route-9 are again those of runs route-5 and route-8, as compared shape by
+shape in the hand-off LEFs outside the flow.
 
 Notch
 -----
@@ -88,7 +94,7 @@ the block. The chip's shapes must still keep the kit's spacing rules from
 the block's shapes at the edges. The nearest distance from each edge to a
 block shape on each layer is given in the following table, in um, leaving
 out the signal pins, which reach their edges. The distances were read from
-the routed database of run route-8 with OpenROAD, outside the flow.
+the routed database of run route-9 with OpenROAD, outside the flow.
 
 ========= ======= ======= ======= ======= ========== ===========
 Layer     West    South   East    North   Notch west Notch floor
@@ -128,9 +134,9 @@ Signal pins
 ===========
 
 The 261 signal pins are listed by interface in the following table. The
-positions are pin centres from the hand-off LEF of run route-8, and they
-equal those of run route-5 (section Outline). Bit 0 of every bus lies at
-its lowest coordinate.
+positions are pin centres from the hand-off LEF of run route-9, and they
+equal those of runs route-5 and route-8 (section Outline). Bit 0 of
+every bus lies at its lowest coordinate.
 
 ====================== ================= === ==== ===== ====== ======================
 Port                   Interface         Dir Bits Edge  Layer  Centres (um)
@@ -175,14 +181,15 @@ tracks, 5.04 or 5.46 um apart on the west edge (115 pins), 5.28 or
 
 Every pin carries the gate and diffusion area of the cell pins on its net
 (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so the chip's antenna check
-sees what lies behind it. In run route-8 the 18 inputs that the slave
+sees what lies behind it. In run route-9 the 18 inputs that the slave
 ignores (``hburst``, ``hprot``, ``haddr[1:0]``, ``htrans[0]`` and
 ``hwdata[31:24]``) reach no cell, and the constant bits 24, 26, 27, 29
 and 31 of ``hrdata`` are driven by tie cells. Every other port meets a
 buffer first, which on 62 inputs sits behind a hold delay cell
 (``sg13g2_dlygate4sd3_1``). ``s_snap_tuser[3]`` also has an antenna diode
 beside its buffer, which its ``ANTENNADIFFAREA`` includes. These cells were
-read from the final database outside the flow.
+read from the final database outside the flow, and the unread inputs and
+tie cells also from the final netlist.
 
 Power
 =====
@@ -192,7 +199,7 @@ Supply pins
 
 The supply pins ``VDD`` and ``VSS`` are the core grid's TopMetal1 straps,
 which run north to south. They are listed in the following table, from the
-hand-off LEF of run route-8. Every strap is 2.20 um wide, the straps of one
+hand-off LEF of run route-9. Every strap is 2.20 um wide, the straps of one
 net repeat every 75.60 um, and each ``VDD`` strap lies 4.00 um east of a
 ``VSS`` strap, edge to edge.
 
@@ -214,7 +221,7 @@ and 125 C, and the fast corner 1.32 V and -40 C.
 TopMetal2 over the block
 ------------------------
 
-The block draws nothing on TopVia2 or TopMetal2. The GDS of run route-8
+The block draws nothing on TopVia2 or TopMetal2. The GDS of run route-9
 holds no shape on either layer, as read with KLayout outside the flow. The
 chip's grid should land on every strap from TopMetal2, with stripes that
 cross the straps and a TopVia2 array at each crossing.
@@ -243,7 +250,7 @@ Static IR drop
 The specification limits static IR drop to 3% of the supply on each rail,
 for the block and the chip's grid together. The block's share is its drop
 from the TopMetal1 pins to the cells. It is given in the following table,
-from sign-off's ir check of run route-8, with the workload's power at
+from sign-off's ir check of run route-9, with the workload's power at
 1.20 V and every TopMetal1 pin held at the ideal supply.
 
 ==== ======= ===== ================================================= =============== ================
@@ -262,7 +269,7 @@ Power on the workload
 
 The power on the testbench's workload run (``case=workload``, 229.7 us at
 the function periods) is given in the following table, from sign-off's
-power check of run route-8. It is the mean over the run, in function mode
+power check of run route-9. It is the mean over the run, in function mode
 at the typical corner (1.20 V, 25 C). The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
@@ -284,7 +291,7 @@ Metal density
 
 The block carries no metal fill. Its drawn density over the L is given in
 the following table beside the kit's minimum global density. The densities
-were read from the GDS of run route-8 with KLayout outside the flow, and
+were read from the GDS of run route-9 with KLayout outside the flow, and
 sign-off did not check density.
 
 ========= ================== ===================
@@ -319,7 +326,7 @@ core_clk     7.5 ns           40 ns         0.20 ns           0.05 ns
 fabric_clk   15.0 ns          40 ns         0.40 ns           0.05 ns
 ============ ================ ============= ================= ================
 
-The block was closed with these uncertainties. Run route-8 met setup with
+The block was closed with these uncertainties. Run route-9 met setup with
 +0.211 ns at the slow corner and hold with +0.091 ns at the fast corner.
 The setup slack leaves little beyond the uncertainty, so the jitter of the
 chip's ``core_clk`` must stay within the 0.20 ns setup uncertainty.
@@ -331,14 +338,14 @@ The top of each clock tree is placed by script before the tree is built,
 with a trunk buffer for each region of the arms, a driver beside each
 SRAM, a buffer beside each large clock gate and a chain of buffers from
 the port's own buffer to the root (Goshenite-RFN interference spatial
-nuller, section Clocks, resets and modes). In run route-8 every clock pin
+nuller, section Clocks, resets and modes). In run route-9 every clock pin
 had a slew under 150 ps at the slow corner, the worst being a tree
 buffer's input at 138 ps, and the skew over the ``core_clk`` flops was
 0.333 ns at the slow corner and 0.167 ns at the fast corner.
 
 The insertion delay from each clock port to the block's clock pins is
 given in the following table, in ns, from the final clock tree report of
-run route-8 (``make final-clocks``), which times the routed database with
+run route-9 (``make final-clocks``), which times the routed database with
 sign-off's parasitics. Every value lies midway between the early and the
 late arrival, with the constraints' ``sg13g2_buf_4`` driving the clock
 port. The mean over the flops equals sign-off's clock arrival, from which
@@ -430,7 +437,7 @@ inside the block by a 7.5 ns maximum delay from the pin. ``scan_mode`` and
 The registers behind the ports lie close to the mean arrival, so the
 budgets hold at each of them. The largest distance of a port register from
 the mean is given in the following table, from sign-off's clocks check of
-run route-8, against sign-off's window of 0.5 ns.
+run route-9, against sign-off's window of 0.5 ns.
 
 ============ ============== ============ ============ ============
 Clock        Port registers Slow (ns)    Typical (ns) Fast (ns)
@@ -441,7 +448,7 @@ fabric_clk   65             0.007        0.008        0.008
 
 With these budgets the worst output path had +2.43 ns of setup slack at
 the slow corner (``m_proj_tuser[6]``) and +0.16 ns of hold slack at the
-fast corner (``m_proj_tdata[21]``) in run route-8.
+fast corner (``m_proj_tdata[21]``) in run route-9.
 
 Scan
 ====
@@ -461,7 +468,7 @@ clock gate through its test input. ``scan_mode`` bypasses the reset
 synchronizers (section Resets).
 
 The chains are listed in the following table, from the scan shift
-simulation of the final reports of run route-8, which shifted a pattern
+simulation of the final reports of run route-9, which shifted a pattern
 through every chain of the routed database.
 
 ===== ================= ================== ========== =====
@@ -504,7 +511,7 @@ clock port. The mean clock arrival at the block's registers is added to
 every input delay and taken from every output delay, so each budget still
 counts from the mean arrival. That arrival differs by 1.5 ns between the
 corners, and an SDC file holds one delay for each port and clock, so each
-corner has a file of its own. The mean arrivals of run route-8 are given in
+corner has a file of its own. The mean arrivals of run route-9 are given in
 the following table. They are the same in both modes, and each file states
 its own in a comment.
 
@@ -538,7 +545,7 @@ measures the mean arrival again in that session and fails where a port
 delay, counted back from it, lies more than 5 ps from the budget that
 OpenSTA reads from the sign-off constraints. Every other command must equal
 the sign-off constraints as OpenSTA reads them. On the database of run
-route-8 the four files passed, with at most 0.4 ps between a budget and
+route-9 the four files passed, with at most 0.4 ps between a budget and
 the sign-off constraints' budget. A copy of ``func_slow.sdc`` with a
 misspelt port, the ``m_proj_tready`` budget counted from the clock port and
 ``fabric_clk`` left ideal fails the check (``tests/cases/views_sdc_bad``).
@@ -557,8 +564,8 @@ Parasitics
 The platform's extraction rules are nominal. The slow SPEF has every
 capacitance of the nominal extraction scaled by 1.12 and the fast SPEF by
 0.88, which is how sign-off derives its corners from the same rules. The
-views' parasitics of run route-8 equal sign-off's to within the rounding
-of the last digit, as compared capacitor by capacitor on all 41,332 nets
+views' parasitics of run route-9 equal sign-off's to within the rounding
+of the last digit, as compared capacitor by capacitor on all 41,333 nets
 at each corner outside the flow.
 
 Timing models
@@ -573,7 +580,7 @@ tree's insertion delay from the clock pin inward.
 
 ``write_timing_model`` sets the derates aside, and a chip's derates never
 reach a setup or hold arc. Written as they are, the input arcs leave out
-the block's 5% on-chip variation. In run route-8 they were up to 0.285 ns
+the block's 5% on-chip variation. In run route-9 they were up to 0.285 ns
 optimistic on ``s_snap`` at the slow corner, as read outside the flow
 from a model written without the correction. Every setup and hold arc is
 therefore measured again on the derated block, in the way the tool
@@ -603,7 +610,7 @@ Models against sign-off
 -----------------------
 
 The models' worst port paths are compared with sign-off of the same layout
-in the following two tables, for run route-8. Each model is timed as the
+in the following two tables, for run route-9. Each model is timed as the
 only cell of a top level with the block's ports, under the commands of
 ``func_<corner>.sdc`` that name ports and clocks only. The flat column is
 ``goshenite.v`` with the corner's SPEF and the whole hand-off file in
@@ -756,24 +763,18 @@ Open points
 ===========
 
 The following points were not established, or were found short, for the
-figures of run route-8.
+figures of run route-9.
 
-* Sign-off's electrical check failed at the slow corner in both modes,
-  because one inverter output (``_47323_/Y``, an ``sg13g2_inv_1``) drives
-  300.7 fF against its limit of 300 fF. Every slew, fanout and other
-  capacitance item passed.
-* Sign-off's record check failed, because the count of excepted endpoints
-  (1,210) differs from the recorded 1,202, which was taken from run
-  route-7.
 * The driver's share of the insertion delay, the edge distances, the cells
   behind the ports, the absence of TopMetal2, the metal densities, the
   optimism of the uncorrected input arcs, the comparison of the LEF with
-  that of run route-5 and the comparison of the views' parasitics with
-  sign-off's were read outside the flow, and no make target reproduces
-  them.
+  those of runs route-5 and route-8, the unread inputs and tie cells in the
+  netlist and the comparison of the views' parasitics with sign-off's were
+  read outside the flow, and no make target reproduces them.
 * The hand-off LEF of run route-7 had a smaller outline and other pin and
   strap positions (section Outline). A chip floorplan that was started from
-  it must take the LEF of run route-8.
+  it must take the LEF of run route-9, which is identical to that of run
+  route-8.
 * The block carries no metal fill, every metal layer lies below the kit's
   minimum global density over the L, and sign-off did not check density.
 * The block draws no TopMetal2, so it cannot break TM2.bR, but the rule is

@@ -37,6 +37,7 @@ route-7          GDS, sign-off     0.229            0.000            0.095     0
 route-8          GDS, sign-off     0.211            0.000            0.091     0        0    1,016,304
 r8eco            GDS, sign-off     0.211            0.000            0.092     0        0    1,016,314
 route-9          GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
+route-10         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -71,6 +72,9 @@ route-8's database, signed off in the checkout (record route-8).
 route-9 is the same command on commit f53d48c, with the repair stage that
 reads the worst pins. It failed only the record check, whose figures were
 then recorded from its layout (record route-9).
+route-10 is the same command on commit 54f5ec6, which holds those figures.
+It rebuilt route-9's layout bit for bit and ended SIGNOFF PASS. It is
+release 1.0 (record route-10).
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.

@@ -9,49 +9,61 @@ burst. The block is hardened flat in IHP SG13G2 as `goshenite`, with a
 133 MHz core clock, a 66.7 MHz AHB-Lite host port, seven SRAMs, an L-shaped
 outline and full scan.
 
-![Routed layout of run route-8](runs/route.png)
-
-## State
-
-**Not signed off yet at this commit.** Run route-9, a clean `make signoff`
-of commit f53d48c with the release bars (a fresh clone, empty build
-folder, 8 threads, 20:33 to 22:22 UTC), passed every check but the record,
-whose figures came from route-7 (1,210 excepted endpoints against 1,202).
-The figures of `runs/signoff.csv` are now recorded from route-9's layout
-by `signoff run --record` in the checkout, and `signoff/pending` is empty.
-A second clean `make signoff` with the release bars must rebuild that
-layout bit for bit for release 1.0. The table below still gives route-8's
-figures.
+![Routed layout of release 1.0 (run route-10)](runs/route.png)
 
 ## Targets and results
 
-Figures come from run route-8 unless another run is named, with records
-in `runs/`. No figure below comes from a check that failed.
+Figures come from run route-10 unless another run is named, with records
+in `runs/`. Its layout is route-9's, so the figures that the final reports
+and the notes give for route-9 are route-10's as well.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV, extracted | 7.5 ns, WNS >= 0 | +0.211 ns (func, slow); -0.275 ns before the repair stage | route-8 |
-| Fabric clock | 15.0 ns | met (slack check passes in all 39 items) | route-8 |
-| Hold at fast corner, func and shift | >= 0 | +0.091 ns | route-8 |
-| Register-file path group, worst slack | reported at both corners | +0.211 ns setup slow, +0.100 ns hold fast | route-8, `make final-reports` |
-| Clock-pin slew | at most 150 ps (sign-off, typical); 150 ps on every clock pin (constraints) | every clock pin under 150 ps at the slow corner: tree buffers 138 ps, SRAMs 34 ps, flops 86 ps; sign-off 58 ps at typical | route-8, `make final-reports`, sign-off |
-| Port registers near the mean clock arrival | sign-off window of 0.5 ns | 0.194 ns (core_clk, slow) | route-8 |
-| Uncertainty, I/O delays, derates, modes | as specified | sdc, constrained, exceptions pass in func and shift | route-8 |
+| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV, extracted | 7.5 ns, WNS >= 0 | +0.211 ns (func, slow); -0.275 ns before the repair stage | route-10 |
+| Fabric clock | 15.0 ns | met (slack check passes in all 39 items) | route-10 |
+| Hold at fast corner, func and shift | >= 0 | +0.091 ns | route-10 |
+| Register-file path group, worst slack | reported at both corners | +0.211 ns setup slow, +0.100 ns hold fast | route-10, `make final-reports` |
+| Clock-pin slew | at most 150 ps (sign-off, typical); 150 ps on every clock pin (constraints) | every clock pin under 150 ps at the slow corner: tree buffers 138 ps, SRAMs 34 ps, flops 86 ps; sign-off 58 ps at typical | route-10, `make final-reports`, sign-off |
+| Port registers near the mean clock arrival | sign-off window of 0.5 ns | 0.194 ns (core_clk, slow) | route-10 |
+| Uncertainty, I/O delays, derates, modes | as specified | sdc, constrained, exceptions pass in func and shift | route-10 |
 | Throughput | one burst per 2,176 cycles | 2,176 cycles, bit-exact | bench `case=workload` |
 | Latency, last snapshot to last projected beat | at most 4,400 cycles | 2,888 nominal, 3,522 back to back | bench `case=workload`, `case=backtoback` |
-| Bit-exact output | every beat | 12 of 12 runs pass, and on both netlists (gatesim) | route-8 sign-off |
-| Coverage | 90% of lines and branches | 96.8% and 93.0% by the design's own twelve runs (release bars) | route-8 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own runs (release bars) | route-8 sign-off |
-| Cell count | about 31,000 | 29,812 logic cells | route-8 sign-off (size) |
-| Outline | the L of 2,045.76 x 1,368.36 um, at most 2,800,000 um2 | 2,799,336 um2; 45.35% over the L at the floorplan, 50.15% routed | sign-off goals, `scripts/utilization.py` on route-8 |
-| Full scan | 8 chains, no chain across domains | 7 chains of 561 to 562 core flops, 1 of 72 fabric flops; every chain returns its pattern in the routed database | route-8, `make final-scan` |
-| Power on the workload | reported | 46.8 mW | route-8 sign-off (power) |
-| Static IR drop | within 3% per rail, fed over the TopMetal1 pins | 0.09% | route-8 sign-off (ir) |
-| Routing overflow | none | 0 on every layer | route-8 |
-| DRC, LVS, antennas | clean | DRC passes (main rules; the release bars leave the extra rules out above 10,000 cells); LVS passes (SRAMs as the kit's black boxes); antenna passes | route-8 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | one capacitance miss of 0.7 fF (see State) | route-8 sign-off (electrical) |
-| Hand-off views | GDS, LEF with the L, Liberty slow and fast, netlist, SPEF, constraints that read alone | built by `make views`; the four constraint files read alone in OpenSTA with no unmatched name and a clean `check_setup`; models checked against the flat netlist and sign-off with 0 failures | route-8 (`make views`, `views-models`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (electrical, record) | route-8, 1da19c3 |
+| Bit-exact output | every beat | 12 of 12 runs pass, and on both netlists (gatesim) | route-10 sign-off |
+| Coverage | 90% of lines and branches | 96.8% and 93.0% by the design's own twelve runs (release bars) | route-10 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own runs (release bars) | route-10 sign-off |
+| Cell count | about 31,000 | 29,812 logic cells | route-10 sign-off (size) |
+| Outline | the L of 2,045.76 x 1,368.36 um, at most 2,800,000 um2 | 2,799,336 um2; 45.35% over the L at the floorplan, 50.15% routed | sign-off goals, `scripts/utilization.py` on route-10 |
+| Full scan | 8 chains, no chain across domains | 7 chains of 561 to 562 core flops, 1 of 72 fabric flops; every chain returns its pattern in the routed database | route-10, `make final-scan` |
+| Power on the workload | reported | 46.8 mW | route-10 sign-off (power) |
+| Static IR drop | within 3% per rail, fed over the TopMetal1 pins | 0.09% | route-10 sign-off (ir) |
+| Routing overflow | none | 0 on every layer | route-10 |
+| DRC, LVS, antennas | clean | DRC passes (main rules; the release bars leave the extra rules out above 10,000 cells); LVS passes (SRAMs as the kit's black boxes); antenna passes | route-10 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; at the slow corner the worst slew is 0.559 of 0.595 ns (an SRAM data pin) and the worst capacitance 295.9 of 300 fF | route-10 sign-off (electrical) |
+| Hand-off views | GDS, LEF with the L, Liberty slow and fast, netlist, SPEF, constraints that read alone | built by `make views`; the four constraint files read alone in OpenSTA with no unmatched name and a clean `check_setup`; models checked against the flat netlist and sign-off with 0 failures | route-10 (`make views`, `views-models`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars, nothing pending | route-10 (clean), and the checkout run on its layout |
+
+## Release 1.0
+
+**Release 1.0 is commit 54f5ec6, signed off (SIGNOFF PASS).** Its layout
+and every hand-off view are built by `make signoff` from a clean checkout.
+
+- Run route-10 is `make signoff THREADS=8 FLOW_CORES=8 SIGNOFF_FLAGS=--release`
+  in a fresh clone of 54f5ec6 with an empty build folder (22:24 to 23:59
+  UTC, 96 min). It rebuilt the layout of run route-9: the final database,
+  DEF, netlist, LEF, Liberty models and constraints are identical files,
+  the SPEF files differ only in their date line, and the GDS has the same
+  geometry in every cell. It ended **SIGNOFF PASS** with 29 checks passed,
+  and lock, frozen, rebuilt, levels and faults not applicable (the lock
+  compares only in the checkout). The final reports and the checks of
+  every view passed (runs/route-10.rst).
+- `signoff run signoff/goshenite.toml --release` on route-9's layout in the
+  checkout, at commit 54f5ec6, ended **SIGNOFF PASS** with 30 checks
+  passed, the lock and the record among them, and nothing pending
+  (runs/route-10.rst).
+- The figures of `runs/signoff.csv` were recorded from route-9's layout,
+  and `signoff/pending` is empty.
+
+The commits after 54f5ec6 change only documents and run records.
 
 ## Status
 
@@ -64,11 +76,11 @@ Closed:
 - constraints for `func` and `shift`, with a 150 ps limit on every clock pin and the register-file group in `constraints/regfile.sdc`
 - the outline frozen in the flow (`FLOORPLAN_DIE`); route-7 had shown that an RTL change moved it
 - the clock tree built right by CTS (runs/route-5.rst) and setup repaired with 0.2 ns in hand, which took the register-file group from +0.147 to +0.211 ns
-- hand-off views with constraints per mode and corner that read alone in OpenSTA, and integration notes at route-8 (doc/integration.rst)
+- hand-off views with constraints per mode and corner that read alone in OpenSTA, and integration notes at route-9, whose layout route-10 rebuilt (doc/integration.rst)
+- sign-off with the release bars and release 1.0 (runs route-9 and route-10)
 
 Open:
 
-- sign-off of the current design and release 1.0 (see State): a clean run of the repair fix, its figures recorded from that run's layout, and a second clean run with the release bars that rebuilds that layout; until then the record check stands in `signoff/pending`
 - one control-logic mutant survives every draw: the preload read-port hazard, a term that is never true at either rank; `retry_q` inverted survives the RANK 1 draw and is caught by all four RANK 2 runs; the `proj_en` mutant is caught by a further bench only, which does not count at a release
 - sign-off's rtl check rests 26 of 13,972 compare points on 20,000 random cycles rather than a proof (a note; the check passes); it was 2 points before the RANK 2 change
 - the decode of the RANK 2 states (`ST_P` to `ST_QS`) stays in the RANK 1 netlist, as logic without registers of its own
