@@ -11,7 +11,7 @@ THREADS      ?= 8
 
 .PHONY: all cases check-cases model-test bench rank2 mutants coverage xprop scan-shift clean \
         signoff signoff-run final-reports final-scan final-utilization final-regfile final-clocks final-paths \
-        final-rank2-registers
+        final-rank2-registers final-clock-slew
 
 all: place
 
@@ -86,8 +86,8 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-final-reports: final-utilization final-regfile final-clocks final-paths final-scan final-rank2-registers xprop \
-               views-models
+final-reports: final-utilization final-regfile final-clocks final-clock-slew final-paths final-scan \
+               final-rank2-registers xprop views-models
 
 $(FINAL_REPORTS):
 	mkdir -p $@
@@ -109,6 +109,33 @@ final-clocks:
 	  CLOCK_STAGE=6_final \
 	  CLOCK_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+# Slew at every clock tree pin in each mode and corner, with sign-off's
+# parasitics. The limit is read from the mode's constraints, and
+# CLOCK_SLEW_LIMIT replaces it only to show the check failing.
+CLOCK_SLEW_MODES    = func shift
+CLOCK_SLEW_CORNERS  = slow fast
+CLOCK_SLEW_SPEF_slow = $(abspath $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
+CLOCK_SLEW_SPEF_fast = $(abspath $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef)
+CLOCK_SLEW_LIMIT    ?=
+
+final-clock-slew: | $(FINAL_REPORTS)
+	status=0; \
+	for mode in $(CLOCK_SLEW_MODES); do \
+	  for corner in $(CLOCK_SLEW_CORNERS); do \
+	    report=$(abspath $(FINAL_REPORTS))/clock_slew_$${mode}_$${corner}.rpt; \
+	    rm -f $$report; \
+	    case $$mode in func) sdc="$(VIEWS_SOURCES_func)" ;; shift) sdc="$(VIEWS_SOURCES_shift)" ;; esac; \
+	    case $$corner in slow) spef=$(CLOCK_SLEW_SPEF_slow) ;; fast) spef=$(CLOCK_SLEW_SPEF_fast) ;; esac; \
+	    $(VIEWS_ENV) VIEWS_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SDC="$$sdc" CLOCK_SPEF=$$spef \
+	      CLOCK_SLEW_REPORT=$$report CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	      openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit \
+	      -log $(FINAL_REPORTS)/clock_slew_$${mode}_$${corner}.log flow/clock_slew.tcl > /dev/null || status=1; \
+	    grep -q '^Over the limit: 0$$' $$report || status=1; \
+	    cat $$report; \
+	  done; \
+	done; \
+	exit $$status
 
 # Worst sign-off paths by class
 final-paths: | $(FINAL_REPORTS)

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_report.tcl
-# Clock tree latency, skew, slew and slack
+# Clock tree latency, skew and slack
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -101,74 +101,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     set flop_mean [mean $flop_times]
     puts $report [format "%-18s %-6s %8.3f %10.3f %8.3f" $name $corner $sram_time $flop_mean \
       [expr {$flop_mean - $sram_time}]]
-  }
-}
-puts $report ""
-
-# ============================================================================
-# Slew in the tree
-# ============================================================================
-
-# Every input pin on a clock net, by the class of its cell
-set limit 0.150
-set classes {tree gate sram flop}
-set slews {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
-      set class sram
-    } elseif {[string match sg13g2_*gcp* [$master getName]]} {
-      set class gate
-    } elseif {[$master isSequential]} {
-      set class flop
-    } else {
-      set class tree
-    }
-    set pin [get_pins [$iterm getName]]
-    set vertex [lindex [$pin vertices] 0]
-    foreach corner {slow fast} {
-      set slew [$vertex slew_scenes_string rise [sta::find_scene $corner] max 0 4]
-      dict lappend slews "$class $corner" [list $slew [$iterm getName]]
-    }
-  }
-}
-
-puts $report "Slew at clock pins, limit [format %.0f [expr {$limit * 1000}]] ps"
-puts $report ""
-puts $report [format "%-6s %-6s %6s %8s %6s  %s" Pins Corner Count Worst Over "Worst pin"]
-foreach class $classes {
-  foreach corner {slow fast} {
-    if {![dict exists $slews "$class $corner"]} continue
-    set entries [lsort -real -index 0 -decreasing [dict get $slews "$class $corner"]]
-    set over 0
-    foreach entry $entries {
-      if {[lindex $entry 0] > $limit} {
-        incr over
-      }
-    }
-    lassign [lindex $entries 0] worst worst_pin
-    puts $report [format "%-6s %-6s %6d %8.3f %6d  %s" $class $corner [llength $entries] $worst $over $worst_pin]
-  }
-}
-puts $report ""
-
-puts $report "Worst clock pins of each class at the slow corner, with the driver of their net"
-puts $report ""
-foreach class $classes {
-  if {![dict exists $slews "$class slow"]} continue
-  foreach entry [lrange [lsort -real -index 0 -decreasing [dict get $slews "$class slow"]] 0 4] {
-    lassign $entry slew name
-    set net [[[ord::get_db_block] findITerm $name] getNet]
-    set driver "port"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver "[$iterm getName] ([[[$iterm getInst] getMaster] getName])"
-      }
-    }
-    puts $report [format "%-6s %8.3f  %-50s %s" $class $slew $name $driver]
   }
 }
 puts $report ""
