@@ -60,6 +60,7 @@ scan-shift:
 
 include flow/flow.mk
 include flow/views.mk
+include formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

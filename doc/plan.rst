@@ -515,7 +515,10 @@ Every clock pin, tree buffers and gates included, is held to 150 ps by the
 constraints. The repair stage after routing still gives a clock net a
 repeater where a register or SRAM clock pin exceeds 150 ps at the slow
 corner, or a tree buffer's input 300 ps, but only as a guard (run record
-route-5).
+route-5). On the final layout ``make final-clock-slew`` reads the worse of
+rise and fall slew at every pin of both trees, in each mode and at the slow
+and fast corners with sign-off's parasitics, and fails ``make signoff``
+where a pin is over the limit that the mode's constraints set.
 
 Floorplan
 =========

@@ -1,0 +1,119 @@
+// ============================================================================
+// preload_hazard.sv
+// Proof that the preload read-port hazard never fires
+// ============================================================================
+
+module preload_hazard #(
+  parameter int RANK = 1
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [3:0]  start_channel,
+  input  logic        start_ram,
+  input  logic [13:0] start_max_diag,
+  input  logic        step_cancel,
+  input  logic [23:0] read2_data,
+  input  logic [23:0] read3_data,
+  input  logic [23:0] mac_result,
+  input  logic        root_done,
+  input  logic [11:0] root_mantissa,
+  input  logic [3:0]  root_exponent,
+  input  logic        ent_room,
+  input  logic [47:0] proj_rdata
+);
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  // Every input but the reset is free. This covers the wake-up logic, the
+  // normalization unit's fixed latency, egress backpressure and host
+  // cancels, and also a start outside idle, which the sequencer ignores.
+  // The sequencer is clocked in every cycle, which also covers its gated
+  // step clock, because a cycle without an edge only holds the state.
+  tracker_seq #(
+    .RANK (RANK)
+  ) sequencer (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .start               (start),
+    .start_channel       (start_channel),
+    .start_ram           (start_ram),
+    .start_max_diag      (start_max_diag),
+    .finish              (),
+    .floored             (),
+    .step_active         (),
+    .step_channel        (),
+    .step_cancel         (step_cancel),
+    .cov_rd_en           (),
+    .cov_rd_ram          (),
+    .cov_rd_addr         (),
+    .cov_release         (),
+    .cov_shift           (),
+    .cov_preload_load    (),
+    .read0_addr          (),
+    .read1_addr          (),
+    .read2_addr          (),
+    .read3_addr          (),
+    .read2_data          (read2_data),
+    .read3_data          (read3_data),
+    .write0_en           (),
+    .write0_addr         (),
+    .write1_en           (),
+    .write1_addr         (),
+    .write1_data         (),
+    .write2_en           (),
+    .write2_addr         (),
+    .write2_data         (),
+    .issue_valid         (),
+    .issue_first         (),
+    .issue_cov           (),
+    .issue_conj_a        (),
+    .issue_conj_b        (),
+    .issue_negate        (),
+    .issue_preload       (),
+    .issue_preload_cov   (),
+    .issue_preload_shift (),
+    .issue_round_shift   (),
+    .issue_saturate      (),
+    .mac_result          (mac_result),
+    .root_start          (),
+    .root_done           (root_done),
+    .root_mantissa       (root_mantissa),
+    .root_exponent       (root_exponent),
+    .ent_valid           (),
+    .ent_last            (),
+    .ent_room            (ent_room),
+    .proj_req            (),
+    .proj_en             (),
+    .proj_we             (),
+    .proj_addr           (),
+    .proj_wdata          (),
+    .proj_rdata          (proj_rdata)
+  );
+
+  // ==========================================================================
+  // Environment
+  // ==========================================================================
+
+  // Core reset is asserted asynchronously at any time (plan, section Clocks,
+  // resets and modes, and the interface document, section Resets), so rst_n
+  // is free after the first cycle. The first cycle is in reset because
+  // registers without reset start at any value.
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (!rst_n);
+    end
+  end
+
+endmodule
+
+// The property module reaches the sequencer's own hazard signals by name.
+bind tracker_seq preload_property check (.*);
