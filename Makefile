@@ -61,6 +61,7 @@ scan-shift:
 include flow/flow.mk
 include flow/views.mk
 include formal/formal.mk
+include flow/integration.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -88,7 +89,7 @@ signoff-run:
 	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 final-reports: final-utilization final-regfile final-clocks final-clock-slew final-paths final-scan \
-               final-rank2-registers xprop views-models
+               final-rank2-registers xprop views-models final-integration
 
 $(FINAL_REPORTS):
 	mkdir -p $@

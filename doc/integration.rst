@@ -31,10 +31,11 @@ sign-off failed only the record check, whose figures came from run
 route-7. The figures were then recorded from its layout. Run route-10,
 the same command on the release commit 54f5ec6, rebuilt that layout bit
 for bit and ended SIGNOFF PASS, so the figures are those of release 1.0.
-Each table names the report that gave its figures. Some figures were read from that run's
-database, netlist, GDS, views or sign-off parasitics with OpenROAD,
-KLayout or Python outside the flow, and the text says which. No make
-target writes those.
+Each table names the report that gave its figures. The figures that
+neither sign-off nor the other final reports give are read from the final
+layout by ``make final-integration`` (section Integration report), which
+was run on the layout of run route-10. Only the comparison of the LEF with
+those of earlier runs was made outside the flow.
 
 Outline and placement
 =====================
@@ -43,7 +44,8 @@ Outline
 -------
 
 The corners of the L are listed in the following table, counterclockwise
-from the origin, as given by the hand-off LEF of run route-9.
+from the origin, as given by the hand-off LEF of run route-9 and listed by
+``make final-integration`` for run route-10.
 
 ====== =========== ===========
 Corner x (um)      y (um)
@@ -68,18 +70,24 @@ frozen in the flow (run record route-7). Its die was derived from the
 smaller netlist and measured 2,035.20 x 1,360.80 um, and its pins and
 strap ends moved with it. The outline, every pin and every strap of run
 route-9 are again those of runs route-5 and route-8, as compared shape by
-shape in the hand-off LEFs outside the flow.
+shape in the hand-off LEFs with a script outside the flow. No make target
+repeats that comparison, because the LEFs of earlier runs are not inputs
+of the build.
 
 Notch
 -----
 
-The notch spans x 1,022.88 to 2,045.76 um and y 684.18 to 1,368.36 um.
-The block has no row, cell, wire, grid shape or obstruction in it, and the
-LEF declares none there. The chip may place any cell or macro in the notch
-and route through it on every layer. The chip's placer must honour the
+The notch spans x 1,022.88 to 2,045.76 um and y 684.18 to 1,368.36 um. The
+block has no row, cell, wire, grid shape or obstruction in it, and the LEF
+declares none there. ``make final-integration`` fails on any row or shape
+of the final database or the GDS that reaches into the notch, and found
+none in run route-10. The chip may place any cell or macro in the notch and
+route through it on every layer. The chip's placer must honour the
 ``OVERLAP`` polygon, or the notch's contents must be placed as fixed,
 because a tool that reads only ``SIZE`` treats the notch as part of the
-block.
+block. The GDS marks the die area on the kit's ``prBoundary`` layer (189/4)
+with the bounding rectangle, which covers the notch, so a tool that takes
+the block's extent from that layer must be given the L as well.
 
 The ``s_snap`` pins face into the notch from its west edge (section Signal
 pins). Unless the channelizer's own pins meet them directly, the chip must
@@ -93,20 +101,29 @@ y, along the notch's edges too, so the chip needs no placement halo around
 the block. The chip's shapes must still keep the kit's spacing rules from
 the block's shapes at the edges. The nearest distance from each edge to a
 block shape on each layer is given in the following table, in um, leaving
-out the signal pins, which reach their edges. The distances were read from
-the routed database of run route-9 with OpenROAD, outside the flow.
+out the signal pins, which reach their edges. The metal rows were read from
+the GDS of run route-10 by ``make final-integration``, with the vias and
+the shapes inside the cells and SRAMs, and the cell row from the outlines
+in the final database. For a shape south-west of the notch, the larger of
+its distances from the notch's corner in x and y is given, under the notch
+west edge where it is the distance in x.
 
 ========= ======= ======= ======= ======= ========== ===========
 Layer     West    South   East    North   Notch west Notch floor
 ========= ======= ======= ======= ======= ========== ===========
 cells     10.08   11.34   10.08   11.34   10.08      11.34
 Metal1    10.08   11.12   10.08   11.12   9.10       11.12
-Metal2    0.38    0.32    12.86   31.40   0.38       13.34
-Metal3    0.38    0.32    12.86   31.40   0.38       2.84
-Metal4    0.38    0.32    224.06  40.22   0.86       2.84
-Metal5    2.30    0.32    14.66   11.03   1.34       11.03
+Metal2    0.38    0.28    10.51   11.20   0.38       10.78
+Metal3    0.34    0.32    10.40   11.24   0.34       2.83
+Metal4    0.38    0.28    14.66   11.20   0.86       2.79
+Metal5    2.25    0.32    14.66   11.03   1.29       11.03
 TopMetal1 22.58   10.71   49.18   10.71   9.10       1.64
 ========= ======= ======= ======= ======= ========== ===========
+
+The table given with run route-9 was read from the database without the
+vias and the SRAMs' own shapes. Its Metal2 to Metal5 figures were up to
+209 um larger (Metal4 at the east edge), and a chip floorplan must not
+rest on them.
 
 The east edge is that of the south-east arm and the north edge that of the
 west half. The notch west edge is the east-facing edge at x = 1,022.88 um,
@@ -115,12 +132,14 @@ y = 684.18 um. The TopMetal1 straps of the south-east arm end 1.64 um below
 the notch floor, which is exactly the kit's minimum TopMetal1 spacing
 (TM1.b), so chip TopMetal1 in the notch may run along the floor itself.
 
-Every shape within 1 um of the west, south or notch west edge belongs to
-a port's net. Most of them meet their pin there, but some run along the
-edge away from it, for up to 430 um (``s_snap_tuser[0]`` on Metal3 along
-the notch west edge). On Metal4 and Metal5 the wires of
-``m_proj_tdata[8]`` and ``m_proj_tdata[12]`` come within 0.32 um of the
-south edge.
+Every wire and via within 1 um of the west, south or notch west edge
+belongs to a port's net, and ``make final-integration`` fails on any other
+net there. Most of them meet their pin there, but some run along the edge
+away from it, for up to 430 um (``s_snap_tuser[0]`` on Metal3 and Metal4
+along the notch west edge). On Metal4 and Metal5 the wires of
+``m_proj_tdata[8]`` and ``m_proj_tdata[12]`` run along the south edge for
+up to 120 um from their pins, and come within 0.28 um of it on Metal4 and
+0.32 um on Metal5.
 
 Routing over the block
 ----------------------
@@ -128,15 +147,17 @@ Routing over the block
 The LEF obstructs Metal1 to TopMetal1 over the whole L, so the chip routes
 over the block on TopMetal2 only. The obstruction stops 10.08 um short of
 the east edge and 10.71 um short of the north edge, and the block has no
-shape in either band (section Edges and halo).
+shape in either band (section Edges and halo). These margins are read from
+the hand-off LEF of run route-10 by ``make final-integration``.
 
 Signal pins
 ===========
 
 The 261 signal pins are listed by interface in the following table. The
-positions are pin centres from the hand-off LEF of run route-9, and they
-equal those of runs route-5 and route-8 (section Outline). Bit 0 of
-every bus lies at its lowest coordinate.
+positions are pin centres from the hand-off LEF of run route-10, as ``make
+final-integration`` lists them, and they equal those of runs route-5 and
+route-8 (section Outline). Bit 0 of every bus lies at its lowest
+coordinate.
 
 ====================== ================= === ==== ===== ====== ======================
 Port                   Interface         Dir Bits Edge  Layer  Centres (um)
@@ -181,15 +202,17 @@ tracks, 5.04 or 5.46 um apart on the west edge (115 pins), 5.28 or
 
 Every pin carries the gate and diffusion area of the cell pins on its net
 (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so the chip's antenna check
-sees what lies behind it. In run route-9 the 18 inputs that the slave
+sees what lies behind it. In run route-10 the 18 inputs that the slave
 ignores (``hburst``, ``hprot``, ``haddr[1:0]``, ``htrans[0]`` and
-``hwdata[31:24]``) reach no cell, and the constant bits 24, 26, 27, 29
-and 31 of ``hrdata`` are driven by tie cells. Every other port meets a
-buffer first, which on 62 inputs sits behind a hold delay cell
+``hwdata[31:24]``) reach no cell, and the constant bits 24, 26, 27, 29 and
+31 of ``hrdata`` are driven by tie cells. Every other port meets a buffer
+first, which on 62 inputs sits behind a hold delay cell
 (``sg13g2_dlygate4sd3_1``). ``s_snap_tuser[3]`` also has an antenna diode
-beside its buffer, which its ``ANTENNADIFFAREA`` includes. These cells were
-read from the final database outside the flow, and the unread inputs and
-tie cells also from the final netlist.
+beside its buffer, which its ``ANTENNADIFFAREA`` includes. ``make
+final-integration`` reads these cells from the final database and from the
+hand-off netlist. It fails if the two differ, or if the unread inputs and
+the outputs driven by tie cells are not those that the sign-off
+configuration lists.
 
 Power
 =====
@@ -199,9 +222,9 @@ Supply pins
 
 The supply pins ``VDD`` and ``VSS`` are the core grid's TopMetal1 straps,
 which run north to south. They are listed in the following table, from the
-hand-off LEF of run route-9. Every strap is 2.20 um wide, the straps of one
-net repeat every 75.60 um, and each ``VDD`` strap lies 4.00 um east of a
-``VSS`` strap, edge to edge.
+hand-off LEF of run route-10, as ``make final-integration`` lists them.
+Every strap is 2.20 um wide, the straps of one net repeat every 75.60 um,
+and each ``VDD`` strap lies 4.00 um east of a ``VSS`` strap, edge to edge.
 
 ==== ====== ================ ======================== ===============================
 Net  Straps Part of the L    Left edges, x (um)       Extent in y (um)
@@ -221,10 +244,12 @@ and 125 C, and the fast corner 1.32 V and -40 C.
 TopMetal2 over the block
 ------------------------
 
-The block draws nothing on TopVia2 or TopMetal2. The GDS of run route-9
-holds no shape on either layer, as read with KLayout outside the flow. The
-chip's grid should land on every strap from TopMetal2, with stripes that
-cross the straps and a TopVia2 array at each crossing.
+The block draws nothing on TopVia2 or TopMetal2. The GDS of run route-10
+holds no shape of any datatype on either layer, and ``make
+final-integration`` fails on one. It also measures TM2.bR on the block's
+TopMetal2, which finds no line to measure. The chip's grid should land on
+every strap from TopMetal2, with stripes that cross the straps and a
+TopVia2 array at each crossing.
 
 The chip's TopMetal2 must meet the kit's layout rules for that layer
 (SG13G2 layout rules, section 5.25). The rules that a power grid meets
@@ -242,7 +267,12 @@ TM2.bR minimum space between two lines that run side by side for     5.00 um
 TM2.bR applies to power stripes and rings as to any other line. It is one
 of the kit's recommended rules, which its KLayout deck checks only when
 the recommended rules are switched on, so the chip's DRC run must switch
-them on.
+them on. Note that the deck writes the rule as a shielded separation
+check. Run alone in KLayout on two TopMetal2 stripes 6 um wide and 4 um
+apart over 100 um, that check gave no marker, and it gave two with
+shielding switched off (``transparent``). The block's own measurement
+switches shielding off for that reason, and the chip's check should do the
+same.
 
 Static IR drop
 --------------
@@ -291,8 +321,9 @@ Metal density
 
 The block carries no metal fill. Its drawn density over the L is given in
 the following table beside the kit's minimum global density. The densities
-were read from the GDS of run route-9 with KLayout outside the flow, and
-sign-off did not check density.
+were read from the GDS of run route-10 by ``make final-integration``,
+which reports a layer below the minimum without failing, and sign-off did
+not check density.
 
 ========= ================== ===================
 Layer     Density over the L Kit minimum (rule)
@@ -338,10 +369,13 @@ The top of each clock tree is placed by script before the tree is built,
 with a trunk buffer for each region of the arms, a driver beside each
 SRAM, a buffer beside each large clock gate and a chain of buffers from
 the port's own buffer to the root (Goshenite-RFN interference spatial
-nuller, section Clocks, resets and modes). In run route-9 every clock pin
-had a slew under 150 ps at the slow corner, the worst being a tree
-buffer's input at 138 ps, and the skew over the ``core_clk`` flops was
-0.333 ns at the slow corner and 0.167 ns at the fast corner.
+nuller, section Clocks, resets and modes). On the layout of run route-10,
+``make final-clock-slew`` found all 6,814 clock-tree pins within 150 ps in
+``func`` and ``shift`` at both corners. The worst is 138 ps at the slow
+corner, at the output of the clock gate ahead of the covariance lanes and
+the input of the buffer that it drives, and 81 ps at the fast corner. The
+skew over the ``core_clk`` flops was 0.333 ns at the slow corner and
+0.167 ns at the fast corner in run route-9.
 
 The insertion delay from each clock port to the block's clock pins is
 given in the following table, in ns, from the final clock tree report of
@@ -361,12 +395,13 @@ fabric_clk flops 72    0.455    0.462     0.467    0.191    0.199     0.204
 
 An SRAM's clock may lead its read flops, so the SRAMs' minimum lies well
 below the flops'. The driver's own delay is part of these figures. Read in
-the same way without it, with OpenROAD outside the flow, the mean is
-0.075 ns lower for ``core_clk`` and 0.113 ns lower for ``fabric_clk`` at
-the slow corner, and 0.027 ns and 0.038 ns lower at the fast corner. The
-chip's tree should deliver each clock to the block's pin earlier than to
-its own registers at the block's ports by the mean insertion delay, so
-that both ends of every port path are clocked at the same time.
+the same way without it by ``make final-integration`` (run route-10), the
+mean is 0.075 ns lower for ``core_clk`` and 0.112 ns lower for
+``fabric_clk`` at the slow corner, and 0.027 ns and 0.037 ns lower at the
+fast corner. The chip's tree should deliver each clock to the block's pin
+earlier than to its own registers at the block's ports by the mean
+insertion delay, so that both ends of every port path are clocked at the
+same time.
 
 Resets
 ======
@@ -564,9 +599,10 @@ Parasitics
 The platform's extraction rules are nominal. The slow SPEF has every
 capacitance of the nominal extraction scaled by 1.12 and the fast SPEF by
 0.88, which is how sign-off derives its corners from the same rules. The
-views' parasitics of run route-9 equal sign-off's to within the rounding
-of the last digit, as compared capacitor by capacitor on all 41,333 nets
-at each corner outside the flow.
+views' parasitics of run route-10 equal sign-off's to within one unit of
+the last digit written, value by value on all 41,333 nets at each corner,
+as compared by ``make final-integration``. The target fails on a net, pin,
+node or value that differs.
 
 Timing models
 -------------
@@ -580,14 +616,15 @@ tree's insertion delay from the clock pin inward.
 
 ``write_timing_model`` sets the derates aside, and a chip's derates never
 reach a setup or hold arc. Written as they are, the input arcs leave out
-the block's 5% on-chip variation. In run route-9 they were up to 0.285 ns
-optimistic on ``s_snap`` at the slow corner, as read outside the flow
-from a model written without the correction. Every setup and hold arc is
-therefore measured again on the derated block, in the way the tool
-measures it (data delay less the capture clock's delay plus the library's
-margin), and written into the model. The chip must not derate these
-check arcs again. The clock-to-output arcs are delays, which the chip
-derates like those of any cell.
+the block's 5% on-chip variation. In run route-10 they were up to 0.285 ns
+optimistic on ``s_snap`` at the slow corner and 0.119 ns at the fast
+corner, as ``make final-integration`` reads them from a model written
+without the correction. Every setup and hold arc is therefore measured
+again on the derated block, in the way the tool measures it (data delay
+less the capture clock's delay plus the library's margin), and written into
+the model. The chip must not derate these check arcs again. The
+clock-to-output arcs are delays, which the chip derates like those of any
+cell.
 
 The arcs of each model are given in the following table. A model is kept
 only once every port of ``goshenite.v`` is one of its pins with its
@@ -759,18 +796,81 @@ The views of another build are written into a folder of their own, for
 example with
 ``make views VIEWS_RESULTS=/path/to/results VIEWS_DIR=build/views-trial``.
 
+Integration report
+==================
+
+``make final-integration`` reads from the final layout the figures of these
+notes that neither sign-off nor the other final reports give, and writes
+them to ``build/final/integration.rpt``. ``make final-reports`` runs it
+after sign-off. Each step keeps its report, log and exit status in
+``build/final/integration/``, and the scripts are in
+``scripts/integration/``. The steps are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 32 30
+
+   * - Step
+     - Reads
+     - Figures
+     - Fails on
+   * - ``lef``
+     - hand-off LEF
+     - outline, obstruction margins, signal pins by port and edge, supply
+       straps
+     - a statement it cannot read, a pin off its edge, an obstruction on
+       TopMetal2
+   * - ``layout``
+     - final database
+     - cell outlines at the edges, wires and vias along the pin edges,
+       cells behind the ports
+     - a row or shape in the notch, another net within 1 um of a pin edge
+   * - ``netlist``
+     - hand-off netlist, linked against the kit's LEFs
+     - cells behind the ports
+     - a port classed otherwise than in the database, unread inputs or
+       tie-driven outputs other than those of the sign-off configuration
+   * - ``gds``
+     - final GDS, with the L from the hand-off LEF
+     - metal density over the L, edge distances, TopVia2 and TopMetal2
+       shapes, TM2.bR
+     - a shape in the notch, any TopVia2 or TopMetal2 shape, a TM2.bR pair
+   * - ``clocks``, each corner
+     - final database, sign-off's parasitics, function constraints
+     - insertion delay with and without the port driver
+     - a clock or sink class with no clock pin
+   * - ``arcs``, each corner
+     - hand-off constraints, parasitics and model
+     - check arcs of a model written without the correction, against the
+       hand-off model
+     - arcs missing from one model, a corrected arc below the uncorrected
+       one
+   * - ``spef``, each corner
+     - hand-off and sign-off parasitics
+     - nets, pins, nodes and values compared
+     - any net, pin, node or value that differs
+
+Every input is checked before any step runs, and a missing or empty one
+fails the target. A step that crashes, times out (``INTEGRATION_TIMEOUT``,
+900 s) or leaves a report without its verdict fails it as well. On the
+layout of run route-10 the target took 221 s, with KLayout on four threads
+(``INTEGRATION_THREADS``) and every other step on one. The figures of
+another build are read into a folder of their own, for example with
+``make final-integration FLOW_RESULTS=/path/to/results VIEWS_DIR=/path/to/views
+SIGNOFF_OUT=/path/to/signoff/goshenite FINAL_REPORTS=build/final-trial``.
+
 Open points
 ===========
 
 The following points were not established, or were found short, for the
-figures of run route-9.
+figures of runs route-9 and route-10.
 
-* The driver's share of the insertion delay, the edge distances, the cells
-  behind the ports, the absence of TopMetal2, the metal densities, the
-  optimism of the uncorrected input arcs, the comparison of the LEF with
-  those of runs route-5 and route-8, the unread inputs and tie cells in the
-  netlist and the comparison of the views' parasitics with sign-off's were
-  read outside the flow, and no make target reproduces them.
+* The comparison of the hand-off LEF with those of runs route-5 and
+  route-8 was made outside the flow, and no make target repeats it,
+  because the LEFs of earlier runs are not inputs of the build.
+* The edge distances given with run route-9 left out the vias and the
+  SRAMs' own shapes, and were too large on Metal2 to Metal5 (section Edges
+  and halo).
 * The hand-off LEF of run route-7 had a smaller outline and other pin and
   strap positions (section Outline). A chip floorplan that was started from
   it must take the LEF of run route-9, which is identical to that of run
@@ -778,7 +878,8 @@ figures of run route-9.
 * The block carries no metal fill, every metal layer lies below the kit's
   minimum global density over the L, and sign-off did not check density.
 * The block draws no TopMetal2, so it cannot break TM2.bR, but the rule is
-  not checked by default and must be checked on the chip's grid.
+  not checked by default and must be checked on the chip's grid, with
+  shielding switched off (section TopMetal2 over the block).
 * The static IR drop assumes ideal straps along their whole length and the
   typical corner's power. No power or IR figure exists at the fast corner.
 * Power leaves out glitches, because the activity comes from a simulation

@@ -95,6 +95,7 @@ The project needs these installed tools, and copies none of their files:
 - `signoff`, the sign-off command; only its SIGNOFF PASS signs the design off
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 PDK (`$PDK_ROOT`)
 - Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout
+- SBY with ABC and Z3, for the formal proof
 - Python 3 with NumPy, and pytest, which `.ci/run` installs
 - ImageMagick (`convert`), for the routed layout picture
 
@@ -107,7 +108,7 @@ The test command, which CI runs on every landing:
 It runs the model's tests, checks that the committed cases match their
 generator, runs `signoff run signoff/goshenite.toml --only lock,design,bench,coverage,mutants`,
 the testbench at RANK 2 (`make rank2`), the four-state simulation, the
-flow through global placement with its
+preload hazard proof (`make proof-preload`), the flow through global placement with its
 constraint, macro, supply and floorplan checks, the search for RANK 2
 flops in the synthesized netlist, and `signoff run --early` on the placed
 database.
@@ -128,7 +129,10 @@ The main make targets are listed below.
 | `make eco` | the repair stage: up to four rounds of sign-off's parasitics, clock repeaters, repair and routing, then the GDS again |
 | `make views` | the hand-off views in `build/views`, each checked |
 | `make rank2` | the testbench on the RTL built at RANK 2 |
-| `make final-reports` | utilization over the L, the register-file group, the clock tree, the worst paths by class, the scan shift, the four-state simulation, the search for RANK 2 flops and the models against sign-off, on the final layout |
+| `make proof-preload` | the proof that the tracker's preload hazard term is never true, at RANK 1 and RANK 2, with a planted property that must fail |
+| `make final-clock-slew` | the slew at every clock-tree pin in `func` and `shift` at the slow and fast corners, failing where a pin is over the constraints' limit |
+| `make final-integration` | the figures of the integration notes read from the final layout, its GDS, views and sign-off parasitics |
+| `make final-reports` | utilization over the L, the register-file group, the clock tree and its slew, the worst paths by class, the scan shift, the four-state simulation, the search for RANK 2 flops, the models against sign-off and the integration figures, on the final layout |
 | `make signoff` | all of the above from a clean checkout, then the whole `signoff run` and the final reports; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 A stage can be run in a variant of its own with `FLOW_VARIANT=name`, and
