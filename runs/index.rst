@@ -38,6 +38,7 @@ route-8          GDS, sign-off     0.211            0.000            0.091     0
 r8eco            GDS, sign-off     0.211            0.000            0.092     0        0    1,016,314
 route-9          GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 route-10         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
+route-11         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -75,6 +76,11 @@ then recorded from its layout (record route-9).
 route-10 is the same command on commit 54f5ec6, which holds those figures.
 It rebuilt route-9's layout bit for bit and ended SIGNOFF PASS. It is
 release 1.0 (record route-10).
+route-11 is the same command on commit de8f00a, which adds the clock-pin
+slew check in both modes and corners, the preload hazard proof and the
+integration figures to the flow. It rebuilt route-10's layout with the
+same checksums, and ended SIGNOFF PASS with every final report passing.
+It is release 1.0.1 (record route-11).
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.

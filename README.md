@@ -9,61 +9,81 @@ burst. The block is hardened flat in IHP SG13G2 as `goshenite`, with a
 133 MHz core clock, a 66.7 MHz AHB-Lite host port, seven SRAMs, an L-shaped
 outline and full scan.
 
-![Routed layout of release 1.0 (run route-10)](runs/route.png)
+![Routed layout of release 1.0.1 (runs route-10 and route-11, one layout)](runs/route.png)
 
 ## Targets and results
 
-Figures come from run route-10 unless another run is named, with records
-in `runs/`. Its layout is route-9's, so the figures that the final reports
-and the notes give for route-9 are route-10's as well.
+Figures come from run route-11, the clean sign-off of release 1.0.1, unless
+another run is named, with records in `runs/`. Route-11 rebuilt the layout
+of runs route-9 and route-10 with the same checksums, so the figures that
+the notes give for those runs hold for it.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV, extracted | 7.5 ns, WNS >= 0 | +0.211 ns (func, slow); -0.275 ns before the repair stage | route-10 |
-| Fabric clock | 15.0 ns | met (slack check passes in all 39 items) | route-10 |
-| Hold at fast corner, func and shift | >= 0 | +0.091 ns | route-10 |
-| Register-file path group, worst slack | reported at both corners | +0.211 ns setup slow, +0.100 ns hold fast | route-10, `make final-reports` |
-| Clock-pin slew | at most 150 ps (sign-off, typical); 150 ps on every clock pin (constraints) | every clock pin under 150 ps at the slow corner: tree buffers 138 ps, SRAMs 34 ps, flops 86 ps; sign-off 58 ps at typical | route-10, `make final-reports`, sign-off |
-| Port registers near the mean clock arrival | sign-off window of 0.5 ns | 0.194 ns (core_clk, slow) | route-10 |
-| Uncertainty, I/O delays, derates, modes | as specified | sdc, constrained, exceptions pass in func and shift | route-10 |
+| Core clock, setup at slow corner (1.08 V, 125 C) with 5% OCV, extracted | 7.5 ns, WNS >= 0 | +0.211 ns (func, slow); -0.275 ns before the repair stage | route-11 |
+| Fabric clock | 15.0 ns | met (slack check passes in all 39 items) | route-11 |
+| Hold at fast corner, func and shift | >= 0 | +0.091 ns | route-11 |
+| Register-file path group, worst slack | reported at both corners | +0.211 ns setup slow, +0.100 ns hold fast | route-11, `make final-reports` |
+| Clock-pin slew | at most 150 ps (sign-off, typical); 150 ps on every clock-tree pin in both modes (constraints) | all 6,814 clock-tree pins within 150 ps in `func` and `shift` at slow and fast; worst at slow: tree buffer input 138 ps, clock gate output 138 ps, SRAM clock 36 ps, flop clock 86 ps; worst at fast 81 ps; sign-off 58 ps at typical | route-11, `make final-clock-slew`, sign-off |
+| Port registers near the mean clock arrival | sign-off window of 0.5 ns | 0.194 ns (core_clk, slow) | route-11 |
+| Uncertainty, I/O delays, derates, modes | as specified | sdc, constrained, exceptions pass in func and shift | route-11 |
 | Throughput | one burst per 2,176 cycles | 2,176 cycles, bit-exact | bench `case=workload` |
 | Latency, last snapshot to last projected beat | at most 4,400 cycles | 2,888 nominal, 3,522 back to back | bench `case=workload`, `case=backtoback` |
-| Bit-exact output | every beat | 12 of 12 runs pass, and on both netlists (gatesim) | route-10 sign-off |
-| Coverage | 90% of lines and branches | 96.8% and 93.0% by the design's own twelve runs (release bars) | route-10 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own runs (release bars) | route-10 sign-off |
-| Cell count | about 31,000 | 29,812 logic cells | route-10 sign-off (size) |
-| Outline | the L of 2,045.76 x 1,368.36 um, at most 2,800,000 um2 | 2,799,336 um2; 45.35% over the L at the floorplan, 50.15% routed | sign-off goals, `scripts/utilization.py` on route-10 |
-| Full scan | 8 chains, no chain across domains | 7 chains of 561 to 562 core flops, 1 of 72 fabric flops; every chain returns its pattern in the routed database | route-10, `make final-scan` |
-| Power on the workload | reported | 46.8 mW | route-10 sign-off (power) |
-| Static IR drop | within 3% per rail, fed over the TopMetal1 pins | 0.09% | route-10 sign-off (ir) |
-| Routing overflow | none | 0 on every layer | route-10 |
-| DRC, LVS, antennas | clean | DRC passes (main rules; the release bars leave the extra rules out above 10,000 cells); LVS passes (SRAMs as the kit's black boxes); antenna passes | route-10 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; at the slow corner the worst slew is 0.559 of 0.595 ns (an SRAM data pin) and the worst capacitance 295.9 of 300 fF | route-10 sign-off (electrical) |
-| Hand-off views | GDS, LEF with the L, Liberty slow and fast, netlist, SPEF, constraints that read alone | built by `make views`; the four constraint files read alone in OpenSTA with no unmatched name and a clean `check_setup`; models checked against the flat netlist and sign-off with 0 failures | route-10 (`make views`, `views-models`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars, nothing pending | route-10 (clean), and the checkout run on its layout |
+| Bit-exact output | every beat | 12 of 12 runs pass, and on both netlists (gatesim) | route-11 sign-off |
+| Coverage | 90% of lines and branches | 96.8% and 93.0% by the design's own twelve runs (release bars) | route-11 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own runs (release bars) | route-11 sign-off |
+| Cell count | about 31,000 | 29,812 logic cells | route-11 sign-off (size) |
+| Outline | the L of 2,045.76 x 1,368.36 um, at most 2,800,000 um2 | 2,799,336 um2; 45.35% over the L at the floorplan, 50.15% routed | sign-off goals, `scripts/utilization.py` on route-11 |
+| Full scan | 8 chains, no chain across domains | 7 chains of 561 to 562 core flops, 1 of 72 fabric flops; every chain returns its pattern in the routed database | route-11, `make final-scan` |
+| Power on the workload | reported | 46.8 mW | route-11 sign-off (power) |
+| Static IR drop | within 3% per rail, fed over the TopMetal1 pins | 0.09% | route-11 sign-off (ir) |
+| Routing overflow | none | 0 on every layer | route-11 |
+| DRC, LVS, antennas | clean | DRC passes (main rules; the release bars leave the extra rules out above 10,000 cells); LVS passes (SRAMs as the kit's black boxes); antenna passes | route-11 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; at the slow corner the worst slew is 0.559 of 0.595 ns (an SRAM data pin) and the worst capacitance 295.9 of 300 fF | route-11 sign-off (electrical) |
+| Hand-off views | GDS, LEF with the L, Liberty slow and fast, netlist, SPEF, constraints that read alone | built by `make views`; the four constraint files read alone in OpenSTA with no unmatched name and a clean `check_setup`; models checked against the flat netlist and sign-off with 0 failures | route-11 (`make views`, `views-models`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars, nothing pending | route-11 (clean), and the checkout run on its layout |
 
-## Release 1.0
+## Release 1.0.1
 
-**Release 1.0 is commit 54f5ec6, signed off (SIGNOFF PASS).** Its layout
-and every hand-off view are built by `make signoff` from a clean checkout.
+**Release 1.0.1 is commit de8f00a, signed off (SIGNOFF PASS).** Its layout
+is that of release 1.0, and every hand-off view is built by `make signoff`
+from a clean checkout.
 
-- Run route-10 is `make signoff THREADS=8 FLOW_CORES=8 SIGNOFF_FLAGS=--release`
-  in a fresh clone of 54f5ec6 with an empty build folder (22:24 to 23:59
-  UTC, 96 min). It rebuilt the layout of run route-9: the final database,
-  DEF, netlist, LEF, Liberty models and constraints are identical files,
-  the SPEF files differ only in their date line, and the GDS has the same
-  geometry in every cell. It ended **SIGNOFF PASS** with 29 checks passed,
-  and lock, frozen, rebuilt, levels and faults not applicable (the lock
-  compares only in the checkout). The final reports and the checks of
-  every view passed (runs/route-10.rst).
-- `signoff run signoff/goshenite.toml --release` on route-9's layout in the
-  checkout, at commit 54f5ec6, ended **SIGNOFF PASS** with 30 checks
+- Run route-11 is `make signoff THREADS=8 FLOW_CORES=8 SIGNOFF_FLAGS=--release`
+  in a fresh clone of de8f00a with an empty build folder (03:00 to 04:56
+  UTC, 115 min). It rebuilt route-10's layout: the placed, clock-tree,
+  routed and final databases, the DEF, netlists, LEF, Liberty models and
+  constraints have the same checksums, the SPEF files differ only in their
+  date line, and the GDS has the same geometry in every cell. It ended
+  **SIGNOFF PASS** with 29 checks passed, and lock, frozen, rebuilt,
+  levels and faults not applicable (the lock compares only in the
+  checkout). Every final report passed, the clock slew check and the
+  integration figures among them (runs/route-11.rst).
+- `signoff run signoff/goshenite.toml --release` on route-11's layout in
+  the checkout, at commit de8f00a, ended **SIGNOFF PASS** with 30 checks
   passed, the lock and the record among them, and nothing pending
-  (runs/route-10.rst).
-- The figures of `runs/signoff.csv` were recorded from route-9's layout,
-  and `signoff/pending` is empty.
+  (runs/route-11.rst).
 
-The commits after 54f5ec6 change only documents and run records.
+Changes since release 1.0 (commit 54f5ec6), none of which moves the
+layout, the RTL or the constraints' values:
+
+- `make final-clock-slew` reads the worse of rise and fall slew at every
+  clock-tree pin, found by walking each clock from its port, in `func` and
+  `shift` at the slow and fast corners with sign-off's parasitics, and
+  fails `make signoff` where a pin is over the constraints' 150 ps. It was
+  seen to fail on route-11's layout against a 130 ps limit.
+- `make proof-preload` proves the tracker's preload hazard term never true
+  at RANK 1 and RANK 2 (PDR and k-induction on Z3), so mutant 102 is
+  equivalent to the design in function mode. It runs in CI, with a planted
+  property that must fail.
+- `make final-integration` reads the integration notes' figures from the
+  final layout, and the notes name it for each. The edge-distance table of
+  the notes is corrected: the figures given at release 1.0 left out vias
+  and the SRAMs' own shapes.
+- The verification plan names the 26 equivalence points that rest on
+  random simulation, with the cause of each.
+
+The commits after de8f00a change only documents and run records.
 
 ## Status
 
@@ -76,13 +96,16 @@ Closed:
 - constraints for `func` and `shift`, with a 150 ps limit on every clock pin and the register-file group in `constraints/regfile.sdc`
 - the outline frozen in the flow (`FLOORPLAN_DIE`); route-7 had shown that an RTL change moved it
 - the clock tree built right by CTS (runs/route-5.rst) and setup repaired with 0.2 ns in hand, which took the register-file group from +0.147 to +0.211 ns
-- hand-off views with constraints per mode and corner that read alone in OpenSTA, and integration notes at route-9, whose layout route-10 rebuilt (doc/integration.rst)
-- sign-off with the release bars and release 1.0 (runs route-9 and route-10)
+- hand-off views with constraints per mode and corner that read alone in OpenSTA, and integration notes whose figures `make final-integration` reads from the final layout (doc/integration.rst)
+- the slew at every clock-tree pin in both modes and at both corners, checked by `make final-clock-slew` in `make signoff` (seen to fail against a 130 ps limit)
+- the preload hazard term proved never true at both ranks (`make proof-preload`, in CI)
+- sign-off with the release bars, release 1.0 (runs route-9 and route-10) and release 1.0.1 (run route-11)
 
 Open:
 
-- one control-logic mutant survives every draw: the preload read-port hazard, a term that is never true at either rank; `retry_q` inverted survives the RANK 1 draw and is caught by all four RANK 2 runs; the `proj_en` mutant is caught by a further bench only, which does not count at a release
-- sign-off's rtl check rests 26 of 13,972 compare points on 20,000 random cycles rather than a proof (a note; the check passes); it was 2 points before the RANK 2 change
+- three mutants survive the release draw. The preload hazard mutant (102) is proved equivalent to the design in function mode, so no test can catch it. `retry_q` inverted (30) is caught by all four RANK 2 runs, and the `proj_en` mutant (104) by a further bench only, which does not count at a release
+- sign-off's rtl check rests 26 of 13,972 compare points on 20,000 random cycles rather than a proof (a note; the check passes). Their causes are named in the verification plan (section Equivalence with the RTL). No synthesis setting that was tried makes them provable without moving the layout
+- the comparison of the hand-off LEF with those of earlier runs was made outside the flow and has no make target
 - the decode of the RANK 2 states (`ST_P` to `ST_QS`) stays in the RANK 1 netlist, as logic without registers of its own
 - the kit's extra DRC rules are left out (`[decks] extra_rules = false`, as the release bars do above 10,000 cells)
 - the block has no metal fill, so every metal layer is below the kit's minimum density (doc/integration.rst)
