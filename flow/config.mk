@@ -14,7 +14,7 @@ export DESIGN_NICKNAME = goshenite
 # Design
 # ============================================================================
 
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES ?= $(filter-out %/goshenite_r2.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE       = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # SRAM views are taken from the PDK, because the platform folder carries

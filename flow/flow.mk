@@ -11,11 +11,11 @@ FLOW_CORES   ?= 8
 
 export FLOW_HOME PDK_ROOT
 
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/goshenite/$(FLOW_VARIANT)
-FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/goshenite/$(FLOW_VARIANT)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
          WORK_HOME=$(FLOW_WORK) \
          FLOW_VARIANT=$(FLOW_VARIANT) \
          NUM_CORES=$(FLOW_CORES)
@@ -64,7 +64,7 @@ finish:
 # lays a repaired net other than global routing foresaw. The rounds stop
 # once one finds nothing to repair, and the last is finished as before.
 ECO_ROUNDS     ?= 4
-ECO_PARASITICS  = build/signoff/eco-parasitics-$(FLOW_VARIANT)
+ECO_PARASITICS  = build/signoff/eco-parasitics-$(LEVEL)-$(FLOW_VARIANT)
 
 eco:
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -102,7 +102,7 @@ place-image:
 	  -rd png_file=$(FLOW_REPORTS)/3_place.png
 
 check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk \
+	openroad -python -exit scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb \
 	  --legalized --report $(FLOW_REPORTS)/3_check_floorplan.rpt
 
@@ -131,6 +131,6 @@ ci-place:
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks_func CI_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks_shift CI_MODE=shift
-	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk \
+	openroad -python -exit scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  --report $(FLOW_REPORTS)/3_ci_check_floorplan.rpt

@@ -97,10 +97,12 @@ set sites [expr {2 * int(ceil(($aspect * $height - 2 * $mx) / (2 * $site_w)))}]
 set die_h [expr {2 * $my + $rows * $row_h}]
 set die_w [expr {2 * $mx + $sites * $site_w}]
 
-# Frozen outline
+# Frozen outline, where the level has one
 set derived_w $die_w
 set derived_h $die_h
-lassign $::env(FLOORPLAN_DIE) die_w die_h
+if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
+  lassign $::env(FLOORPLAN_DIE) die_w die_h
+}
 set frozen_sites [expr {($die_w - 2 * $mx) / $site_w}]
 set frozen_rows  [expr {($die_h - 2 * $my) / $row_h}]
 foreach count [list $frozen_sites $frozen_rows] {

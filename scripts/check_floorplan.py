@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -57,10 +58,18 @@ def port_edge(name):
 
 
 def read_config(path):
-    """Exported variables of a make file, continuation lines joined."""
+    """Exported variables of a make file, continuation lines joined.
+
+    An included file is taken from the same folder by its file name, and
+    later assignments replace earlier ones, as in make.
+    """
     settings = {}
     text = open(path).read().replace("\\\n", " ")
     for line in text.splitlines():
+        include = re.match(r"^\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+        if include:
+            settings.update(read_config(os.path.join(os.path.dirname(path), include.group(1))))
+            continue
         match = re.match(r"^\s*export\s+(\w+)\s*\??:?=\s*(.*)$", line)
         if match:
             settings[match.group(1)] = " ".join(match.group(2).split())
