@@ -6,10 +6,14 @@
 SHELL        := /bin/bash
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
-CONFIG       := signoff/goshenite.toml
 THREADS      ?= 8
 
-.PHONY: all cases check-cases model-test bench rank2 mutants coverage xprop scan-shift clean \
+# Level: goshenite, the released RANK 1 design, or goshenite_r2 at RANK 2
+LEVEL        ?= goshenite
+CONFIG       := signoff/$(LEVEL).toml
+FLOW_CONFIG  := $(if $(filter goshenite,$(LEVEL)),flow/config.mk,flow/$(LEVEL).mk)
+
+.PHONY: all cases check-cases model-test bench rank2 derive check-derived netlist-check mutants coverage xprop scan-shift clean \
         signoff signoff-run final-reports final-scan final-utilization final-regfile final-clocks final-paths \
         final-rank2-registers final-clock-slew
 
@@ -39,6 +43,20 @@ bench:
 rank2:
 	RANK2_JOBS=$(THREADS) bash tb/rank2.sh
 
+# The RANK 2 top level and testbench, derived from the released ones
+derive:
+	$(PYTHON) scripts/derive_r2.py
+
+check-derived:
+	$(PYTHON) scripts/derive_r2.py --check
+
+# The synthesized netlist of goshenite against release 1.0.1
+RELEASED_NETLIST_SHA256 = 714277ba6a3d7807fac6a5326806e3145221a5ced37c309d75d4bd5e5a3610d0
+
+netlist-check:
+	$(PYTHON) scripts/netlist_checksum.py build/flow/results/ihp-sg13g2/goshenite/base/1_2_yosys.v \
+	  --expect $(RELEASED_NETLIST_SHA256)
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
@@ -49,7 +67,7 @@ xprop:
 	bash scripts/xprop.sh
 
 # Shift through every chain of the placed database, or of a routed one
-SCAN_DB ?= build/flow/results/ihp-sg13g2/goshenite/base/3_place.odb
+SCAN_DB ?= build/flow/results/ihp-sg13g2/$(LEVEL)/base/3_place.odb
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(SCAN_DB) --out build/scan
@@ -68,8 +86,8 @@ include flow/integration.mk
 # ----------------------------------------------------------------------------
 
 FINAL_DB      = $(FLOW_RESULTS)/6_final.odb
-SIGNOFF_OUT   = build/signoff/goshenite
-FINAL_REPORTS = build/final
+SIGNOFF_OUT   = build/signoff/$(LEVEL)
+FINAL_REPORTS = build/final$(if $(filter goshenite,$(LEVEL)),,-$(LEVEL))
 
 # The whole sign-off run, then the checks that the command does not make.
 # Every step runs, and the target fails if any of them failed.
@@ -88,8 +106,9 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# The RANK 1 register check has no meaning for a level at RANK 2.
 final-reports: final-utilization final-regfile final-clocks final-clock-slew final-paths final-scan \
-               final-rank2-registers xprop views-models final-integration
+               $(if $(filter goshenite,$(LEVEL)),final-rank2-registers) xprop views-models final-integration
 
 $(FINAL_REPORTS):
 	mkdir -p $@
@@ -146,10 +165,19 @@ final-paths: | $(FINAL_REPORTS)
 final-scan: | $(FINAL_REPORTS)
 	$(PYTHON) scripts/scan_shift.py $(FINAL_DB) --out $(FINAL_REPORTS)/scan
 
+# The four-state run reads the top level and RTL of the level
+xprop: export XPROP_CONFIG ?= $(CONFIG)
+xprop: export XPROP_OUT    ?= build/bench/xprop$(if $(filter goshenite,$(LEVEL)),,-$(LEVEL))
+
 # No flop of RANK 2 state in the synthesized or the final netlist
+ifeq ($(LEVEL),goshenite)
 final-rank2-registers: | $(FINAL_REPORTS)
 	set -o pipefail; $(PYTHON) scripts/rank2_registers.py $(FLOW_RESULTS)/1_2_yosys.v | tee $(FINAL_REPORTS)/rank2_registers.rpt
 	set -o pipefail; $(PYTHON) scripts/rank2_registers.py $(FLOW_RESULTS)/6_final.v | tee -a $(FINAL_REPORTS)/rank2_registers.rpt
+else
+final-rank2-registers:
+	@echo "final-rank2-registers: a check of the RANK 1 netlist, not run for $(LEVEL)"; exit 1
+endif
 
 clean:
 	rm -rf build/flow build/signoff

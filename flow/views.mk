@@ -9,7 +9,7 @@ PDK_ROOT  ?= /opt/pdk
 VIEWS_RESULTS    ?= $(FLOW_RESULTS)
 VIEWS_DB         ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS        ?= $(VIEWS_RESULTS)/6_final.gds
-VIEWS_DIR        ?= build/views
+VIEWS_DIR        ?= build/views$(if $(filter goshenite,$(LEVEL)),,-$(LEVEL))
 VIEWS_THREADS    ?= 2
 VIEWS_PLATFORM   = $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEWS_SRAM_LIBS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -18,13 +18,18 @@ VIEWS_SRAM_LIBS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # that is not routed yet takes VIEWS_PARASITICS=placement.
 VIEWS_PARASITICS ?= extract
 
+# Every view, its cell and its top module take the name of the level.
 VIEWS_CORNERS = slow fast
 VIEWS_MODES   = func shift
-VIEWS_FILES   = goshenite.gds goshenite.lef goshenite.v goshenite_power.v \
-                $(foreach corner,$(VIEWS_CORNERS),goshenite_$(corner).lib goshenite_$(corner).spef) \
+VIEWS_FILES   = $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL)_power.v \
+                $(foreach corner,$(VIEWS_CORNERS),$(LEVEL)_$(corner).lib $(LEVEL)_$(corner).spef) \
                 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner).sdc))
 
-VIEWS_ENV = DESIGN_NAME=goshenite \
+# The checks take goshenite when no level is named, so this option is left
+# empty for goshenite and its commands stay as released.
+level_option = $(if $(filter goshenite,$(LEVEL)),, $(1)$(LEVEL))
+
+VIEWS_ENV = DESIGN_NAME=$(LEVEL) \
             PROJECT_ROOT=$(CURDIR) \
             PLATFORM_DIR=$(VIEWS_PLATFORM) \
             SRAM_LIB_DIR=$(VIEWS_SRAM_LIBS) \
@@ -46,25 +51,25 @@ $(VIEWS_DIR)/logs:
 # Layout
 # ============================================================================
 
-$(VIEWS_DIR)/goshenite.gds: $(VIEWS_GDS) | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/$(LEVEL).gds: $(VIEWS_GDS) | $(VIEWS_DIR)/logs
 	cp $< $@
 
 # The abstract is written beside its target and moved there only once the
 # check has passed, so that a failed LEF is never taken as up to date.
-$(VIEWS_DIR)/goshenite.lef: $(VIEWS_DB) flow/views_lef.tcl flow/geometry.tcl scripts/check_lef.py | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DB) flow/views_lef.tcl flow/geometry.tcl scripts/check_lef.py | $(VIEWS_DIR)/logs
 	VIEWS_LEF=$(abspath $@).new $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/lef.log flow/views_lef.tcl
 	openroad -python -exit scripts/check_lef.py --db $(VIEWS_DB) --lef $@.new \
 	  --report $(VIEWS_DIR)/logs/check_lef.rpt
 	mv $@.new $@
 
-$(VIEWS_DIR)/goshenite.v $(VIEWS_DIR)/goshenite_power.v &: $(VIEWS_DB) flow/views_netlist.tcl | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/$(LEVEL).v $(VIEWS_DIR)/$(LEVEL)_power.v &: $(VIEWS_DB) flow/views_netlist.tcl | $(VIEWS_DIR)/logs
 	$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/netlist.log flow/views_netlist.tcl
 
 # ============================================================================
 # Parasitics
 # ============================================================================
 
-$(VIEWS_DIR)/goshenite_%.spef: $(VIEWS_DB) flow/views_spef.tcl flow/views_design.tcl | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/$(LEVEL)_%.spef: $(VIEWS_DB) flow/views_spef.tcl flow/views_design.tcl | $(VIEWS_DIR)/logs
 	VIEWS_CORNER=$* $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/spef_$*.log flow/views_spef.tcl
 
 # ============================================================================
@@ -74,7 +79,7 @@ $(VIEWS_DIR)/goshenite_%.spef: $(VIEWS_DB) flow/views_spef.tcl flow/views_design
 # One file for each mode and corner, because the port delays carry the
 # corner's mean clock arrival. Each is read alone in a fresh OpenSTA
 # session before it takes its place.
-VIEWS_SDC_INPUTS = $(VIEWS_DB) $(VIEWS_DIR)/goshenite.v flow/views_sdc.tcl flow/views_design.tcl \
+VIEWS_SDC_INPUTS = $(VIEWS_DB) $(VIEWS_DIR)/$(LEVEL).v flow/views_sdc.tcl flow/views_design.tcl \
                    scripts/check_views_sdc.py
 
 # The constraint files of each mode, as sign-off reads them
@@ -86,14 +91,14 @@ define views_sdc
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/sdc_$(1)_$*.log flow/views_sdc.tcl
 	$(PYTHON) scripts/check_views_sdc.py --mode $(1) --corner $* --sdc $@.new \
 	  --views $(VIEWS_DIR) --platform $(VIEWS_PLATFORM) --sram-libs $(VIEWS_SRAM_LIBS) \
-	  --threads $(VIEWS_THREADS) --work $(VIEWS_DIR)/logs/check_sdc_$(1)_$* --source $(VIEWS_SOURCES_$(1))
+	  --threads $(VIEWS_THREADS) --work $(VIEWS_DIR)/logs/check_sdc_$(1)_$*$(call level_option,--design ) --source $(VIEWS_SOURCES_$(1))
 	mv $@.new $@
 endef
 
-$(VIEWS_DIR)/func_%.sdc: $(VIEWS_SOURCES_func) $(VIEWS_DIR)/goshenite_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/func_%.sdc: $(VIEWS_SOURCES_func) $(VIEWS_DIR)/$(LEVEL)_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
 	$(call views_sdc,func)
 
-$(VIEWS_DIR)/shift_%.sdc: $(VIEWS_SOURCES_shift) $(VIEWS_DIR)/goshenite_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/shift_%.sdc: $(VIEWS_SOURCES_shift) $(VIEWS_DIR)/$(LEVEL)_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
 	$(call views_sdc,shift)
 
 # ============================================================================
@@ -102,12 +107,12 @@ $(VIEWS_DIR)/shift_%.sdc: $(VIEWS_SOURCES_shift) $(VIEWS_DIR)/goshenite_%.spef $
 
 # Each model is written from the corner's hand-off constraints of function
 # mode, and kept once its pins and arcs match the netlist.
-$(VIEWS_DIR)/goshenite_%.lib: $(VIEWS_DIR)/goshenite_%.spef $(VIEWS_DIR)/func_%.sdc $(VIEWS_DIR)/goshenite.v \
-    flow/views_timing.tcl flow/views_design.tcl scripts/check_views_lib.py signoff/goshenite.toml | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEWS_DIR)/$(LEVEL)_%.spef $(VIEWS_DIR)/func_%.sdc $(VIEWS_DIR)/$(LEVEL).v \
+    flow/views_timing.tcl flow/views_design.tcl scripts/check_views_lib.py $(CONFIG) | $(VIEWS_DIR)/logs
 	VIEWS_CORNER=$* VIEWS_LIB=$(abspath $@).new \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/timing_$*.log flow/views_timing.tcl
-	$(PYTHON) scripts/check_views_lib.py --lib $@.new --netlist $(VIEWS_DIR)/goshenite.v \
-	  --sdc $(VIEWS_DIR)/func_$*.sdc --config signoff/goshenite.toml --report $(VIEWS_DIR)/logs/check_lib_$*.rpt
+	$(PYTHON) scripts/check_views_lib.py --lib $@.new --netlist $(VIEWS_DIR)/$(LEVEL).v \
+	  --sdc $(VIEWS_DIR)/func_$*.sdc --config $(CONFIG) --report $(VIEWS_DIR)/logs/check_lib_$*.rpt$(call level_option,--design )
 	mv $@.new $@
 
 # Models against the flat netlist and a sign-off output of the same layout,
@@ -118,6 +123,6 @@ views-models: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	for corner in $(VIEWS_CORNERS); do \
 	  $(PYTHON) scripts/views_models.py --views $(VIEWS_DIR) --corner $$corner --signoff $(VIEWS_SIGNOFF) \
 	    --platform $(VIEWS_PLATFORM) --sram-libs $(VIEWS_SRAM_LIBS) --threads $(VIEWS_THREADS) \
-	    --work $(VIEWS_DIR)/logs/models_$$corner | tee $(VIEWS_DIR)/logs/models_$$corner.rpt; \
+	    --work $(VIEWS_DIR)/logs/models_$$corner$(call level_option,--design ) | tee $(VIEWS_DIR)/logs/models_$$corner.rpt; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done

@@ -83,12 +83,12 @@ def read_liberty(path):
     return cells
 
 
-def netlist_ports(path):
-    """Port bits of module goshenite: {name: direction}."""
+def netlist_ports(path, design):
+    """Port bits of the design's module: {name: direction}."""
     text = open(path).read()
-    header = re.search(r"^module\s+goshenite\s*\((.*?)\);", text, re.S | re.M)
+    header = re.search(rf"^module\s+{re.escape(design)}\s*\((.*?)\);", text, re.S | re.M)
     if not header:
-        raise LibertyError(f"no module goshenite in {path}")
+        raise LibertyError(f"no module {design} in {path}")
     body = text[header.end():]
     bits = {}
     for direction, width, name in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", body, re.M):
@@ -188,28 +188,29 @@ def main():
     parser.add_argument("--sdc", required=True, help="hand-off constraints that the model was written from")
     parser.add_argument("--config", required=True, help="sign-off configuration with the lists of unused ports")
     parser.add_argument("--report")
+    parser.add_argument("--design", default="goshenite", help="level, which names the cell and the module")
     args = parser.parse_args()
 
     try:
         cells = read_liberty(args.lib)
-        bits = netlist_ports(args.netlist)
+        bits = netlist_ports(args.netlist, args.design)
         clocks, constant, released = constraint_facts(args.sdc)
         config = tomllib.load(open(args.config, "rb"))
     except (OSError, LibertyError, tomllib.TOMLDecodeError, ValueError) as error:
         print(f"check_views_lib FAIL: can't read the inputs: {error}")
         sys.exit(2)
-    if list(cells) != ["goshenite"]:
-        print(f"check_views_lib FAIL: {args.lib} holds cells {list(cells)}, not goshenite alone")
+    if list(cells) != [args.design]:
+        print(f"check_views_lib FAIL: {args.lib} holds cells {list(cells)}, not {args.design} alone")
         sys.exit(2)
     allowed = {entry["what"]: set(entry["names"]) for entry in config.get("allow", [])}
     unread = allowed.get("unread_input", set())
     constant_outputs = allowed.get("constant_output", set())
 
-    lines.append(f"Liberty {args.lib}, cell goshenite, against {args.netlist}")
+    lines.append(f"Liberty {args.lib}, cell {args.design}, against {args.netlist}")
     note(f"clocks {', '.join(sorted(clocks))}; held by case analysis {', '.join(sorted(constant))}; "
          f"hold cut {', '.join(sorted(released))}")
     note(f"unread inputs and constant outputs from the [[allow]] lists of {args.config}")
-    check(cells["goshenite"], bits, clocks, constant, released, unread, constant_outputs)
+    check(cells[args.design], bits, clocks, constant, released, unread, constant_outputs)
 
     verdict = "FAIL" if failures else "PASS"
     lines.append("")

@@ -53,12 +53,12 @@ def tcl_word(path):
 def read_design(args, spef):
     """Tcl that reads the corner's Liberty, the netlist and, if given, a SPEF."""
     cell_library, sram_suffix = LIBRARIES[args.corner]
-    netlist = os.path.join(args.views, "goshenite.v")
+    netlist = os.path.join(args.views, f"{args.design}.v")
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\S+)\s", open(netlist).read(), re.M)))
     script = ['puts "@@ liberty"',
               f"read_liberty {tcl_word(os.path.join(args.platform, 'lib', cell_library))}"]
     script += [f"read_liberty {tcl_word(os.path.join(args.sram_libs, macro + sram_suffix))}" for macro in macros]
-    script += ['puts "@@ netlist"', f"read_verilog {tcl_word(netlist)}", "link_design goshenite"]
+    script += ['puts "@@ netlist"', f"read_verilog {tcl_word(netlist)}", f"link_design {args.design}"]
     if spef:
         script += ['puts "@@ spef"', f"read_spef {tcl_word(spef)}",
                    'puts "@@ annotation"', "report_parasitic_annotation"]
@@ -299,7 +299,8 @@ def main():
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True, choices=sorted(LIBRARIES))
     parser.add_argument("--sdc", required=True, help="hand-off constraints to check")
-    parser.add_argument("--views", required=True, help="folder with goshenite.v and the corner's SPEF")
+    parser.add_argument("--views", required=True, help="folder with the netlist and the corner's SPEF")
+    parser.add_argument("--design", default="goshenite", help="level, which names the netlist and its module")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--sram-libs", required=True)
     parser.add_argument("--source", nargs="+", help="sign-off constraints in reading order; default constraints/MODE.sdc")
@@ -309,17 +310,18 @@ def main():
     args = parser.parse_args()
 
     sources = args.source or [os.path.join("constraints", args.mode + ".sdc")]
-    spef = os.path.join(args.views, f"goshenite_{args.corner}.spef")
+    spef = os.path.join(args.views, f"{args.design}_{args.corner}.spef")
+    netlist = os.path.join(args.views, f"{args.design}.v")
     os.makedirs(args.work, exist_ok=True)
     report = os.path.join(args.work, "check.rpt")
 
     lines.append(f"Hand-off {args.sdc}, mode {args.mode}, corner {args.corner}")
-    for path in (args.sdc, *sources, spef, os.path.join(args.views, "goshenite.v"), HELPER):
+    for path in (args.sdc, *sources, spef, netlist, HELPER):
         if not os.path.isfile(path):
             fail(f"no file {path}")
     if not failures:
         design, macros = read_design(args, None)
-        note(f"netlist {os.path.join(args.views, 'goshenite.v')} with {len(macros)} SRAM macros, "
+        note(f"netlist {netlist} with {len(macros)} SRAM macros, "
              f"Liberty of the {args.corner} corner")
 
         # Budgets as the sign-off constraints give them, before the tree

@@ -14,7 +14,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-RESULTS = ROOT / "build/flow/results/ihp-sg13g2/goshenite/base"
+RESULTS = ROOT / "build/flow/results/ihp-sg13g2"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 CELL_LIBERTY = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_LIBERTY = KIT / "sg13g2_sram/lib"
@@ -62,9 +62,9 @@ def tail(log, count=15):
         say("    " + line)
 
 
-def default_database():
-    final = RESULTS / "6_final.odb"
-    return final if final.exists() else RESULTS / "3_place.odb"
+def default_database(level):
+    final = RESULTS / level / "base/6_final.odb"
+    return final if final.exists() else RESULTS / level / "base/3_place.odb"
 
 
 def finish(out, started):
@@ -77,7 +77,8 @@ def finish(out, started):
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain")
     parser.add_argument("database", nargs="?", type=Path, default=None,
-                        help="placed or routed .odb (default: the flow's 6_final.odb, else 3_place.odb)")
+                        help="placed or routed .odb (default: the level's 6_final.odb, else 3_place.odb)")
+    parser.add_argument("--level", default="goshenite", help="level whose database is taken by default")
     parser.add_argument("--out", type=Path, default=ROOT / "build/scan")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool")
     args = parser.parse_args()
@@ -85,7 +86,7 @@ def main():
     started = time.time()
     out = args.out.absolute()
     out.mkdir(parents=True, exist_ok=True)
-    database = (args.database or default_database()).absolute()
+    database = (args.database or default_database(args.level)).absolute()
 
     # ========================================================================
     # Netlist from a copy of the database
@@ -147,6 +148,13 @@ def main():
     # Chains and flops in the netlist
     # ========================================================================
 
+    # The bench instantiates the netlist's own top level, which is named
+    # after the level.
+    tops = MODULE.findall(text)
+    if len(tops) != 1:
+        fail(f"the netlist holds {len(tops)} modules, where one top level is wanted")
+        finish(out, started)
+
     widths = {}
     for port in ("scan_in", "scan_out"):
         match = re.search(rf"^\s*(?:input|output)\s+(?:\[(\d+):0\]\s+)?{port};", text, re.MULTILINE)
@@ -173,7 +181,7 @@ def main():
     step = time.time()
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
-               "--top-module", "scan_shift_tb", f"-GCHAINS={chains}",
+               "--top-module", "scan_shift_tb", f"-GCHAINS={chains}", f"-DDESIGN_TOP={tops[0]}",
                "--Mdir", str(build), "--build-jobs", "4", "-o", "scan_shift",
                str(cells), str(macro_models)] + [str(path) for path in OWN_MODELS] + [str(netlist), str(BENCH)]
     status = run(command, out / "build.log", args.timeout)

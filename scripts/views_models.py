@@ -41,12 +41,12 @@ def fail(text):
 # ============================================================================
 
 
-def netlist_ports(netlist):
+def netlist_ports(netlist, design):
     """Port names and declarations of the block's netlist."""
     text = open(netlist).read()
-    header = re.search(r"^module\s+goshenite\s*\((.*?)\);", text, re.S | re.M)
+    header = re.search(rf"^module\s+{re.escape(design)}\s*\((.*?)\);", text, re.S | re.M)
     if not header:
-        raise ValueError(f"no module goshenite in {netlist}")
+        raise ValueError(f"no module {design} in {netlist}")
     names = [name.strip() for name in header.group(1).split(",")]
     body = text[header.end():]
     declarations = {}
@@ -66,13 +66,13 @@ def netlist_ports(netlist):
     return names, declarations, bits
 
 
-def wrapper(names, declarations):
+def wrapper(design, names, declarations):
     """A top level that holds the model as its only instance."""
     lines = [f"module chip ({', '.join(names)});"]
     for name in names:
         direction, width = declarations[name]
         lines.append(f"  {direction} {width + ' ' if width else ''}{name};")
-    lines.append("  goshenite block (" + ", ".join(f".{name}({name})" for name in names) + ");")
+    lines.append(f"  {design} block (" + ", ".join(f".{name}({name})" for name in names) + ");")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -193,14 +193,15 @@ def main():
     parser.add_argument("--sram-libs", required=True)
     parser.add_argument("--signoff", help="sign-off output folder of the same layout")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--design", default="goshenite", help="level, which names the views, the cell and the module")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
 
     cell_library, sram_suffix, corner_name = LIBRARIES[args.corner]
-    netlist = os.path.join(args.views, "goshenite.v")
-    model = os.path.join(args.views, f"goshenite_{args.corner}.lib")
-    spef = os.path.join(args.views, f"goshenite_{args.corner}.spef")
+    netlist = os.path.join(args.views, f"{args.design}.v")
+    model = os.path.join(args.views, f"{args.design}_{args.corner}.lib")
+    spef = os.path.join(args.views, f"{args.design}_{args.corner}.spef")
     constraints = os.path.join(args.views, f"func_{args.corner}.sdc")
     for path in (netlist, model, spef, constraints):
         if not os.path.isfile(path):
@@ -209,13 +210,13 @@ def main():
         sys.exit(1)
     os.makedirs(args.work, exist_ok=True)
 
-    names, declarations, bits = netlist_ports(netlist)
+    names, declarations, bits = netlist_ports(netlist, args.design)
     rows = rows_script(bits)
     cells = f"read_liberty {{{os.path.join(args.platform, 'lib', cell_library)}}}"
 
     # Model in a top level of its own, with the boundary constraints
     with open(os.path.join(args.work, "chip.v"), "w") as handle:
-        handle.write(wrapper(names, declarations))
+        handle.write(wrapper(args.design, names, declarations))
     kept, dropped = boundary_constraints(constraints)
     with open(os.path.join(args.work, "boundary.sdc"), "w") as handle:
         handle.write("\n".join(kept) + "\n")
@@ -231,7 +232,7 @@ def main():
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\S+)\s", open(netlist).read(), re.M)))
     flat = run_session(args.work, "flat", [cells] + [
         f"read_liberty {{{os.path.join(args.sram_libs, macro + sram_suffix)}}}" for macro in macros] + [
-        f"read_verilog {{{os.path.abspath(netlist)}}}", "link_design goshenite",
+        f"read_verilog {{{os.path.abspath(netlist)}}}", f"link_design {args.design}",
         f"read_spef {{{os.path.abspath(spef)}}}",
         f"read_sdc {{{os.path.abspath(constraints)}}}"] + rows,
         args.threads, args.timeout)

@@ -21,7 +21,7 @@ module scan_shift_tb;
 
   // Resets stay released. In scan mode the reset pins reach the flops
   // without the synchronizers, so a low pin would clear every chain.
-  goshenite dut (
+  `DESIGN_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (1'b1),
     .fabric_clk    (fabric_clk),

@@ -46,7 +46,7 @@ module xprop_tb;
   wire        hresp;
   wire [7:0]  scan_out;
 
-  goshenite dut (
+  `DESIGN_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fabric_clk    (fabric_clk),

@@ -9,7 +9,9 @@ import sys
 
 import pya
 
-# Set by klayout -rd: gds_file, lef_file, map_file, rules_file, report_file, threads
+# Set by klayout -rd: gds_file, lef_file, map_file, rules_file, report_file, threads,
+# and design where the level is not goshenite
+design = globals().get("design", "goshenite")
 METALS = [("Metal1", "M1_j", "M1.j"), ("Metal2", "Mn_j", "M2.j"), ("Metal3", "Mn_j", "M3.j"),
           ("Metal4", "Mn_j", "M4.j"), ("Metal5", "Mn_j", "M5.j"), ("TopMetal1", "TM1_c", "TM1.c")]
 CHIP_LAYERS = ["TopVia2", "TopMetal2"]
@@ -77,6 +79,8 @@ l_box = l_shape.bbox()
 notch = pya.Region(l_box) - l_shape
 l_area = l_shape.area()
 lines.append(f"GDS {gds_file}, top cell {top.name}")
+if top.name != design:
+    fail(f"the top cell is {top.name}, where {design} is wanted")
 lines.append(f"L from the LEF's OVERLAP polygon: {len(corners)} corners, {l_area * dbu * dbu:,.0f} um2, "
              f"bounding box {l_box.width() * dbu:.2f} x {l_box.height() * dbu:.2f} um")
 lines.append("")

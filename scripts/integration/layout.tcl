@@ -21,7 +21,7 @@ if {[info exists ::env(INTEGRATION_NETLIST)]} {
   }
   read_verilog $netlist
   suppress_message ORD 2011
-  link_design goshenite
+  link_design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "goshenite"}]
   puts $report "Netlist $netlist"
 } else {
   read_db $::env(INTEGRATION_DB)
@@ -297,9 +297,11 @@ puts $report "Shapes within 1 um of the pin edges"
 puts $report ""
 puts $report [format "%-11s %-10s %6s %5s %10s  %s" Edge Layer Shapes Nets "Other nets" "Farthest from its own pin"]
 set others 0
+set bare_edges 0
 foreach edge {west south notch_west} {
   if {![dict exists $near_edge $edge]} {
     puts $report "FAIL no shape within 1 um of the $edge edge"
+    incr bare_edges
     continue
   }
   set by_layer {}
@@ -338,7 +340,7 @@ foreach edge {west south notch_west} {
 }
 puts $report ""
 
-set failures [expr {$notch_shapes + $others}]
-puts $report [expr {$failures ? "layout FAIL: $notch_shapes shapes in the notch, $others other nets at the pin edges" : "layout PASS"}]
+set failures [expr {$notch_shapes + $others + $bare_edges}]
+puts $report [expr {$failures ? "layout FAIL: $notch_shapes shapes in the notch, $others other nets at the pin edges, $bare_edges pin edges without shapes" : "layout PASS"}]
 close $report
 exit [expr {$failures ? 1 : 0}]
