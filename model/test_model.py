@@ -342,10 +342,14 @@ def test_generated_cases_are_current():
     assert result.returncode == 0, result.stdout + result.stderr
 
 
+R2_CASES = ["workload", "single", "backtoback", "dr_edges", "malformed", "host", "track", "rules"]
+
+
 @pytest.mark.parametrize("name, rank", [("workload", RANK), ("single", RANK),
                                         ("backtoback", RANK), ("dr_edges", RANK),
                                         ("malformed", RANK), ("host", RANK),
-                                        ("rank2_track", RANK2), ("rank2_rules", RANK2)])
+                                        ("rank2_track", RANK2), ("rank2_rules", RANK2)]
+                         + [("goshenite_r2/" + name, RANK2) for name in R2_CASES])
 def test_case_files_replay(name, rank):
     folder = Path(__file__).resolve().parent.parent / "tests" / "cases" / name
     stim = (folder / "stim.hex").read_text().splitlines()
