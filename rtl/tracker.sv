@@ -241,6 +241,7 @@ module tracker #(
   );
 
   regfile #(
+    .RANK        (RANK),
     .ENTRIES     (ENTRIES),
     .READ0_ROWS  (READ0_ROWS),
     .READ1_ROWS  (READ1_ROWS),
@@ -306,5 +307,54 @@ module tracker #(
 
   assign ent_data = mac_result;
   assign ent_user = {step_channel, cov_shift};
+
+  // ==========================================================================
+  // Register-file read checks
+  // ==========================================================================
+
+  // At RANK 2 every read must equal the indexed read, bypass included, of
+  // the file's registered address, which must equal the sequencer's address
+  // register. The file's selects and address registers have no reset and
+  // agree from their first load, the edge on which a descriptor is taken,
+  // so that edge is not checked.
+  if (RANK == 2) begin : g_read_checks
+    for (genvar port = 0; port < 4; port++) begin : g_port
+      read_equals_indexed : assert property (
+        @(posedge step_clk) disable iff (!rst_n)
+        take_q || operands.read_data[port] == operands.g_one_hot.g_read[port].indexed
+      );
+    end
+
+    addresses_agree : assert property (
+      @(posedge step_clk) disable iff (!rst_n)
+      take_q || (operands.g_address.read0_addr_q == sequencer.s0_ra0
+                 && operands.g_address.read1_addr_q == sequencer.s0_ra1
+                 && operands.g_address.read2_addr_q == sequencer.ra2_q
+                 && operands.g_address.read3_addr_q == sequencer.ra3_q
+                 && operands.g_address.write0_addr_q == sequencer.track_dst[5]
+                 && operands.g_address.write1_addr_q == sequencer.write1_addr_q
+                 && operands.g_address.write2_addr_q == sequencer.write2_addr_q)
+    );
+
+    // A read is in the MAC's input registers in the cycle after its address
+    // is presented.
+    operand_a_in_one_cycle : assert property (
+      @(posedge step_clk) disable iff (!rst_n)
+      take_q || !$past(issue_valid && !issue_cov)
+      || mac.operand_a == $past(operands.g_one_hot.g_read[0].indexed)
+    );
+
+    operand_b_in_one_cycle : assert property (
+      @(posedge step_clk) disable iff (!rst_n)
+      take_q || !$past(issue_valid)
+      || mac.operand_b == $past(operands.g_one_hot.g_read[1].indexed)
+    );
+
+    preload_in_one_cycle : assert property (
+      @(posedge step_clk) disable iff (!rst_n)
+      take_q || !$past(mac.mul_valid && mac.mul_preload && !mac.mul_preload_cov)
+      || {mac.preload_q[27:16], mac.preload_q[11:0]} == $past(operands.g_one_hot.g_read[2].indexed)
+    );
+  end
 
 endmodule

@@ -555,8 +555,28 @@ module tracker_seq #(
     end
   end
 
-  assign read0_addr          = s0_ra0;
-  assign read1_addr          = s0_ra1;
+  // At RANK 2 the register file registers its addresses itself, as one-hot
+  // row selects, so each address output carries the value that its address
+  // register loads at the next edge. The registers stay, as the value held
+  // when nothing loads, and the tracker's checks compare them with the
+  // file's copies.
+  if (RANK == 2) begin : g_operand_ahead
+    always_comb begin
+      read0_addr = s0_ra0;
+      read1_addr = s0_ra1;
+      if (w_line_valid[2]) begin
+        read0_addr = '0;
+        read1_addr = addr_u(w_line_col[2], w_line_part[2]);
+      end else if (issue) begin
+        read0_addr = cand_ra0;
+        read1_addr = cand_ra1;
+      end
+    end
+  end else begin : g_operand_registered
+    assign read0_addr          = s0_ra0;
+    assign read1_addr          = s0_ra1;
+  end
+
   assign issue_valid         = s0_valid;
   assign issue_first         = s0_first;
   assign issue_cov           = s0_cov;
@@ -592,7 +612,13 @@ module tracker_seq #(
   end
 
   assign write0_en   = track_file[5];
-  assign write0_addr = track_dst[5];
+
+  if (RANK == 2) begin : g_result_ahead
+    assign write0_addr = track_dst[4];
+  end else begin : g_result_registered
+    assign write0_addr = track_dst[5];
+  end
+
   assign ent_valid   = track_entry[5];
   assign ent_last    = track_ent_last[5];
 
@@ -1009,8 +1035,32 @@ module tracker_seq #(
     end
   end
 
-  assign read2_addr = ra2_q;
-  assign read3_addr = ra3_q;
+  if (RANK == 2) begin : g_side_ahead
+    always_comb begin
+      read2_addr = ra2_q;
+      read3_addr = ra3_q;
+      if (store_go) begin
+        read2_addr = addr_u(4'd0, 1'b0);
+        read3_addr = addr_u(4'd0, 1'b1);
+      end else if (store_q) begin
+        read2_addr = addr_u(store_row_q + 4'd1, 1'b0);
+        read3_addr = addr_u(store_row_q + 4'd1, 1'b1);
+      end else begin
+        if (s0_valid && s0_preload && !s0_preload_cov) begin
+          read2_addr = s0_ra2;
+        end
+        if (state == ST_NORM_END) begin
+          read3_addr = 7'(N_BASE) + 7'(below_q[0]);
+        end else if (state == ST_NV_END) begin
+          read3_addr = 7'(NV_ADDR);
+        end
+      end
+    end
+  end else begin : g_side_registered
+    assign read2_addr = ra2_q;
+    assign read3_addr = ra3_q;
+  end
+
   assign root_start = root_start_q;
 
   // ==========================================================================
@@ -1056,12 +1106,21 @@ module tracker_seq #(
     end
   end
 
-  assign write1_en   = write1_en_q;
-  assign write1_addr = write1_addr_q;
-  assign write1_data = write1_data_q;
-  assign write2_en   = write2_en_q;
-  assign write2_addr = write2_addr_q;
-  assign write2_data = write2_data_q;
+  if (RANK == 2) begin : g_ports_ahead
+    assign write1_en   = write1_en_q;
+    assign write1_addr = load_return[2] ? addr_u(load_row[2], 1'b1) : 7'(YM_BASE) + 7'(state == ST_QS);
+    assign write1_data = write1_data_q;
+    assign write2_en   = write2_en_q;
+    assign write2_addr = load_return[2] ? addr_u(load_row[2], 1'b0) : addr_w(row_q, second_col);
+    assign write2_data = write2_data_q;
+  end else begin : g_ports_registered
+    assign write1_en   = write1_en_q;
+    assign write1_addr = write1_addr_q;
+    assign write1_data = write1_data_q;
+    assign write2_en   = write2_en_q;
+    assign write2_addr = write2_addr_q;
+    assign write2_data = write2_data_q;
+  end
 
   // ==========================================================================
   // Projector RAM windows
