@@ -129,18 +129,27 @@ The test command, which CI runs on every landing:
     bash .ci/run
 
 It runs the model's tests, checks that the committed cases match their
-generator, runs `signoff run signoff/goshenite.toml --only lock,design,bench,coverage,mutants`,
-the testbench at RANK 2 (`make rank2`), the four-state simulation, the
-preload hazard proof (`make proof-preload`), the flow through global placement with its
-constraint, macro, supply and floorplan checks, the search for RANK 2
-flops in the synthesized netlist, and `signoff run --early` on the placed
+generator and that the derivative's top level and bench match their
+sources (`make check-derived`), runs
+`signoff run signoff/goshenite.toml --only lock,design,bench,coverage,mutants`
+and the same for `signoff/goshenite_r2.toml`, the testbench at RANK 2 on the
+released cases (`make rank2`), the four-state simulation, the preload hazard
+proof (`make proof-preload`), the flow of `goshenite` through global
+placement with its constraint, macro, supply and floorplan checks, the
+search for RANK 2 flops in its synthesized netlist, `signoff run --early` on
+its placed database, and the comparison of its synthesized netlist with
+release 1.0.1's checksum (`make netlist-check`). It then runs the
+derivative's flow through global placement with the same checks
+(`make LEVEL=goshenite_r2 ci-place`) and `signoff run --early` on that
 database.
 
 The main make targets are listed below.
 
 | Target | Does |
 |---|---|
-| `make cases` | regenerate `tests/cases/` from the reference model |
+| `make cases` | regenerate `tests/cases/` from the reference model, for both levels |
+| `make derive`, `make check-derived` | write, or compare, `rtl/goshenite_r2.sv` and `tb/goshenite_r2_tb.sv` from the released top level and bench |
+| `make netlist-check` | the synthesized netlist of `goshenite` against release 1.0.1's checksum, attribute lines left out |
 | `make bench` | the testbench's twelve runs under `signoff` |
 | `make mutants` | the mutant draw under `signoff` |
 | `make xprop` | the four-state simulation in Icarus |
@@ -158,8 +167,13 @@ The main make targets are listed below.
 | `make final-reports` | utilization over the L, the register-file group, the clock tree and its slew, the worst paths by class, the scan shift, the four-state simulation, the search for RANK 2 flops, the models against sign-off and the integration figures, on the final layout |
 | `make signoff` | all of the above from a clean checkout, then the whole `signoff run` and the final reports; `SIGNOFF_FLAGS=--release` applies the release bars |
 
-A stage can be run in a variant of its own with `FLOW_VARIANT=name`, and
-the flow's thread count is pinned by `FLOW_CORES` (8 by default).
+Every target takes the level with `LEVEL=goshenite` (the default) or
+`LEVEL=goshenite_r2`, which selects `signoff/LEVEL.toml`, the flow settings
+(`flow/config.mk` or `flow/goshenite_r2.mk`), `build/flow/.../LEVEL`,
+`build/signoff/LEVEL`, `build/views-goshenite_r2` and
+`build/final-goshenite_r2` for the derivative. A stage can be run in a
+variant of its own with `FLOW_VARIANT=name`, and the flow's thread count is
+pinned by `FLOW_CORES` (8 by default).
 
 `build/` holds every result and is not committed.
 
