@@ -9,9 +9,13 @@ Findings
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading added cases SR-1 to
-SR-4. Each finding below has its failing case, its severity, the fix that
-the specification now contains, and the test or run that covers it. Runs
-are named as in ``design.json`` (for example ``case=workload``).
+SR-4. The derivative ``goshenite_r2`` (plan, section Derivative
+goshenite_r2) was reviewed in the same way before its design work, which
+added items DR-9 to DR-11. Each finding below has its failing case, its
+severity, the fix that the specification now contains, and the test or run
+that covers it. Runs are named as in ``design.json`` (for example
+``case=workload``), and runs of the derivative as in
+``designs/goshenite_r2.json``.
 
 The findings are listed in the following table.
 
@@ -57,8 +61,8 @@ The findings are listed in the following table.
    * - DR-7
      - A fabric reset while the core waited for the RAM changed the address and data of the access.
      - moderate
-     - The core captures address, data and direction when the      ` synchronized request rises.
-     - `test=fabric_reset``
+     - The core captures address, data and direction when the synchronized request rises.
+     - ``test=fabric_reset``
    * - DR-8
      - The area budget left out ties, hold cells and growth.
      - moderate
@@ -84,6 +88,21 @@ The findings are listed in the following table.
      - moderate
      - Subspace accesses wait with hreadyout low until the fill ends (256 cycles, within the stated wait bound).
      - ``test=core_reset``
+   * - DR-9
+     - The derivative's outline estimate of 640,000 um2 of cells was below its own sizing rule. The release's floorplan had 17.2 um2 per logic cell (524,694 um2 for 30,467), and RANK 2 adds 768 scan flops and about 7,600 other cells, so its 38,813 logic cells take about 668,000 um2 at that rate.
+     - moderate
+     - About 690,000 um2 of cells, giving about 2,210 x 1,470 um at 46%. The outline is derived from the derivative's synthesized netlist and frozen at its RTL freeze.
+     - the derivative's first synthesis and its outline at 46%, run record r2-synth-place
+   * - DR-10
+     - Beats back to back at RANK 2. RANK 1 measured 3,522 cycles (2,888 and 634 at the admission gate), and RANK 2 adds about 624 MAC cycles before the last entry (256 in W, 48 in G, 320 in the projection), an estimate of about 4,150. The RANK 2 run reported 4,021 over three bursts back to back, so a later change of 300 cycles could pass it and break 4,400.
+     - serious
+     - The specification states the bound as 700 + 2,176 + the tracker's cycles to its last entry + the egress, at most 4,400 (plan, section Latency at RANK 2). The derivative's back-to-back run holds s_snap_tvalid high over at least eight enabled bursts, reports the largest latency and fails any burst over 4,400.
+     - ``case=backtoback`` of the derivative, FIGURE latency_cycles against the locked goal
+   * - DR-11
+     - A read-address decode change for RANK 2 in the shared sequencer and register file would rebuild ``goshenite`` with a new netlist, so a chip library could hold two different views named ``goshenite``.
+     - serious
+     - RANK 2 changes live in generate branches on RANK or in module files of their own. CI compares the synthesized netlist of ``goshenite`` with release 1.0.1's checksum, leaving out attribute lines, which hold the checkout path and line numbers. A change that ``goshenite`` would need is a separate ECO job.
+     - CI step ``make netlist-check``, seen to fail once on a netlist with one cell changed
 
 Budgets
 =======

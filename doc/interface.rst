@@ -11,7 +11,8 @@ Goshenite-RFN has two AXI4-Stream ports on ``core_clk``, an AHB-Lite slave on
 ``fabric_clk``, two clocks, two resets and the scan ports. Every value that
 a verification environment needs is given here or in the plan (Goshenite-RFN
 interference spatial nuller, sections Number formats and rounding and
-Tracker step).
+Tracker step). The level ``goshenite_r2`` differs only as given in section
+Level goshenite_r2 at RANK 2.
 
 Ports
 =====
@@ -176,32 +177,40 @@ Outcomes where requests meet
 The outcome of every case in which two requests meet on one address or
 resource is given in the following table.
 
-================================================== ==========================================================
-Case                                               Outcome
-================================================== ==========================================================
-ingest writes a bank while the lanes read it       never happens; a bank is written only after the lanes'
-                                                   last read of group 33 on it
-lanes write a cov RAM the tracker still reads      never happens; the lanes wait for the tracker's release
-tracker load or store window and a host access     the tracker goes first; the host waits for the window
-  to the subspace window
-host write to channel c after the step on c        the store of that step is cancelled, CANCEL bit c is set,
-  started its load and before its store            and the host's entries and the rest of the previous
-                                                   subspace stand; the projected burst is still sent
-host write to channel c before the load, or        no cancel; the write is used, or overwritten by the store
-  after the store
-host write to ENABLE in the cycle of beat 0        beat 0 sees the previous value
-FLOOR or CANCEL set in the cycle of a host clear   the bit is set
-a drop in the cycle of a DROPS write               DROPS reads 1 afterwards
-BUSY increment and decrement of one channel in     BUSY count unchanged
-  one cycle
-AHB access while the core is in reset              ERROR, nothing performed
-AHB access in flight when core reset asserts       OKAY if the acknowledge was seen first, else ERROR;
-                                                   any effect is cleared by the reset or the fill
-AHB access in flight when fabric reset asserts     no response; the core performs it completely or not at
-                                                   all, with the address and data that were sent
-two host accesses                                  never overlap; the next is taken only after the
-                                                   acknowledge of the last is seen low
-================================================== ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - ingest writes a bank while the lanes read it
+     - never happens; a bank is written only after the lanes' last read of group 33 on it
+   * - lanes write a cov RAM the tracker still reads
+     - never happens; the lanes wait for the tracker's release
+   * - tracker load or store window and a host access to the subspace window
+     - the tracker goes first; the host waits for the window
+   * - host write to channel c after the step on c started its load and before its store
+     - the store of that step is cancelled, CANCEL bit c is set, and the host's entries and the rest of the previous subspace stand; the projected burst is still sent
+   * - host write to channel c before the load, or after the step's last cycle
+     - no cancel; a write before the load is used by the step, whose store then replaces it, and a later one stands
+   * - host write to channel c in the step's last cycle, the first cycle after the store window
+     - CANCEL bit c is set although the store has been made, and the write stands; a write that waited for the store window is granted in this cycle
+   * - host write to ENABLE in the cycle of beat 0
+     - beat 0 sees the previous value
+   * - FLOOR or CANCEL set in the cycle of a host clear
+     - the bit is set
+   * - a drop in the cycle of a DROPS write
+     - DROPS reads 1 afterwards
+   * - BUSY increment and decrement of one channel in one cycle
+     - BUSY count unchanged
+   * - AHB access while the core is in reset
+     - ERROR, nothing performed
+   * - AHB access in flight when core reset asserts
+     - OKAY if the acknowledge was seen first, else ERROR; any effect is cleared by the reset or the fill
+   * - AHB access in flight when fabric reset asserts
+     - no response; the core performs it completely or not at all, with the address and data that were sent
+   * - two host accesses
+     - never overlap; the next is taken only after the acknowledge of the last is seen low
 
 Resets
 ======
@@ -246,3 +255,142 @@ In ``shift`` mode ``scan_mode`` and ``scan_en`` are high and both clocks run
 at 40 ns. Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the
 ``fabric_clk`` flops. In ``func`` mode both scan inputs are low. The chain
 lengths are given in the integration notes.
+
+Level goshenite_r2 at RANK 2
+============================
+
+The level ``goshenite_r2`` is the RTL of ``goshenite`` built with RANK = 2
+(plan, section Derivative goshenite_r2). Its ports, port names, widths,
+clocks, resets, modes, port timing and register map are those of
+``goshenite``, and every section above holds for it except as given here.
+The latency bound of 4,400 cycles is unchanged, and its parts at RANK 2 are
+derived in the plan (section Latency at RANK 2).
+
+The differences are listed in the following table.
+
+=============================== ============================ ==============================
+Item                            ``goshenite``                ``goshenite_r2``
+=============================== ============================ ==============================
+top module and cell name        ``goshenite``                ``goshenite_r2``
+RANK                            1                            2
+ID reset value                  0x52464E01                   0x52464E02
+columns of a subspace           one (column 0)               two (columns 0 and 1)
+window column 1                 reads 0, ignores writes      second column of the subspace
+subspace after core reset       e0                           [e0, e1]
+host write that cancels a store column 0 only                either column
+=============================== ============================ ==============================
+
+Subspace window at RANK 2
+-------------------------
+
+The entry of channel c, row r and column b is at byte address
+0x800 + 0x80 c + 8 r + 4 b (channel 3, row 5, column 1 is at 0x9AC). Column
+0 of the window is column 1 of U in the plan, and column 1 is column 2. Both
+entries of a row are one projector word, at address 16 c + r, with column 0
+in bits 23 to 0 and column 1 in bits 47 to 24.
+
+The outcome of each access is given in the following table.
+
+====== ====== ================================ ================================
+Column Access RANK 1                           RANK 2
+====== ====== ================================ ================================
+0      read   {8'b0, word bits 23 to 0}        {8'b0, word bits 23 to 0}
+0      write  word bits 23 to 0 from           word bits 23 to 0 from
+              ``hwdata[23:0]``                 ``hwdata[23:0]``
+1      read   0                                {8'b0, word bits 47 to 24}
+1      write  nothing is written, and          word bits 47 to 24 from
+              CANCEL is never set              ``hwdata[23:0]``
+====== ====== ================================ ================================
+
+A write changes its own column only, because the projector RAM's bit mask
+is set to that column, so the other entry of the word keeps its value. At
+RANK 1 an access to column 1 still waits for the projector RAM and ends with
+OKAY.
+
+After core reset, once STATUS bit 0 reads 0, the window of every channel c
+reads as in the following table.
+
+===================== ================= ==========
+Address               Entry             Read value
+===================== ================= ==========
+0x800 + 0x80 c        row 0, column 0   0x000007FF
+0x80C + 0x80 c        row 1, column 1   0x000007FF
+any other             other entries     0
+===================== ================= ==========
+
+Host writes during a step at RANK 2
+-----------------------------------
+
+The tracker holds the projector RAM during the load of a step, from the
+cycle after it takes the burst until it has read all 16 rows, and during
+the store, which writes both columns of all 16 rows. A host access waits
+while the RAM is held, so no host write falls inside either window.
+
+The outcome of a host write to either column of channel c, against a step
+on channel c, is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Write granted
+     - Outcome
+   * - before the load window
+     - the load reads the written entry, and the step uses it; no cancel
+   * - after the load window, up to the cycle before the store window opens
+     - the store of both columns is cancelled; CANCEL bit c is set; the written entry and every other entry of the previous subspace stand
+   * - in the step's last cycle, the first after the store window
+     - the store has been made and the write stands; CANCEL bit c is set as well
+   * - after the step's last cycle
+     - the write stands; no cancel
+   * - to a channel other than the step's
+     - the write stands, and the next load of that channel uses it; no cancel
+
+A write after the load never changes the step's own projected burst, which
+is sent in full. If the step is also floored, both FLOOR bit c and CANCEL
+bit c are set, and nothing is stored. A write to channel c that arrives
+while the store window is open is granted in the step's last cycle, so it
+sets CANCEL bit c although no store was dropped.
+
+A host read of channel c returns the previous entry when it is granted
+before the store window, and the stored entry when it is granted after it.
+A read never sees part of a store.
+
+The order of a host write and a step on the same channel is free, because
+software cannot see the cycle in which the tracker takes a burst. The write
+is then used by the step, cancels its store, or stands after it, as the
+table gives. The safe update sequence (section Busy and the safe update
+sequence) avoids every one of these cases.
+
+Floor and status at RANK 2
+--------------------------
+
+At RANK 2 every rule of the plan's section Gram-Schmidt and the floor
+applies. The outcome of a step at the registers is given in the following
+table, where n_1 and n_2 are the squared norms of the columns of W and F is
+16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Step
+     - FLOOR c
+     - Window of channel c after the step
+   * - n_1 >= F, residual usable
+     - unchanged
+     - column 0 holds Q_f from W column 1, and column 1 Q_s from the residual of W column 2
+   * - n_1 < F <= n_2 (rule 2)
+     - unchanged
+     - column 0 holds Q_f from W column 2, and column 1 Q_s from the residual of W column 1 or, if that is not usable, of the unit vector of rule 7
+   * - residual not usable (rule 7)
+     - unchanged
+     - column 0 holds Q_f, and column 1 Q_s from the residual of 2,047 e_m
+   * - n_1 < F and n_2 < F (rule 1), or the unit vector of rule 7 not usable either
+     - set
+     - nothing is stored, and both columns keep their previous values
+
+No register shows that rule 2 or rule 7 was applied. It can be seen only in
+the stored entries. A floored step still sends its projected burst, because
+the projection comes before Gram-Schmidt, and its BUSY count ends with the
+step as at RANK 1.

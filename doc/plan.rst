@@ -19,7 +19,9 @@ The block is hardened flat in IHP SG13G2 as one level, ``goshenite``, with
 top module ``goshenite``. The core runs at 133 MHz (``core_clk``, 7.5 ns)
 and the AHB-Lite host port at 66.7 MHz (``fabric_clk``, 15.0 ns). The two
 clocks are asynchronous. Ports, registers and ordering rules are specified
-in the interface document (Goshenite-RFN interface, all sections).
+in the interface document (Goshenite-RFN interface, all sections). A second
+level, ``goshenite_r2``, hardens the same RTL at RANK = 2 (section
+Derivative goshenite_r2).
 
 Burst pipeline
 --------------
@@ -707,3 +709,247 @@ the mean interval between the last beats of successive projected bursts in
 steady state, and ``FIGURE latency_cycles N``, the largest interval from a
 burst's last accepted beat to its last projected beat. The design review's
 findings each have a test, listed in the design review table.
+
+Derivative goshenite_r2
+=======================
+
+Names and function
+------------------
+
+The level ``goshenite_r2`` hardens the RTL of ``goshenite`` at RANK = 2.
+Its top module is generated from the top of ``goshenite`` by
+``scripts/derive_r2.py``, which changes only RANK, the module name and the
+file's banner. Its sign-off configuration is
+``signoff/goshenite_r2.toml``. The top module and the cell in every view
+(netlist, GDS, LEF and Liberty) are named ``goshenite_r2``, so the two levels
+never share a cell name in a chip library. Ports, port names, clocks, modes,
+I/O budgets, macros and the host register map are those of ``goshenite``.
+What differs at the ports and registers is given in the interface document
+(Goshenite-RFN interface, section Level goshenite_r2 at RANK 2).
+
+The units are shared. A change that RANK 2 needs is made in a generate
+branch on RANK or in a module file of its own, so that RANK 1 still
+elaborates to the released netlist. CI compares the synthesized netlist of
+``goshenite`` with the checksum of release 1.0.1, and a change that
+``goshenite`` would need is made as an ECO on its frozen database (design
+review, item DR-11).
+
+The function is that of sections Tracker step and Memories at RANK = 2.
+Each channel's subspace has two columns, and a projector word holds two
+24-bit entries, column 1 in bits 23 to 0 and column 2 in bits 47 to 24. The
+register file has 80 entries, of which U and W take 32 each, G and Y 4 each,
+the two norms 2, p and n_v one each, and the two mantissas of the
+normalization unit 2, so 78 are used. The step runs the program of section
+Tracker step with all eight rules of section Gram-Schmidt and the floor.
+
+The step's phases at RANK 2 are given in the following table, counted in
+core cycles from the cycle in which the tracker takes the burst (cycle 0).
+
+======================================= ========= ==================
+Phase                                   MAC terms Cycles
+======================================= ========= ==================
+take, load request                                0 to 1
+W = R U                                 512       2 to 513
+cov RAM read latency                              514 to 515
+G = U^H W                               64        516 to 579
+Y rows and projected entries            64 + 544  580 to 1,189
+last projected entry on ``ent_valid``             1,195
+norms n_1 and n_2                       32        1,190 to 1,221
+rsqrt of the first usable norm                    1,227 to 1,236
+Q_f                                     16        1,236 to 1,251
+p                                       16        1,252 to 1,267
+V                                       16        1,272 to 1,287
+n_v                                     16        1,288 to 1,303
+rsqrt of n_v                                      1,309 to 1,318
+Q_s                                     16        1,318 to 1,333
+store, 16 rows of two columns                     1,325 to 1,340
+last cycle of the step                            1,341
+======================================= ========= ==================
+
+The load reads rows 0 to 15 in cycles 2 to 17, and each W term uses its row
+in the cycle that the row is written to the register file. The projection
+waits two cycles in all, one for G_22 before the first Y term that reads it
+and one for Y of row 0, column 2 before entry (0, 0) reads it. V waits four
+cycles for p. A reduction's result is written 6 cycles after its last term
+issues. A step floored by rule 1 ends in cycle 1,237, when the
+normalization unit returns. A step in which rule 7 replaces column s runs p, V, n_v, rsqrt and
+Q_s once more and ends in cycle 1,408. Every case ends within the 2,176
+cycles of a burst period, and the longest leaves 768 cycles. These counts
+replace the estimate of section Cycle budget at RANK 2, and they agree with
+a cycle trace of runs R1 and R2 (verification plan, section RANK 2 runs).
+
+Latency at RANK 2
+-----------------
+
+The last projected beat of a burst must leave at most 4,400 cycles after
+the burst's last snapshot beat is accepted, with ``m_proj_tready`` high. At
+RANK 2 the latency is bounded by the sum 700 + 2,176 + the tracker's cycles
+to its last output entry + the egress, and that sum must not exceed 4,400.
+
+The parts are given in the following table.
+
+============ ============================= ============================= ===========
+Part         From                          To                            Cycles
+============ ============================= ============================= ===========
+admission    last beat accepted            the lanes start the burst     at most 700
+lanes        start of the burst            last read of group 33         2,176
+tracker      the lanes' last read          last entry on ``ent_valid``   1,206
+egress       ``ent_valid`` of entry 135    ``m_proj_tlast`` accepted     2
+total                                                                    at most 4,084
+============ ============================= ============================= ===========
+
+The ingest accepts beat 127 only once the lanes have at most ten groups
+(640 cycles) of their current burst left, and the lanes start the next
+burst in the cycle of their last read of the current one, so the admission
+part is at most 640 cycles, within the 700 of the admission window. At the
+nominal rate the lanes are idle, and the part is the ingest's 3 cycles.
+
+The tracker's part is 11 cycles before its cycle 0 and 1,195 cycles of the
+step. The 11 cycles are the lanes' read pipeline and the drain of group 33's
+holding registers (9), and the hand-off of the burst to the tracker (2). The
+egress writes the beat of entries 134 and 135 into its FIFO in the cycle
+of ``ent_valid``, and the output slice presents it 2 cycles later, when the
+sink takes it. With the sink ready the FIFO holds no earlier beat, because
+the step gives one entry every 4 cycles.
+
+The bound leaves 316 cycles. Without the admission part the latency is
+3,384 cycles. Run R2 (verification plan, section RANK 2 runs) reports 3,387
+cycles at the nominal rate, and run R1 reports 4,021 for its three bursts
+offered back to back, each of which spent 637 cycles in the admission part
+(runs of ``make rank2`` on commit 94c3f6c). The derivative's back-to-back run
+(``+case=backtoback`` in ``designs/goshenite_r2.json``) measures the bound.
+It holds ``s_snap_tvalid`` high over at least eight enabled bursts, so that
+every beat 127 waits at the admission, reports the largest latency of any
+burst as ``FIGURE latency_cycles``, and fails any burst over 4,400 cycles
+(design review, item DR-10).
+
+Outline and floorplan at RANK 2
+-------------------------------
+
+The outline follows the rule of section Floorplan: the same L with the
+north-east quarter removed, a 3 : 2 bounding box, the core 21 sites and 3
+rows inside the die, and 46% of the cells at the floorplan (every flop as
+its scan twin, one tie cell per tied pin) and the macros over the core L,
+rounded up to an even number of sites and rows. The figures from the
+floorplan of the frozen RTL are given in the following table (run record
+r2-synth-place, run r2-place-2).
+
+=================================== ===========================
+Figure                              r2-place-2 floorplan
+=================================== ===========================
+logic cells at first synthesis      39,002 (36,886 frozen)
+cells at the floorplan              659,348 um2
+scan flops                          5,235
+tie cells                           5,939
+SRAM macros                         394,114 um2
+die                                 2,177.28 x 1,451.52 um
+die area                            3,160,365 um2
+area of the L                       2,370,274 um2
+notch                               x 1,088.64 to 2,177.28 um,
+                                    y 725.76 to 1,451.52 um
+core L area                         2,292,088 um2
+utilization over the L              45.96%
+=================================== ===========================
+
+The first synthesis of the derivative gave 39,002 logic cells, on the
+estimate of 39,000. The estimate of the cells at the floorplan was about
+690,000 um2 with 20,000 um2 for the read selects of section Register-file
+timing at RANK 2. The selects replace the read trees' address decode and
+cost less than it, so the frozen RTL has 659,348 um2 and the die is 1.5%
+narrower and 1.3% lower than the estimate of 2,210 x 1,470 um.
+
+The flow sets this outline as frozen (``FLOORPLAN_DIE`` in
+``flow/goshenite_r2.mk``). The macros, pins, grid, blockages and clock
+trunks are placed by the scripts of ``goshenite``, which find every object
+by query and take every coordinate from the die, the notch and the macro
+sizes, so no coordinate of ``goshenite`` is carried over. The arrangement
+is that of section Floorplan. The snapshot strips leave channels of
+162.54 um between their pin edges, and proj_ram lies along the notch edge
+of the south-east arm, flush east, pins down.
+
+No region is set for the register file. The placer puts its rows across
+the south-east arm below proj_ram (x 749 to 2,062 um, y 30 to 454 um, the
+5th to 95th percentile of the row flops), the normalization unit at the
+arm's east end and the MAC's operand registers above the middle of the
+file (x 1,048 to 1,344 um), where the four read trees end. The
+architecture put the operand registers on the file's west side, so that
+a read wire crosses the file once. With the operand registers in the
+middle each read wire crosses half the file, which is shorter, so the
+placement is kept (final database of run r2-route-2).
+
+Register-file timing at RANK 2
+------------------------------
+
+At RANK 2 the file has 80 entries, and port 0 reaches 72 of them, port 1
+67, port 2 48 and port 3 19. With the read of section Tracker
+micro-architecture, each address bit fans out to every row that its port
+reaches, and the read multiplexer and the bypass compare follow it in the
+same cycle. In run r2-place-1 that path started at
+``tracker.sequencer.read0_addr``, spent 3.5 ns in a tree of seven
+``sg13g2_buf_1`` buffers, and ended at ``tracker.mac.operand_a`` with
+-0.467 ns at a trial global route (run record r2-synth-place).
+
+The read is therefore split across two cycles, at RANK 2 only:
+
+- The sequencer drives each address port with the address that its
+  address register loads at the next edge, and the write ports likewise.
+  The enables and the write data stay those of the present cycle.
+- The file registers, for each port, a one-hot select of the rows that the
+  port reaches (206 flops) and the compare of the port's next address with
+  each write port's next address (12 flops), and keeps its own copy of the
+  seven addresses for the row writes.
+- In the read cycle, the port's data is the AND-OR of the selected row and
+  of the write data whose compare holds and whose write enable is set,
+  with write port 0 first, then 1, then 2.
+
+A read, including the bypass of a write in the same cycle, thus still
+reaches the MAC's operand registers in the cycle after its address is
+presented, and assertions check that in every run (verification plan,
+section Read path checks). The RANK 1 branches keep the released code, and
+the synthesized netlist of ``goshenite`` keeps release 1.0.1's checksum.
+
+The address decode then lies in the cycle before the read, behind the
+sequencer's issue decision. The slack of the worst path at the slow corner
+is given in the following table, from the runs of run records
+r2-synth-place and r2-route-2.
+
+====================================== ======================= =======================
+Stage                                  read multiplexer        one-hot selects
+                                       (r2-place-1)            (r2-place-2)
+====================================== ======================= =======================
+placement, register-file group         +0.093 ns               -0.179 ns
+trial global route, no repair          -0.467 ns               -0.982 ns
+clock tree, after repair, whole block  -0.012 ns               +0.206 ns
+clock tree, register-file group        -0.012 ns               +0.223 ns
+====================================== ======================= =======================
+
+After repair at the clock tree stage the one-hot selects leave the
+register-file group 0.235 ns better than the read multiplexer, and the
+block's worst path moves to the MAC's accumulator.
+
+A further change was measured and not taken. Ports 0 and 1 feed only the
+MAC's operand registers, whose products count only for an issued term, so
+their next address need not wait for the issue decision, and the store's
+first read of port 2 can start from the sequencer's state alone. In
+synthesis this gave the select flops about 1.3 ns more slack. Placed and
+built to the clock tree with the same flow (trial r2-v3), it raised the
+register-file group from +0.223 to +0.387 ns but left the block's worst
+path, in the MAC, at +0.209 ns, and at global routing after repair the
+block's worst slack was +0.09 ns against +0.06 ns. It added 250 logic
+cells, and its store address would have needed a proof of its own. The
+register-file group closes after repair without it, so the RTL is frozen
+without it.
+
+RTL freeze at RANK 2
+--------------------
+
+The RTL of ``goshenite_r2`` is frozen at commit 0a18abf, with the
+register-file read of section Register-file timing at RANK 2 and the
+outline of section Outline and floorplan at RANK 2, which the flow sets as
+frozen (``FLOORPLAN_DIE`` in ``flow/goshenite_r2.mk``). The RTL of
+``goshenite`` is not changed by the freeze: its synthesized netlist keeps
+release 1.0.1's checksum (``make netlist-check``). From the freeze on, an
+RTL change of either level needs a reason from a report, a review or a
+failing test. A change that ``goshenite`` needs is an ECO on its frozen
+database, and a change of the shared RTL for ``goshenite_r2`` must keep
+that checksum.

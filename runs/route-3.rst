@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 route-3: repair margins, scan ends and the repair stage
-=====================================================
+=======================================================
 
 This run took the floorplan of route-2 (RTL of commit cfc9a18) through
 placement, the clock tree and routing again with the fixes that route-2's
