@@ -12,5 +12,7 @@ include $(abspath $(dir $(DESIGN_CONFIG)))/config.mk
 export DESIGN_NAME     = goshenite_r2
 export DESIGN_NICKNAME = goshenite_r2
 
-# Not frozen yet, so flow/outline.tcl sizes the L from the synthesized area.
-export FLOORPLAN_DIE =
+# The outline was frozen with the derivative's RTL, at 45.96% of the cells
+# at the floorplan over the core L. flow/outline.tcl still reports the
+# outline that the synthesized area gives beside it.
+export FLOORPLAN_DIE = 2177.28 1451.52

@@ -82,6 +82,30 @@ integration figures to the flow. It rebuilt route-10's layout with the
 same checksums, and ended SIGNOFF PASS with every final report passing.
 It is release 1.0.1 (record route-11).
 
+The runs of the derivative ``goshenite_r2`` are listed in the following
+table, on the same terms.
+
+================ ================= ================ ================ ========= ======== ==== ============
+Run              Stage reached     WNS (ns)         TNS (ns)         Hold (ns) Overflow DRC  Area (um2)
+================ ================= ================ ================ ========= ======== ==== ============
+r2-place-1       placement         0.084 (-0.467)   0.000 (-11.85)   -0.188    0        --   1,113,562
+r2-place-2       placement         -0.179 (-0.982)  -1.197 (-111.68) -0.199    0        --   1,102,913
+r2-route-1       repair, stopped   0.139            0.000            0.096     0        --   --
+r2-v3            global route,     0.09             0.000            --        0        --   1,101,614
+                 stopped
+r2-route-2       GDS, sign-off     0.103            0.000            0.097     0        0    1,203,763
+================ ================= ================ ================ ========= ======== ==== ============
+
+r2-place-1 and r2-place-2 are the placements of the derivative's RTL
+without and with the one-hot read selects (record r2-synth-place).
+r2-route-1 took r2-place-1 through routing and one repair round, and its
+figures are those the repair stage read with sign-off's parasitics before
+a second round. r2-v3 is a variant of the selects placed and routed
+globally, whose row gives the slack after repair at global routing.
+r2-route-2 is the first full pass of commit 0a18abf: routing, one repair
+round, the views and the whole sign-off, which failed the electrical and
+record checks (record r2-route).
+
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.
 
