@@ -7,7 +7,8 @@ tracked for that frequency channel, and sends the 136 projected entries
 with a block exponent. A tracker advances each channel's subspace once per
 burst. The block is hardened flat in IHP SG13G2 as `goshenite`, with a
 133 MHz core clock, a 66.7 MHz AHB-Lite host port, seven SRAMs, an L-shaped
-outline and full scan.
+outline and full scan. A second level, `goshenite_r2`, hardens the same RTL
+at RANK 2 and is not signed off yet (section Derivative goshenite_r2).
 
 ![Routed layout of release 1.0.1 (runs route-10 and route-11, one layout)](runs/route.png)
 
@@ -85,6 +86,69 @@ layout, the RTL or the constraints' values:
 
 The commits after de8f00a change only documents and run records.
 
+## Derivative goshenite_r2 (RANK 2)
+
+**`goshenite_r2` is not signed off.** It is the same RTL built at RANK 2,
+the customer's planned rank, as a second level with its own top module,
+outline, views and sign-off configuration (`signoff/goshenite_r2.toml`).
+Its ports, clocks, modes, budgets, macros and register map are those of
+`goshenite`. It has been through its first full pass, run r2-route-2, with
+the RTL of commit 0a18abf (records in runs/r2-synth-place.rst and
+runs/r2-route.rst), and its RTL and outline are frozen (plan, section RTL
+freeze at RANK 2). The command that builds and signs it off from a clean
+checkout:
+
+    make LEVEL=goshenite_r2 signoff THREADS=8 FLOW_CORES=8
+
+Run r2-route-2 made that with one repair round (`ECO_ROUNDS=1`) where the
+default allows four, from the files of commit e177db1 with the outline that
+the flow derived, which is the one frozen since. Its figures are given in
+the following table.
+
+| Item | Specification | Result | Run |
+|---|---|---|---|
+| Logic cells at first synthesis | estimate 39,000, at most 78,000 | 39,002; 36,886 with the register-file read of the frozen RTL | r2-place-1, r2-place-2 |
+| Outline | the L by the rule of `goshenite`, 46% at the floorplan | 2,177.28 x 1,451.52 um, 3,160,365 um2; 45.96% over the L at the floorplan, 52.52% routed | r2-place-2, r2-route-2 |
+| Placed setup, slow corner, whole block and register-file group | within 0.375 ns of the period | -0.179 ns and -0.179 ns (placement parasitics); -0.982 ns at a trial global route without repair | r2-place-2 |
+| Placed, fast corner | reported | setup +2.113 ns, register-file group +4.209 ns; hold before the tree -0.199 ns, group +0.170 ns | r2-place-2 |
+| Clock tree stage, after repair | reported | setup +0.206 ns slow (group +0.223 ns), hold +0.100 ns fast | r2-route-2 |
+| Routed setup, slow, extracted, 5% OCV | WNS >= 0 | +0.103 ns; register-file group +0.103 ns; fast corner +2.179 ns (group +4.660 ns) | r2-route-2 sign-off, `make final-reports` |
+| Routed hold, fast | >= 0 | +0.097 ns; register-file group +0.097 ns; slow corner +0.339 ns (group +0.343 ns) | r2-route-2 sign-off, `make final-reports` |
+| Routing overflow | none | 0 on every layer | r2-route-2 |
+| Clock-pin slew | 150 ps on every clock-tree pin | **2 pins over in `func` and in `shift` at the slow corner**: the tracker's step clock gate output and the buffer it drives, 159 ps; fast corner within | r2-route-2, `make final-clock-slew` |
+| Capacitance | the kit's limits | **1 pin over**: `snap_ram1.macro/A_DOUT[30]` 64.76 fF against 64 fF, slow corner, both modes | r2-route-2 sign-off (electrical) |
+| Throughput and latency | 2,176 cycles a burst; at most 4,400 | 2,176; 3,387 nominal, 4,021 over 32 bursts back to back (bound 4,084) | r2-route-2 sign-off (bench) |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.4% and 98.6%; 27 of 30 and 18 of 20 by the design's own runs | r2-route-2 sign-off |
+| Scan | 8 chains, no chain across domains | 7 chains of 737 to 738 core flops, 1 of 72 fabric flops, each returns its pattern in the routed database | r2-route-2, `make final-scan` |
+| Power, IR drop | reported; 3% per rail | 54.6 mW on the workload; 0.13% | r2-route-2 sign-off |
+| DRC, LVS, antennas | clean | pass (main rules, as for `goshenite`) | r2-route-2 sign-off |
+| Hand-off views and integration figures | as for `goshenite` | views built under `goshenite_r2` and checked; **`make final-integration` fails** on one inner net with shapes within 1 um of the notch's west edge | r2-route-2, `make views`, `make final-integration` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks passed, electrical and record failed, both in `signoff/pending` | r2-route-2 |
+
+Closed for the derivative: its names in every view, the generated top
+level and bench, its cases and twelve runs, coverage and mutants in CI, the
+register-file read at RANK 2 with its assertions, the netlist of
+`goshenite` held to release 1.0.1's checksum in CI, the first full pass
+through sign-off and the final reports, and the RTL and outline freeze.
+
+Open for the derivative:
+
+- the capacitance of one SRAM output and the slew of the step clock gate's
+  output, both at the slow corner (`signoff/pending`); the repair stage
+  did not act on either, because its own count found no capacitance over
+  the limit and it leaves tree buffer inputs up to 300 ps alone
+- one inner net routed within 1 um of the notch's west edge, which fails
+  `make final-integration`
+- the record of its sign-off figures, written from the layout that closes
+  it
+- its die area is not yet a goal of the locked limits
+- survivors 3 and 5 of its mutant draw are in the new register-file code
+  and are equivalent to the design by reasoning, not by a proof
+- CI runs its synthesis and early sign-off but not its placement, for time
+- a host write granted in the last cycle of a step sets CANCEL although the
+  store was made, at both ranks (interface document, section Host writes
+  during a step at RANK 2); a change of `goshenite` for it would be an ECO
+
 ## Status
 
 Closed:
@@ -138,10 +202,12 @@ proof (`make proof-preload`), the flow of `goshenite` through global
 placement with its constraint, macro, supply and floorplan checks, the
 search for RANK 2 flops in its synthesized netlist, `signoff run --early` on
 its placed database, and the comparison of its synthesized netlist with
-release 1.0.1's checksum (`make netlist-check`). It then runs the
-derivative's flow through global placement with the same checks
-(`make LEVEL=goshenite_r2 ci-place`) and `signoff run --early` on that
-database.
+release 1.0.1's checksum (`make netlist-check`). For the derivative it
+runs synthesis and `signoff run --early` on the synthesized netlist, not its
+placement: with `make LEVEL=goshenite_r2 ci-place` CI took 28 minutes
+(23 minutes of steps) in a fresh clone, against an aim of 20. The
+derivative's floorplan, pin and scan checks run in `make LEVEL=goshenite_r2
+place` and `make LEVEL=goshenite_r2 signoff`.
 
 The main make targets are listed below.
 
