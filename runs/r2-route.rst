@@ -131,6 +131,23 @@ electrical                         fail    one SRAM output at 64.76 fF of 64 fF
 record                             fail    no figures of ``goshenite_r2`` recorded
 ================================== ======= =============================================
 
+The worst setup path of the routed block, with sign-off's parasitics at
+the slow corner, is a row write of the register file: the file's copy of
+write port 0's address, decoded into the enable of one row's clock gate::
+
+    Startpoint: tracker.operands.g_address.write0_addr_q[2]$_DFF_P_
+    Endpoint: tracker.operands.g_row[8].g_built.row_gate.gate_cell
+                                         0.103   slack (MET)
+
+The global route's congestion report of r2-route-2::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          175785         95720           54.45%             0 /  0 /  0
+    Metal3          306643        173313           56.52%             0 /  0 /  0
+    Metal4          433536         73688           17.00%             0 /  0 /  0
+    Metal5          519381        161556           31.11%             0 /  0 /  0
+    Total          1435345        504277           35.13%             0 /  0 /  0
+
 The final reports of ``make LEVEL=goshenite_r2 signoff`` gave the
 following.
 
