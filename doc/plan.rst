@@ -925,7 +925,11 @@ clock tree, register-file group        -0.012 ns               +0.223 ns
 
 After repair at the clock tree stage the one-hot selects leave the
 register-file group 0.235 ns better than the read multiplexer, and the
-block's worst path moves to the MAC's accumulator.
+block's worst path moves to the MAC's accumulator. In the routed block of
+run r2-route-2, with sign-off's parasitics, the group's worst setup path
+is a row write, from the file's copy of write port 0's address into the
+enable of one row's clock gate, at +0.103 ns at the slow corner, and its
+worst hold path +0.097 ns at the fast corner. Both are the block's worst.
 
 A further change was measured and not taken. Ports 0 and 1 feed only the
 MAC's operand registers, whose products count only for an issued term, so
