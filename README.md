@@ -205,7 +205,8 @@ its placed database, and the comparison of its synthesized netlist with
 release 1.0.1's checksum (`make netlist-check`). For the derivative it
 runs synthesis and `signoff run --early` on the synthesized netlist, not its
 placement: with `make LEVEL=goshenite_r2 ci-place` CI took 28 minutes
-(23 minutes of steps) in a fresh clone, against an aim of 20. The
+(23 minutes of steps) in a fresh clone, against an aim of 20, and without
+it 16 minutes (commit 8638ac6, 20 steps passed). The
 derivative's floorplan, pin and scan checks run in `make LEVEL=goshenite_r2
 place` and `make LEVEL=goshenite_r2 signoff`.
 
