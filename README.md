@@ -128,7 +128,9 @@ the following table.
 Closed for the derivative: its names in every view, the generated top
 level and bench, its cases and twelve runs, coverage and mutants in CI, the
 register-file read at RANK 2 with its assertions, the netlist of
-`goshenite` held to release 1.0.1's checksum in CI, the first full pass
+`goshenite` held to release 1.0.1's checksum in CI (and its floorplan and
+global placement, rebuilt by CI on commit 8638ac6, equal route-11's
+databases by checksum; its later stages were not rebuilt), the first full pass
 through sign-off and the final reports, and the RTL and outline freeze.
 
 Open for the derivative:
