@@ -79,3 +79,8 @@ max = 2176
 [[goal]]
 figure = "bench_latency_cycles"
 max = 4400
+
+# Frozen outline: the L of 2,177.28 x 1,451.52 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3161000
