@@ -118,15 +118,16 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 0.10
 export SETUP_SLACK_MARGIN     = 0.20
 
-# The repair stage gives a clock net a repeater where a register's clock pin
-# is over the sign-off slew limit of 150 ps at the slow corner, or a tree
-# buffer's input over twice that, and the wire is long enough to split
+# The repair stage gives a clock net a buffer where any clock pin, a tree
+# buffer's input among them, is over the sign-off slew limit of 150 ps at
+# the slow corner, and a repeater where the wire is long enough to split
 # (flow/eco.tcl). Every repeater on the way to a port register adds to its
-# clock arrival, which must stay within 0.5 ns of the mean.
-export ECO_CLOCK_BUFFER    = sg13g2_buf_16
-export ECO_CLOCK_SLEW      = 0.15
-export ECO_CLOCK_TREE_SLEW = 0.30
-export ECO_CLOCK_WIRE      = 400
+# clock arrival, which must stay within 0.5 ns of the mean. An SRAM output
+# within 8% of its capacitance limit with sign-off's parasitics is buffered.
+export ECO_CLOCK_BUFFER     = sg13g2_buf_16
+export ECO_CLOCK_SLEW       = 0.15
+export ECO_CLOCK_WIRE       = 400
+export ECO_MACRO_CAP_MARGIN = 8
 
 # ============================================================================
 # Routing

@@ -172,7 +172,17 @@ foreach inst [$block getInsts] {
   set name clkgate_[string map {. _ \\ {} [ _ ] _} [$inst getName]]
   if {[llength $sinks] > 64} {
     lassign [box_um $inst] x0 y0 x1
-    chain_to_centre [clock_buffer $name [expr {$x1 + 2.0}] $y0 $gated $sinks]
+    set root [clock_buffer $name [expr {$x1 + 2.0}] $y0 $gated $sinks]
+    chain_to_centre $root
+
+    # The sg13g2_buf_16 beside the gate left the gate's output at 159 ps in
+    # run r2-route-2, once legalization had moved it 31 um away. Where
+    # CLOCK_GATE_DRIVER is set, the gate drives that smaller cell, which
+    # drives the sg13g2_buf_16.
+    if {[info exists ::env(CLOCK_GATE_DRIVER)] && $::env(CLOCK_GATE_DRIVER) ne ""} {
+      clock_buffer ${name}_drive [expr {$x1 + 1.0}] $y0 $gated [list [$root findITerm A]] \
+        $::env(CLOCK_GATE_DRIVER)
+    }
   } else {
     lassign [centroid $sinks] x y
     $inst setLocation [::geometry::to_dbu $x] [::geometry::to_dbu $y]

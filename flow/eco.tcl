@@ -34,19 +34,12 @@ proc eco_report {label} {
     [sta::max_capacitance_violation_count]]
 }
 
-# Slew limit of a clock sink at the slow corner. A tree buffer restores the
-# edge, so its input has a limit of its own, and a diode has none.
+# Slew limit of a clock sink at the slow corner, the one that sign-off's
+# clock-pin check holds at every pin. A diode has none.
 proc eco_clock_limit {iterm} {
   set master [[$iterm getInst] getMaster]
   if {[$master getType] eq "CORE_ANTENNACELL" || [string match *antenna* [$master getName]]} {
     return ""
-  }
-  foreach other [[$iterm getInst] getITerms] {
-    set net [$other getNet]
-    if {[$other isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" &&
-        [regexp {_(buf|inv)_} [$master getName]]} {
-      return $::env(ECO_CLOCK_TREE_SLEW)
-    }
   }
   return $::env(ECO_CLOCK_SLEW)
 }
@@ -95,7 +88,60 @@ proc eco_worst {check} {
   return {}
 }
 
+# SRAM outputs
+# The violator list misses a pin less than 1 fF over its limit, and a
+# reroute has moved an SRAM output's load by 3 fF between rounds (cov_ram1
+# in run r2-route-2), which is 5% of the SRAMs' 64 fF. Every SRAM output
+# above ECO_MACRO_CAP_MARGIN percent below its limit is therefore buffered,
+# and the worst pin of each macro is logged.
+proc eco_macro_limit {master} {
+  foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+    if {![string match */${master}_* $lib]} continue
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    # A model given in farads is converted to the picofarads of the others.
+    if {[regexp {max_capacitance\s*:\s*"?([0-9.eE+-]+)} $text -> limit]} {
+      return [expr {$limit < 1e-6 ? $limit * 1e12 : $limit}]
+    }
+  }
+  utl::error FLW 975 "No output capacitance limit for $master in the slow SRAM models"
+}
+
+proc eco_macro_outputs {} {
+  set near {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set worst 0.0
+    set worst_pin ""
+    set limit [eco_macro_limit [[$inst getMaster] getName]]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      sta::redirect_string_begin
+      report_net -corner slow -digits 5 [get_full_name $net]
+      set text [sta::redirect_string_end]
+      if {![regexp -line {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        utl::error FLW 976 "No load capacitance reported for [get_full_name $pin]"
+      }
+      set load [expr {$high eq "" ? $low : $high}]
+      if {$load > $worst} {
+        set worst $load
+        set worst_pin [get_full_name $pin]
+      }
+      if {$load > $limit * (1.0 - $::env(ECO_MACRO_CAP_MARGIN) / 100.0)} {
+        lappend near [get_full_name $pin]
+      }
+    }
+    utl::info FLW 973 [format "SRAM output load: %s %.2f fF of %.2f fF" $worst_pin \
+      [expr {$worst * 1e3}] [expr {$limit * 1e3}]]
+  }
+  return $near
+}
+
 eco_report "before"
+set macro_outputs [eco_macro_outputs]
+utl::info FLW 974 "[llength $macro_outputs] SRAM outputs within $::env(ECO_MACRO_CAP_MARGIN)% of their capacitance limit"
 
 # A round that finds nothing to repair ends the rounds and leaves the
 # database as it is.
@@ -105,7 +151,7 @@ file delete $::env(RESULTS_DIR)/6_eco.clean
 if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0 &&
     [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
     ![llength [eco_worst -max_slew]] && ![llength [eco_worst -max_capacitance]] &&
-    $slow_clock_pins == 0} {
+    $slow_clock_pins == 0 && ![llength $macro_outputs]} {
   utl::info FLW 971 "Nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_eco.sdc
@@ -319,8 +365,10 @@ proc eco_clock_repeaters {} {
       }
       set driver [lindex $bterms 0]
       set weak 1
+      set gate 0
     } else {
       set weak [expr {[[[$driver getInst] getMaster] getName] ne $cell}]
+      set gate [string match sg13g2_*gcp* [[[$driver getInst] getMaster] getName]]
     }
     set graph [eco_wire_graph $net]
     set source [eco_attach graph $driver [expr {$weak && [llength [$net getBTerms]] ? "port" : "driver"}]]
@@ -351,19 +399,26 @@ proc eco_clock_repeaters {} {
       set i [expr {$count ? min($count, int([dict get $reach $iterm] / $step)) : 0}]
       lset groups $i [concat [lindex $groups $i] [list $iterm]]
     }
-    lappend plans [list $net $driver $weak $places $groups $worst $far]
+    lappend plans [list $net $driver $weak $gate $places $groups $worst $far]
   }
 
   # Every net is planned from its routed wire before any buffer goes in.
   set added 0
   foreach plan $plans {
-    lassign $plan net driver weak places groups worst far
+    lassign $plan net driver weak gate places groups worst far
     set name [$net getName]
     set from $net
     if {$weak} {
       lassign [eco_point $driver] x y
       set buffer eco_clock_$added
-      set repeater [insert_buffer -buffer_cell $cell -net [eco_sta_net $from] \
+
+      # A clock gate is too weak for the tree cell's input, so it gets the
+      # smaller cell that the clock tree stage puts after it.
+      set first $cell
+      if {$gate && [info exists ::env(CLOCK_GATE_DRIVER)] && $::env(CLOCK_GATE_DRIVER) ne ""} {
+        set first $::env(CLOCK_GATE_DRIVER)
+      }
+      set repeater [insert_buffer -buffer_cell $first -net [eco_sta_net $from] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name $buffer -net_name ${buffer}_net]
       set from [eco_output_net $repeater]
@@ -406,7 +461,7 @@ repair_design_helper
 proc eco_weak_drivers {} {
   set drivers {}
   set pins [concat [eco_violators -max_capacitance] [eco_worst -max_capacitance] \
-    [eco_violators -max_slew] [eco_worst -max_slew]]
+    [eco_violators -max_slew] [eco_worst -max_slew] $::macro_outputs]
   foreach pin [lsort -unique $pins] {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
     if {[$net getSigType] eq "CLOCK"} continue

@@ -16,3 +16,13 @@ export DESIGN_NICKNAME = goshenite_r2
 # at the floorplan over the core L. flow/outline.tcl still reports the
 # outline that the synthesized area gives beside it.
 export FLOORPLAN_DIE = 2177.28 1451.52
+
+# Every signal layer is kept 1.5 um clear along the pin edges, but for a
+# window round each pin (flow/pins.tcl), because an inner net ran along the
+# notch edge in run r2-route-2. goshenite keeps release 1.0.1's layout.
+export PIN_EDGE_KEEPOUT = 1.5
+
+# The step and lane clock gates drive a sg13g2_buf_4, which drives the
+# tree's sg13g2_buf_16. Straight into the sg13g2_buf_16, the step gate's
+# output reached 159 ps in run r2-route-2 (flow/cts.tcl).
+export CLOCK_GATE_DRIVER = sg13g2_buf_4

@@ -102,3 +102,82 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 923 "Pins: [llength $west] west, [llength $south] south, [llength $notch] on the notch"
+
+# ============================================================================
+# Pin edge keep-out
+# ============================================================================
+
+# The rows stop 10 um short of each pin edge, so the router found a free
+# track along the notch's west edge and ran an inner net there in run
+# r2-route-2. Where PIN_EDGE_KEEPOUT is set, every signal routing layer is
+# obstructed in a band of that width along the three pin edges, but for a
+# window around each pin that its own wire leaves by.
+if {[info exists ::env(PIN_EDGE_KEEPOUT)] && $::env(PIN_EDGE_KEEPOUT) ne ""} {
+  set band   [::geometry::to_dbu $::env(PIN_EDGE_KEEPOUT)]
+  set window [::geometry::to_dbu 0.6]
+  set tech   [[ord::get_db] getTech]
+  set layers {}
+  set inside 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getName] eq $::env(MIN_ROUTING_LAYER)} { set inside 1 }
+    if {$inside && [$layer getType] eq "ROUTING"} { lappend layers $layer }
+    if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} { set inside 0 }
+  }
+
+  # Spans of the pins of one edge along it, each widened by the window
+  proc ::geometry::pin_spans {names axis} {
+    set block [ord::get_db_block]
+    set spans {}
+    foreach name $names {
+      foreach bpin [[$block findBTerm $name] getBPins] {
+        set box [$bpin getBBox]
+        if {$axis eq "y"} {
+          lappend spans [list [$box yMin] [$box yMax]]
+        } else {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    return [lsort -integer -index 0 $spans]
+  }
+
+  lassign [::geometry::notch] notch_x notch_y
+  set die_w_dbu   [::geometry::to_dbu $die_w]
+  set die_h_dbu   [::geometry::to_dbu $die_h]
+  set notch_x_dbu [::geometry::to_dbu $notch_x]
+  set notch_y_dbu [::geometry::to_dbu $notch_y]
+
+  # name, pins, axis along the edge, band across it, span along it
+  set edges [list \
+    [list west  $west  y [list 0 $band] [list 0 $die_h_dbu]] \
+    [list south $south x [list 0 $band] [list 0 $die_w_dbu]] \
+    [list notch $notch y [list [expr {$notch_x_dbu - $band}] $notch_x_dbu] \
+       [list [expr {$notch_y_dbu - $band}] $die_h_dbu]]]
+
+  set count 0
+  foreach edge $edges {
+    lassign $edge name pins axis across along
+    lassign $across c0 c1
+    set start [lindex $along 0]
+    set pieces {}
+    foreach span [::geometry::pin_spans $pins $axis] {
+      lassign $span low high
+      set low [expr {$low - $window}]
+      if {$low > $start} { lappend pieces [list $start $low] }
+      set start [expr {max($start, $high + $window)}]
+    }
+    if {$start < [lindex $along 1]} { lappend pieces [list $start [lindex $along 1]] }
+    foreach piece $pieces {
+      lassign $piece a0 a1
+      foreach layer $layers {
+        if {$axis eq "y"} {
+          odb::dbObstruction_create $block $layer $c0 $a0 $c1 $a1
+        } else {
+          odb::dbObstruction_create $block $layer $a0 $c0 $a1 $c1
+        }
+        incr count
+      }
+    }
+  }
+  utl::info FLW 924 "Pin edges kept free of other wires within $::env(PIN_EDGE_KEEPOUT) um: $count obstructions"
+}
