@@ -172,15 +172,15 @@ foreach inst [$block getInsts] {
   set name clkgate_[string map {. _ \\ {} [ _ ] _} [$inst getName]]
   if {[llength $sinks] > 64} {
     lassign [box_um $inst] x0 y0 x1
-    set root [clock_buffer $name [expr {$x1 + 2.0}] $y0 $gated $sinks]
-    chain_to_centre $root
+    set gate_root [clock_buffer $name [expr {$x1 + 2.0}] $y0 $gated $sinks]
+    chain_to_centre $gate_root
 
     # The sg13g2_buf_16 beside the gate left the gate's output at 159 ps in
     # run r2-route-2, once legalization had moved it 31 um away. Where
     # CLOCK_GATE_DRIVER is set, the gate drives that smaller cell, which
     # drives the sg13g2_buf_16.
     if {[info exists ::env(CLOCK_GATE_DRIVER)] && $::env(CLOCK_GATE_DRIVER) ne ""} {
-      clock_buffer ${name}_drive [expr {$x1 + 1.0}] $y0 $gated [list [$root findITerm A]] \
+      clock_buffer ${name}_drive [expr {$x1 + 1.0}] $y0 $gated [list [$gate_root findITerm A]] \
         $::env(CLOCK_GATE_DRIVER)
     }
   } else {
