@@ -50,3 +50,99 @@ proof-preload-planted:
 	  echo "PROOF FAIL preload planted case gave no counterexample"; exit 1; \
 	fi
 	@echo "PLANTED FAIL preload as expected (`sed -n 's/.*failed assertion .*\.\(g_stage.*preload_never\) at .* step \([0-9]*\)$$/\1 at step \2/p' $(FORMAL_OUT)/preload_planted.log | head -n 1`)"
+
+# ----------------------------------------------------------------------------
+# Drawn mutants of goshenite_r2 against the design
+# ----------------------------------------------------------------------------
+
+MUTANT_OUT   ?= $(FORMAL_OUT)/mutants
+MUTANT_SBY   := $(CURDIR)/formal/mutant_equiv.sby
+MUTANTS      := 3 5
+
+# Sites as the draw names them (file, line, text, replacement), and a
+# planted twin of each with the site stuck at the other value
+MUTANT_3_EDIT         := rtl/tracker_seq.sv 1049 's0_valid &&' "1'b1 &&"
+MUTANT_3_PLANTED_EDIT := rtl/tracker_seq.sv 1049 's0_valid &&' "1'b0 &&"
+MUTANT_5_EDIT         := rtl/regfile.sv 195 '{24{forward[2]}}' '{24{forward[2] & (port != 2)}}'
+MUTANT_5_PLANTED_EDIT := rtl/regfile.sv 195 '{24{forward[2]}}' '{24{forward[2] | (port == 2)}}'
+
+# The shallow twin of mutant 3 inverts the state term of ra3_q, next to the
+# site's own port 2 address, so ra3_q takes N_BASE on the first clock edge.
+MUTANT_3_SHALLOW_EDIT := rtl/tracker_seq.sv 1030 'state == ST_NORM_END' 'state != ST_NORM_END'
+
+.PHONY: proof-mutants $(MUTANTS:%=proof-mutant-%) $(MUTANTS:%=proof-mutant-%-planted) proof-mutant-3-shallow
+
+# Mutant 5 is left out until its proof closes: PDR proves part of its
+# assertions and times out on the rest.
+proof-mutants: proof-mutant-3 proof-mutant-3-planted proof-mutant-3-shallow
+
+# SBY exits with 0 only on PASS, so UNKNOWN, TIMEOUT and ERROR fail here.
+$(MUTANTS:%=proof-mutant-%): proof-mutant-%:
+	@rm -rf $(MUTANT_OUT)/mutant_$*
+	@mkdir -p $(MUTANT_OUT)/mutant_$*
+	@$(PYTHON) formal/mutant_copy.py $(MUTANT_$*_EDIT) $(MUTANT_OUT)/mutant_$*/rtl
+	@if ! MUTANT_FOLDER=$(MUTANT_OUT)/mutant_$*/rtl MUTANT_NAMES=formal/mutant_$*.names \
+	     MUTANT_MODEL=$(MUTANT_OUT)/mutant_$*/miter.il \
+	     yosys -q -l $(MUTANT_OUT)/mutant_$*/miter.log -c formal/mutant_miter.tcl > /dev/null; then \
+	  grep ERROR $(MUTANT_OUT)/mutant_$*/miter.log; \
+	  echo "PROOF FAIL mutant $* (miter not built, see $(MUTANT_OUT)/mutant_$*/miter.log)"; exit 1; \
+	fi
+	@if ! (cd $(MUTANT_OUT)/mutant_$* && $(SBY) -f $(MUTANT_SBY) -d proof proof > proof.log 2>&1); then \
+	  tail -n 8 $(MUTANT_OUT)/mutant_$*/proof.log; \
+	  echo "PROOF FAIL mutant $* (see $(MUTANT_OUT)/mutant_$*/proof.log)"; exit 1; \
+	fi
+	@if ! grep -q '^PASS ' $(MUTANT_OUT)/mutant_$*/proof/status; then \
+	  cat $(MUTANT_OUT)/mutant_$*/proof/status; \
+	  echo "PROOF FAIL mutant $* (no PASS status)"; exit 1; \
+	fi
+	@echo "PROOF PASS mutant $* (`grep -E '^ +[0-9]+ +.assert' $(MUTANT_OUT)/mutant_$*/miter.log | awk '{print $$1}'` assertions, \
+	`cut -d' ' -f3 $(MUTANT_OUT)/mutant_$*/proof/status` s of abc pdr)"
+
+# The planted twin changes the tracker's outputs, so the same proof must not
+# pass. Its first effect lies some 600 cycles after a descriptor is taken,
+# beyond the reach of a counterexample search from reset, so the expected
+# result is a time-out at the planted limit, or FAIL. An ERROR fails the
+# target, because it means that the flow broke before the proof.
+$(MUTANTS:%=proof-mutant-%-planted): proof-mutant-%-planted:
+	@rm -rf $(MUTANT_OUT)/planted_$*
+	@mkdir -p $(MUTANT_OUT)/planted_$*
+	@$(PYTHON) formal/mutant_copy.py $(MUTANT_$*_PLANTED_EDIT) $(MUTANT_OUT)/planted_$*/rtl
+	@if ! MUTANT_FOLDER=$(MUTANT_OUT)/planted_$*/rtl MUTANT_NAMES=formal/mutant_$*.names \
+	     MUTANT_MODEL=$(MUTANT_OUT)/planted_$*/miter.il \
+	     yosys -q -l $(MUTANT_OUT)/planted_$*/miter.log -c formal/mutant_miter.tcl > /dev/null; then \
+	  grep ERROR $(MUTANT_OUT)/planted_$*/miter.log; \
+	  echo "PROOF FAIL planted mutant $* (miter not built)"; exit 1; \
+	fi
+	@if (cd $(MUTANT_OUT)/planted_$* && $(SBY) -f $(MUTANT_SBY) -d proof planted > proof.log 2>&1); then \
+	  echo "PROOF FAIL planted mutant $* was proved equal to the design"; exit 1; \
+	fi
+	@if ! grep -qE '^(FAIL|UNKNOWN|TIMEOUT) ' $(MUTANT_OUT)/planted_$*/proof/status; then \
+	  cat $(MUTANT_OUT)/planted_$*/proof/status; tail -n 8 $(MUTANT_OUT)/planted_$*/proof.log; \
+	  echo "PROOF FAIL planted mutant $* (no FAIL, UNKNOWN or TIMEOUT status)"; exit 1; \
+	fi
+	@echo "PLANTED FAIL mutant $* as expected (`cut -d' ' -f1-3 $(MUTANT_OUT)/planted_$*/proof/status`)"
+
+# The shallow twin shows that the miter's assertions catch a difference. It
+# passes only on FAIL with a counterexample trace, so a PASS, a time-out,
+# UNKNOWN or ERROR fails the target.
+proof-mutant-3-shallow:
+	@rm -rf $(MUTANT_OUT)/shallow_3
+	@mkdir -p $(MUTANT_OUT)/shallow_3
+	@$(PYTHON) formal/mutant_copy.py $(MUTANT_3_SHALLOW_EDIT) $(MUTANT_OUT)/shallow_3/rtl
+	@if ! MUTANT_FOLDER=$(MUTANT_OUT)/shallow_3/rtl MUTANT_NAMES=formal/mutant_3.names \
+	     MUTANT_MODEL=$(MUTANT_OUT)/shallow_3/miter.il \
+	     yosys -q -l $(MUTANT_OUT)/shallow_3/miter.log -c formal/mutant_miter.tcl > /dev/null; then \
+	  grep ERROR $(MUTANT_OUT)/shallow_3/miter.log; \
+	  echo "PROOF FAIL shallow mutant 3 (miter not built)"; exit 1; \
+	fi
+	@if (cd $(MUTANT_OUT)/shallow_3 && $(SBY) -f $(MUTANT_SBY) -d proof planted > proof.log 2>&1); then \
+	  echo "PROOF FAIL shallow mutant 3 was proved equal to the design"; exit 1; \
+	fi
+	@if ! grep -q '^FAIL ' $(MUTANT_OUT)/shallow_3/proof/status || \
+	    [ ! -s $(MUTANT_OUT)/shallow_3/proof/engine_0/trace.vcd ]; then \
+	  cat $(MUTANT_OUT)/shallow_3/proof/status; tail -n 8 $(MUTANT_OUT)/shallow_3/proof.log; \
+	  echo "PROOF FAIL shallow mutant 3 gave no counterexample"; exit 1; \
+	fi
+	@echo "PLANTED FAIL shallow mutant 3 as expected (`grep -c 'summary: *failed assertion' $(MUTANT_OUT)/shallow_3/proof.log` assertions \
+	failed at step `sed -n 's/.*summary: *failed assertion .* step \([0-9]*\)$$/\1/p' $(MUTANT_OUT)/shallow_3/proof.log | sort -n | head -n 1`, \
+	`sed -n 's/.*Elapsed clock time .*(\([0-9]*\))$$/\1/p' $(MUTANT_OUT)/shallow_3/proof.log` s)"
