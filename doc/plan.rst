@@ -957,3 +957,51 @@ RTL change of either level needs a reason from a report, a review or a
 failing test. A change that ``goshenite`` needs is an ECO on its frozen
 database, and a change of the shared RTL for ``goshenite_r2`` must keep
 that checksum.
+
+Closure at RANK 2
+-----------------
+
+The first full pass, run r2-route-2, left four misses, each with a cause
+in the flow and not in the RTL or the outline. The fixes are given in the
+following table. Each applies to ``goshenite_r2`` alone where it would
+change the layout of ``goshenite``, which stays release 1.0.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Miss in r2-route-2
+     - Cause
+     - Fix
+   * - SRAM output at 64.76 fF of 64 fF (snap_ram1 ``A_DOUT[30]``)
+     - OpenSTA's violator list leaves out a pin less than 1 fF over its
+       limit, and the repair stage added only the single worst pin to that
+       list. The pin was at 64.76 fF before the repair round and after it.
+     - Every SRAM output within 8% of its limit with sign-off's parasitics
+       gets a buffer, and each macro's worst output is logged in every
+       round (both levels).
+   * - Clock gate output and the tree buffer after it at 159 ps
+     - The step gate (``sg13g2_slgcp_1``) drove the tree's
+       ``sg13g2_buf_16``, which legalization had put 31 um of wire away.
+       The repair stage held tree buffer inputs to 300 ps, twice the
+       check's limit.
+     - The step and lane gates drive a ``sg13g2_buf_4``, which drives the
+       ``sg13g2_buf_16`` (``goshenite_r2``). The repair stage holds every
+       clock pin to 150 ps (both levels).
+   * - Inner net within 1 um of the notch west edge
+     - Rows stop 10 um short of every edge, and the router was free to use
+       the band along the edge.
+     - Metal2 to Metal5 are obstructed in a 1.5 um band along the three
+       pin edges, but for a window 0.6 um either side of each pin
+       (``goshenite_r2``).
+   * - Record
+     - No figures of ``goshenite_r2`` were recorded yet.
+     - Recorded from the closing layout.
+
+The SRAM outputs' margin covers the violator list's blind spot of 1 fF and
+the change of up to 3.2 fF that a repair round's rerouting gave an SRAM
+output in run r2-route-2 (cov_ram1), 5% of the limit. In the rounds of
+run route-11 no SRAM output of ``goshenite`` was above 56.1 fF, 88% of its
+limit, and no clock pin above 138 ps, so the two repair changes leave its
+rounds as they were. The gate driver and the band change the clock tree
+and the routing, so they are set in ``flow/goshenite_r2.mk`` only.
