@@ -450,6 +450,30 @@ proc eco_clock_repeaters {} {
 
 eco_clock_repeaters
 
+# ============================================================================
+# Loads at the end of a long wire
+# ============================================================================
+
+# A buffer beside the driver does not help a load whose slew comes from the
+# wire itself (snap_ram0 A_ADDR[3] stayed at 0.66 ns over three rounds in
+# run r2-route-3). Where ECO_LOAD_BUFFER is set, a load pin over its slew
+# limit gets a buffer of that cell beside it, which drives it alone.
+if {[info exists ::env(ECO_LOAD_BUFFER)] && $::env(ECO_LOAD_BUFFER) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach pin [lsort -unique [concat [eco_violators -max_slew] [eco_worst -max_slew]]] {
+    set load [get_pins $pin]
+    if {[get_property $load direction] ne "input"} continue
+    set net [get_nets -of_objects $load]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    lassign [eco_point [sta::sta_to_db_pin $load]] x y
+    insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net $net -load_pins $load \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_load_$buffered -net_name eco_load_net_$buffered
+    incr buffered
+  }
+  utl::info FLW 977 "$buffered loads over their slew limit given a buffer beside them"
+}
 
 repair_design_helper
 

@@ -26,3 +26,8 @@ export PIN_EDGE_KEEPOUT = 1.5
 # tree's sg13g2_buf_16. Straight into the sg13g2_buf_16, the step gate's
 # output reached 159 ps in run r2-route-2 (flow/cts.tcl).
 export CLOCK_GATE_DRIVER = sg13g2_buf_4
+
+# A load pin over its slew limit after routing gets a sg13g2_buf_4 beside
+# it in the repair stage, because snap_ram0's A_ADDR[3] stayed at 0.66 ns
+# of 0.595 ns over three rounds of buffering its driver (run r2-route-3).
+export ECO_LOAD_BUFFER = sg13g2_buf_4
