@@ -859,6 +859,186 @@ another build are read into a folder of their own, for example with
 ``make final-integration FLOW_RESULTS=/path/to/results VIEWS_DIR=/path/to/views
 SIGNOFF_OUT=/path/to/signoff/goshenite FINAL_REPORTS=build/final-trial``.
 
+Level goshenite_r2
+==================
+
+``goshenite_r2`` is the same block at RANK 2, built from the same RTL
+with the tracker's rank raised (Goshenite-RFN interface, section Level
+goshenite_r2 at RANK 2). Its ports, clocks, resets, modes and port budgets
+are those of ``goshenite``, and the sections above hold for it where this
+section gives no other figure. Its views carry the name ``goshenite_r2``
+and are written by ``make LEVEL=goshenite_r2 views`` into
+``build/views-goshenite_r2``, and ``make LEVEL=goshenite_r2
+final-integration`` writes its report to
+``build/final-goshenite_r2/integration.rpt``. The figures of this section
+come from the layout of run r2-eco-3, which is release 1.1 of the level,
+as read by that target unless a table names another source.
+
+Outline and pins
+----------------
+
+The outline is the L of ``goshenite`` scaled to the larger netlist. Its
+corners are given in the following table, counterclockwise from the
+origin, from the hand-off LEF.
+
+======= =========== ===========
+Corner  x (um)      y (um)
+======= =========== ===========
+1       0.00        0.00
+2       2,177.28    0.00
+3       2,177.28    725.76
+4       1,088.64    725.76
+5       1,088.64    1,451.52
+6       0.00        1,451.52
+======= =========== ===========
+
+The bounding box is 2,177.28 x 1,451.52 um (3,160,365 um2) and the L
+covers 2,370,274 um2. The notch spans x 1,088.64 to 2,177.28 um and y
+725.76 to 1,451.52 um, and holds no row, cell, wire, grid shape or
+obstruction. The LEF obstructs Metal1 to TopMetal1 over the L, 10.08 um
+short of the east edge and 10.71 um short of the north edge.
+
+The 261 signal pins keep the edges, layers, order and size of
+``goshenite`` (section Signal pins), spread over the longer edges. Their
+positions are given in the following table, as pin centres from the
+hand-off LEF.
+
+=================== ===== ====== ============================ ==================
+Interface           Edge  Layer  Centres (um)                 Pitch (um)
+=================== ===== ====== ============================ ==================
+AHB-Lite            west  Metal3 y 31.08 to 566.16            5.46 or 5.88
+clocks and resets   west  Metal3 y 572.04 to 589.68           5.46 or 5.88
+scan                west  Metal3 y 595.14 to 694.26           5.46 or 5.88
+projected stream    south Metal2 x 344.16 to 744.00           5.28 or 5.76
+snapshot stream     notch Metal3 y 756.84 to 1,420.02         9.24 or 9.66
+=================== ===== ====== ============================ ==================
+
+The order within each edge is that of ``goshenite``, with ``core_clk`` at
+y 589.68 um, ``fabric_clk`` at y 572.04 um and bit 0 of every bus at its
+lowest coordinate.
+
+Keep-outs
+---------
+
+The cells lie 10.08 um inside every edge in x and 11.34 um in y, along the
+notch's edges too, so the chip needs no placement halo. Along the west,
+south and notch west edges the block obstructs Metal2 to Metal5 in a band
+1.5 um deep, but for a window that reaches 0.6 um either side of each pin,
+so that only a pin's own wire may come nearer than 1.5 um to those edges.
+The nearest block shape to each edge, signal pins left out, is given in
+the following table, in um, from the final GDS.
+
+========= ======= ======= ======= ======= ========== ===========
+Layer     West    South   East    North   Notch west Notch floor
+========= ======= ======= ======= ======= ========== ===========
+cells     10.08   11.34   10.08   11.34   10.08      11.34
+Metal1    10.08   11.12   10.08   11.12   10.08      11.12
+Metal2    1.81    0.84    10.51   11.20   2.29       3.21
+Metal3    0.96    2.00    10.40   11.24   0.96       3.26
+Metal4    1.81    1.96    14.66   11.20   12.38      11.20
+Metal5    1.78    8.72    14.66   11.03   12.34      11.03
+TopMetal1 22.58   10.71   29.50   10.71   5.46       1.64
+========= ======= ======= ======= ======= ========== ===========
+
+
+The shapes nearer than 1.5 um to the west, south and notch west edges are
+the wires of the pins' own nets inside their windows, which reach 0.84 um
+from the south edge on Metal2 and 0.96 um from the vertical edges on
+Metal3. No other net comes within 1 um of those edges: ``make
+final-integration`` found 97, 75 and 71 shapes there, each on its pin's
+net, and no wire that runs along an edge away from its pin. In
+``goshenite`` such wires run up to 430 um along the notch edge (section
+Edges and halo). The TopMetal1 straps of the south-east arm end 1.64 um
+below the notch floor, as in ``goshenite``.
+
+Supply grid
+-----------
+
+The supply pins are the core grid's TopMetal1 straps, 2.20 um wide, with
+the straps of one net every 75.60 um and each ``VDD`` strap 4.00 um east
+of a ``VSS`` strap, edge to edge. They are listed in the following table,
+from the hand-off LEF.
+
+==== ================ ====== ======================== ======================
+Net  Part of the L    Straps Left edges, x (um)       Extent in y (um)
+==== ================ ====== ======================== ======================
+VSS  west half        15     22.58 to 1,080.98        10.71 to 1,440.40
+                                                      (three to 1,440.81)
+VSS  south-east arm   14     1,156.58 to 2,139.38     10.71 to 724.12
+VDD  west half        14     28.78 to 1,011.58        11.12 to 1,440.40
+VDD  south-east arm   14     1,162.78 to 2,145.58     11.12 to 724.12
+==== ================ ====== ======================== ======================
+
+Metal5 stripes over each SRAM join its Metal4 supply pins to the straps,
+as in ``goshenite``. The block draws nothing on TopMetal2, which stays the
+chip's.
+
+Clocks
+------
+
+The trees follow section Insertion delay, except that the step and lane
+clock gates each drive a ``sg13g2_buf_4`` ahead of the tree's
+``sg13g2_buf_16``. The insertion delay from each clock port is given in
+the following table, in ns, with sign-off's parasitics, the constraints'
+``sg13g2_buf_4`` driving the port, and the driver's own delay in the last
+column.
+
+========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
+Clock      Sinks Count Slow min Slow mean Slow max Fast min Fast mean Fast max Driver slow
+========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
+core_clk   flops 5,163 3.160    3.390     3.939    1.425    1.517     1.766    0.077
+core_clk   SRAMs 7     2.341    3.052     3.329    1.049    1.374     1.487    0.077
+fabric_clk flops 72    0.476    0.489     0.495    0.204    0.217     0.222    0.112
+========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
+
+
+The mean over the ``core_clk`` flops is 0.60 ns later than in
+``goshenite`` at the slow corner, because the tree crosses a larger die,
+and the spread over the flops is wider (0.78 ns between the earliest and
+the latest flop in sign-off's clocks check, against 0.33 ns). The chip's
+tree should still deliver each clock to the block's pin earlier than to
+its own port registers by the mean insertion delay. ``make
+final-clock-slew`` found all 9,548 clock-tree pins within 150 ps in both
+modes and at both corners, the worst at 137 ps at the slow corner on a tree
+buffer's input and 108 ps on a clock gate's output.
+
+Timing models
+-------------
+
+The hand-off models ``goshenite_r2_slow.lib`` and ``goshenite_r2_fast.lib``
+are written as those of ``goshenite`` (section Timing models and
+constraints), with the constraints of both modes for each corner.
+``make LEVEL=goshenite_r2 views-models`` found 0 failures against the
+flat netlist and sign-off at both corners. Without the on-chip variation
+correction the setup arcs of the snapshot stream would be up to 0.337 ns
+more optimistic at the slow corner (``s_snap_tvalid``), against 0.298 ns
+in run r2-route-2, and the correction is kept in the hand-off model.
+
+Power
+-----
+
+The power on the testbench's workload run (``case=workload``), in
+function mode at the typical corner, is given in the following table, from
+sign-off's power check. The same terms as for ``goshenite`` apply (section
+Power on the workload).
+
+=============================== ===========
+Group                           Power (mW)
+=============================== ===========
+clock network                   22.46
+flops                           15.54
+combinational logic             5.77
+SRAM macros                     10.70
+total                           54.46
+of which leakage                0.01
+=============================== ===========
+
+The static IR drop at the typical corner's power is 1.61 mV (0.13%) on
+``VSS`` and 1.26 mV (0.10%) on ``VDD``, with every TopMetal1 pin held at
+the ideal supply. The block carries no metal fill, and its drawn density
+over the L lies between 12.5% (Metal4) and 25.8% (Metal1), below the kit's
+minimum on every layer, as in ``goshenite``.
+
 Open points
 ===========
 
@@ -889,3 +1069,7 @@ figures of runs route-9 and route-10.
   test that switches it must allow for that.
 * The kit's extra DRC rules were not run on the block, and the SRAMs are
   the kit's black boxes in the block's DRC and LVS.
+* ``goshenite_r2``'s figures come from the layout of run r2-eco-3, one
+  repair round on the routed database of the clean run r2-route-3, made in
+  the checkout. A clean ``make LEVEL=goshenite_r2 signoff`` of a commit
+  that holds that repair stage has not been run yet.

@@ -1005,3 +1005,15 @@ run route-11 no SRAM output of ``goshenite`` was above 56.1 fF, 88% of its
 limit, and no clock pin above 138 ps, so the two repair changes leave its
 rounds as they were. The gate driver and the band change the clock tree
 and the routing, so they are set in ``flow/goshenite_r2.mk`` only.
+
+The clean run of these fixes, r2-route-3, met all four: every SRAM output
+at most 57.69 fF, every clock pin within 150 ps (the worst gate output at
+108 ps), no inner net within 1 um of a pin edge, and the record written.
+It left one SRAM address input at 0.664 ns of its 0.595 ns slew limit
+(``snap_ram0`` ``A_ADDR[3]``), which four repair rounds had not removed,
+because each buffered the net's driver while the slew came from the wire.
+In ``goshenite_r2`` the repair stage now gives such a load a
+``sg13g2_buf_4`` beside it (``ECO_LOAD_BUFFER``), and one more round on
+r2-route-3's routed database (r2-eco-3) closed the level: SIGNOFF PASS
+with the release bars, setup +0.243 ns and hold +0.101 ns (run record
+r2-route-3). A clean run with that stage has not been made yet.

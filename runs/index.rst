@@ -39,6 +39,7 @@ r8eco            GDS, sign-off     0.211            0.000            0.092     0
 route-9          GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 route-10         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 route-11         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
+route-12         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -80,7 +81,9 @@ route-11 is the same command on commit de8f00a, which adds the clock-pin
 slew check in both modes and corners, the preload hazard proof and the
 integration figures to the flow. It rebuilt route-10's layout with the
 same checksums, and ended SIGNOFF PASS with every final report passing.
-It is release 1.0.1 (record route-11).
+It is release 1.0.1 (record route-11). route-12 is the same clean run of
+commit 2af14da, the flow of release 1.1, and rebuilt route-11's layout
+with the same checksums (record route-12).
 
 The runs of the derivative ``goshenite_r2`` are listed in the following
 table, on the same terms.
@@ -94,6 +97,8 @@ r2-route-1       repair, stopped   0.139            0.000            0.096     0
 r2-v3            global route,     0.09             0.000            --        0        --   1,101,614
                  stopped
 r2-route-2       GDS, sign-off     0.103            0.000            0.097     0        0    1,203,763
+r2-route-3       GDS, sign-off     0.243            0.000            0.100     0        0    1,202,810
+r2-eco-3         GDS, sign-off     0.243            0.000            0.101     0        0    1,202,830
 ================ ================= ================ ================ ========= ======== ==== ============
 
 r2-place-1 and r2-place-2 are the placements of the derivative's RTL
@@ -104,7 +109,11 @@ a second round. r2-v3 is a variant of the selects placed and routed
 globally, whose row gives the slack after repair at global routing.
 r2-route-2 is the first full pass of commit 0a18abf: routing, one repair
 round, the views and the whole sign-off, which failed the electrical and
-record checks (record r2-route).
+record checks (record r2-route). r2-route-3 is the clean ``make
+LEVEL=goshenite_r2 signoff`` of commit 2af14da with the closure's flow and
+four repair rounds, which failed one SRAM address pin's slew and the
+record, and r2-eco-3 is one further round of the repair stage on its routed
+database, in the checkout (record r2-route-3).
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.
