@@ -8,16 +8,46 @@ with a block exponent. A tracker advances each channel's subspace once per
 burst. The block is hardened flat in IHP SG13G2 as `goshenite`, with a
 133 MHz core clock, a 66.7 MHz AHB-Lite host port, seven SRAMs, an L-shaped
 outline and full scan. A second level, `goshenite_r2`, hardens the same RTL
-at RANK 2 and is not signed off yet (section Derivative goshenite_r2).
+at RANK 2, the customer's planned rank. Release 1.1 holds both levels
+(section Release 1.1).
 
-![Routed layout of release 1.0.1 (runs route-10 and route-11, one layout)](runs/route.png)
+![Routed layout of goshenite, release 1.0.1 and 1.1 (runs route-10 to route-12, one layout)](runs/route.png)
 
-## Targets and results
+![Routed layout of goshenite_r2, release 1.1 (run r2-eco-3)](runs/r2-route-3.png)
+
+## Release 1.1
+
+**Release 1.1 is commit 45e7130.** It holds `goshenite` with release 1.0.1's
+layout and `goshenite_r2` signed off for the first time, on the layout of
+run r2-eco-3. The commands that build and sign off each level from a clean
+checkout are these:
+
+    make signoff THREADS=8 FLOW_CORES=8 SIGNOFF_FLAGS=--release
+    make LEVEL=goshenite_r2 signoff THREADS=7 FLOW_CORES=7 SIGNOFF_FLAGS=--release
+
+The runs of the release are these.
+
+| Run | Command and commit | Result |
+|---|---|---|
+| route-12 | `make signoff`, level `goshenite`, fresh clone of 2af14da, 8 threads (11:23 to 13:15 UTC, 26 December) | SIGNOFF PASS, 29 checks, every final report passed; floorplan, placed, clock-tree, routed and final databases, DEF and netlist with route-11's MD5 sums, GDS with route-11's geometry (runs/route-12.rst) |
+| r2-route-3 | `make LEVEL=goshenite_r2 signoff`, fresh clone of 2af14da, 7 threads (11:23 to 15:08 UTC, 225 min) | SIGNOFF FAIL, 27 checks passed: one SRAM address pin over its slew limit (`snap_ram0.macro/A_ADDR[3]`, 0.664 of 0.595 ns, slow corner), the record (no figures of the level at that commit) and a stale pending row; every final report passed (runs/r2-route-3.rst) |
+| checkout, `goshenite` | `signoff run signoff/goshenite.toml --release` on route-12's layout at commit 4f6bf63 | SIGNOFF PASS, 30 checks, the lock and the record among them |
+| checkout, `goshenite_r2` | `make LEVEL=goshenite_r2 eco FLOW_VARIANT=r3eco ECO_ROUNDS=1` on r2-route-3's routed database (run r2-eco-3), then the views, `make LEVEL=goshenite_r2 signoff-run FLOW_VARIANT=r3eco SIGNOFF_FLAGS=--release` and `make final-reports`, at commit ac0ab59 | SIGNOFF PASS, 30 checks, the lock and the record among them, with the views and every final report passed (runs/r2-route-3.rst); its record held the figures first written from r2-route-3, and the committed ones, written again from r2-eco-3, differ from them by less than 0.2% |
+
+Commit ac0ab59 adds the load buffer of the repair stage, which only
+`goshenite_r2` sets (`ECO_LOAD_BUFFER`), so route-12 holds for it. The
+other commits after 2af14da add the formal proofs of the derivative's
+mutants, the records, the sign-off figures of `goshenite_r2` in
+`runs/signoff.csv` and the documents. `goshenite_r2` is signed off on the
+layout of r2-eco-3, not on a clean rebuild (section Status, Open).
+
+## goshenite: targets and results
 
 Figures come from run route-11, the clean sign-off of release 1.0.1, unless
 another run is named, with records in `runs/`. Route-11 rebuilt the layout
-of runs route-9 and route-10 with the same checksums, so the figures that
-the notes give for those runs hold for it.
+of runs route-9 and route-10 with the same checksums, and route-12 rebuilt
+it again with the flow of release 1.1, so the figures that the notes give
+for those runs hold for it.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -84,97 +114,81 @@ layout, the RTL or the constraints' values:
 - The verification plan names the 26 equivalence points that rest on
   random simulation, with the cause of each.
 
-The commits after de8f00a change only documents and run records.
+The commits after de8f00a and before release 1.1 changed only documents
+and run records.
 
-## Derivative goshenite_r2 (RANK 2)
+## goshenite_r2: targets and results
 
-**`goshenite_r2` is not signed off.** It is the same RTL built at RANK 2,
-the customer's planned rank, as a second level with its own top module,
-outline, views and sign-off configuration (`signoff/goshenite_r2.toml`).
-Its ports, clocks, modes, budgets, macros and register map are those of
-`goshenite`. It has been through its first full pass, run r2-route-2, with
-the RTL of commit 0a18abf (records in runs/r2-synth-place.rst and
-runs/r2-route.rst), and its RTL and outline are frozen (plan, section RTL
-freeze at RANK 2). The command that builds and signs it off from a clean
-checkout:
+`goshenite_r2` is the same RTL built at RANK 2 as a second level, with its
+own top module, outline, views and sign-off configuration
+(`signoff/goshenite_r2.toml`). Its ports, clocks, modes, budgets, macros
+and register map are those of `goshenite`. Its RTL (commit 0a18abf) and
+outline are frozen (plan, section RTL freeze at RANK 2). The first full
+pass, run r2-route-2, left four misses, whose causes and fixes are given in
+the plan (section Closure at RANK 2) and in runs/r2-route-3.rst. The
+figures below come from run r2-eco-3, the closing layout, unless another
+run is named.
 
-    make LEVEL=goshenite_r2 signoff THREADS=8 FLOW_CORES=8
-
-Run r2-route-2 made that with one repair round (`ECO_ROUNDS=1`) where the
-default allows four, from the files of commit e177db1 with the outline that
-the flow derived, which is the one frozen since. Its figures are given in
-the following table.
-
-| Item | Specification | Result | Run |
+| Target | Specification | Result | Run |
 |---|---|---|---|
-| Logic cells at first synthesis | estimate 39,000, at most 78,000 | 39,002; 36,886 with the register-file read of the frozen RTL | r2-place-1, r2-place-2 |
-| Outline | the L by the rule of `goshenite`, 46% at the floorplan | 2,177.28 x 1,451.52 um, 3,160,365 um2; 45.96% over the L at the floorplan, 52.52% routed | r2-place-2, r2-route-2 |
-| Placed setup, slow corner, whole block and register-file group | within 0.375 ns of the period | -0.179 ns and -0.179 ns (placement parasitics); -0.982 ns at a trial global route without repair | r2-place-2 |
-| Placed, fast corner | reported | setup +2.113 ns, register-file group +4.209 ns; hold before the tree -0.199 ns, group +0.170 ns | r2-place-2 |
-| Clock tree stage, after repair | reported | setup +0.206 ns slow (group +0.223 ns), hold +0.100 ns fast | r2-route-2 |
-| Routed setup, slow, extracted, 5% OCV | WNS >= 0 | +0.103 ns; register-file group +0.103 ns; fast corner +2.179 ns (group +4.660 ns) | r2-route-2 sign-off, `make final-reports` |
-| Routed hold, fast | >= 0 | +0.097 ns; register-file group +0.097 ns; slow corner +0.339 ns (group +0.343 ns) | r2-route-2 sign-off, `make final-reports` |
-| Routing overflow | none | 0 on every layer | r2-route-2 |
-| Clock-pin slew | 150 ps on every clock-tree pin | **2 pins over in `func` and in `shift` at the slow corner**: the tracker's step clock gate output and the buffer it drives, 159 ps; fast corner within | r2-route-2, `make final-clock-slew` |
-| Capacitance | the kit's limits | **1 pin over**: `snap_ram1.macro/A_DOUT[30]` 64.76 fF against 64 fF, slow corner, both modes | r2-route-2 sign-off (electrical) |
-| Throughput and latency | 2,176 cycles a burst; at most 4,400 | 2,176; 3,387 nominal, 4,021 over 32 bursts back to back (bound 4,084) | r2-route-2 sign-off (bench) |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.4% and 98.6%; 27 of 30 and 18 of 20 by the design's own runs | r2-route-2 sign-off |
-| Scan | 8 chains, no chain across domains | 7 chains of 737 to 738 core flops, 1 of 72 fabric flops, each returns its pattern in the routed database | r2-route-2, `make final-scan` |
-| Power, IR drop | reported; 3% per rail | 54.6 mW on the workload; 0.13% | r2-route-2 sign-off |
-| DRC, LVS, antennas | clean | pass (main rules, as for `goshenite`) | r2-route-2 sign-off |
-| Hand-off views and integration figures | as for `goshenite` | views built under `goshenite_r2` and checked; **`make final-integration` fails** on one inner net with shapes within 1 um of the notch's west edge | r2-route-2, `make views`, `make final-integration` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks passed, electrical and record failed, both in `signoff/pending` | r2-route-2 |
-
-Closed for the derivative: its names in every view, the generated top
-level and bench, its cases and twelve runs, coverage and mutants in CI, the
-register-file read at RANK 2 with its assertions, the netlist of
-`goshenite` held to release 1.0.1's checksum in CI (and its floorplan and
-global placement, rebuilt by CI on commit 8638ac6, equal route-11's
-databases by checksum; its later stages were not rebuilt), the first full pass
-through sign-off and the final reports, and the RTL and outline freeze.
-
-Open for the derivative:
-
-- the capacitance of one SRAM output and the slew of the step clock gate's
-  output, both at the slow corner (`signoff/pending`); the repair stage
-  did not act on either, because its own count found no capacitance over
-  the limit and it leaves tree buffer inputs up to 300 ps alone
-- one inner net routed within 1 um of the notch's west edge, which fails
-  `make final-integration`
-- the record of its sign-off figures, written from the layout that closes
-  it
-- its die area is not yet a goal of the locked limits
-- survivors 3 and 5 of its mutant draw are in the new register-file code
-  and are equivalent to the design by reasoning, not by a proof
-- CI runs its synthesis and early sign-off but not its placement, for time
-- a host write granted in the last cycle of a step sets CANCEL although the
-  store was made, at both ranks (interface document, section Host writes
-  during a step at RANK 2); a change of `goshenite` for it would be an ECO
+| Logic cells | estimate 39,000, at most 78,000 | 36,886 (46,983 cells with tie cells) | r2-eco-3 sign-off (size) |
+| Outline | the frozen L of 2,177.28 x 1,451.52 um, die area at most 3,161,000 um2 | 3,160,365 um2 (goal met); 52.45% routed over the L | r2-eco-3 sign-off (goals), `make final-reports` |
+| Setup, slow corner, extracted, 5% OCV | WNS >= 0 | +0.243 ns; register-file group +0.253 ns; fast corner +2.226 ns (group +4.702 ns) | r2-eco-3 sign-off, `make final-reports` |
+| Hold, fast corner | >= 0 | +0.101 ns; register-file group +0.101 ns; slow corner +0.268 ns (group +0.338 ns) | r2-eco-3 sign-off, `make final-reports` |
+| Clock-pin slew | 150 ps on every clock-tree pin, both modes and corners | all 9,548 clock-tree pins within 150 ps in `func` and `shift` at slow and fast; worst at slow: tree buffer input 137 ps, clock gate output 108 ps (the step gate's own output is no longer the worst), flop clock 126 ps, SRAM clock 36 ps; worst at fast 92 ps | r2-eco-3, `make final-clock-slew` |
+| Capacitance, slew, fanout | the kit's limits | met; at the slow corner the worst slew is 0.572 of 0.595 ns (`cov_ram1.macro/A_DIN[30]`), the worst capacitance 57.69 of 64 fF (`snap_ram1.macro/A_DOUT[40]`), and every SRAM output is at most 57.69 fF (runs/r2-route-3.rst) | r2-eco-3 sign-off (electrical) |
+| Throughput and latency | 2,176 cycles a burst; at most 4,400 | 2,176; 3,387 nominal, 4,021 over 32 bursts back to back (bound 4,084) | r2-eco-3 sign-off (bench) |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.4% and 98.6%; 27 of 30 and 18 of 20 by the design's own runs (release bars); mutant 3 proved equivalent, mutant 5 open | r2-eco-3 sign-off, `make proof-mutants` |
+| Scan | 8 chains, no chain across domains | 7 chains of 737 to 738 core flops, 1 of 72 fabric flops, each returns its pattern in the routed database | r2-eco-3, `make final-scan` |
+| Power, IR drop | reported; 3% per rail | 54.5 mW on the workload; 0.13% | r2-eco-3 sign-off |
+| Routing | no overflow, clean | 0 overflow on every layer (35.55% of resources), 0 router violations | r2-route-3, r2-eco-3 sign-off (routing) |
+| DRC, LVS, antennas | clean | pass (main rules, as for `goshenite`; SRAMs as the kit's black boxes) | r2-eco-3 sign-off |
+| Pin edges | no inner net within 1 um of a pin edge | `make final-integration` passes: only the pins' own wires come within 1 um of the west, south and notch west edges, inside the 1.5 um keep-out's windows | r2-eco-3, `make final-integration` |
+| Hand-off views | as for `goshenite` | built under `goshenite_r2` and checked; models against the flat netlist and sign-off with 0 failures | r2-eco-3, `make views`, `views-models` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** with the release bars in the checkout on r2-eco-3's layout (30 checks); the clean run r2-route-3 before that round failed electrical and record | r2-route-3 and the checkout |
 
 ## Status
 
-Closed:
+Closed for both levels:
 
 - specification, bit-exact reference model and its cases, the review table
 - full RTL at RANK 1, frozen at commit cfc9a18, with two changes listed in the plan (section RTL freeze): RANK 2 state tied to RANK 2, and the weakest row read as a constant at RANK 1
 - no flop of RANK 2 state in the RANK 1 netlists (`scripts/rank2_registers.py`, in CI and `make final-reports`; it fails on trial c10's netlist with 50)
 - testbench with twelve runs that reach the coverage bar alone, four further runs, RANK 2 runs (`make rank2`), mutants, the four-state simulation, coverage in CI
 - constraints for `func` and `shift`, with a 150 ps limit on every clock pin and the register-file group in `constraints/regfile.sdc`
-- the outline frozen in the flow (`FLOORPLAN_DIE`); route-7 had shown that an RTL change moved it
-- the clock tree built right by CTS (runs/route-5.rst) and setup repaired with 0.2 ns in hand, which took the register-file group from +0.147 to +0.211 ns
+- the outlines frozen in the flow (`FLOORPLAN_DIE`)
 - hand-off views with constraints per mode and corner that read alone in OpenSTA, and integration notes whose figures `make final-integration` reads from the final layout (doc/integration.rst)
-- the slew at every clock-tree pin in both modes and at both corners, checked by `make final-clock-slew` in `make signoff` (seen to fail against a 130 ps limit)
+- the slew at every clock-tree pin in both modes and at both corners, checked by `make final-clock-slew` in `make signoff`
 - the preload hazard term proved never true at both ranks (`make proof-preload`, in CI)
-- sign-off with the release bars, release 1.0 (runs route-9 and route-10) and release 1.0.1 (run route-11)
+- the repair stage holds every clock pin to the check's 150 ps and buffers every SRAM output within 8% of its capacitance limit, with sign-off's parasitics, and logs each SRAM's worst output (plan, section Closure at RANK 2)
+
+Closed for `goshenite`: sign-off with the release bars in releases 1.0 (runs route-9 and route-10), 1.0.1 (route-11) and 1.1 (route-12, with route-11's checksums).
+
+Closed for `goshenite_r2`:
+
+- its names in every view, the generated top level and bench, its cases and twelve runs, coverage and mutants in CI
+- the register-file read at RANK 2 with its assertions, and the netlist of `goshenite` held to release 1.0.1's checksum in CI
+- the RTL and outline freeze, and the die area as a locked goal
+- the four misses of its first pass, each at its cause (plan, section Closure at RANK 2): the SRAM output capacitance, the step gate's slew (a `sg13g2_buf_4` after each large clock gate), inner nets along the pin edges (a 1.5 um routing keep-out with a window at each pin) and the record
+- mutant 3 of its draw, proved equivalent to the design (`make proof-mutants`, in CI, with a planted twin that must time out and one that must give a counterexample)
+- sign-off with the release bars on the layout of run r2-eco-3 (SIGNOFF PASS, 30 checks), every final report passed, the record written from that layout
 
 Open:
 
-- three mutants survive the release draw. The preload hazard mutant (102) is proved equivalent to the design in function mode, so no test can catch it. `retry_q` inverted (30) is caught by all four RANK 2 runs, and the `proj_en` mutant (104) by a further bench only, which does not count at a release
-- sign-off's rtl check rests 26 of 13,972 compare points on 20,000 random cycles rather than a proof (a note; the check passes). Their causes are named in the verification plan (section Equivalence with the RTL). No synthesis setting that was tried makes them provable without moving the layout
+- `goshenite_r2` has not yet been rebuilt by a clean `make LEVEL=goshenite_r2 signoff` of a commit that holds the load-buffer repair (commit ac0ab59 or later). The clean run of commit 2af14da (r2-route-3) failed one SRAM address pin's slew, and the layout of release 1.1 is that run's routed database after one more repair round in the checkout (r2-eco-3). A clean run takes about four hours at seven threads, and whether such a run closes in its four repair rounds has not been shown
+- the repair stage times the nets it touches with global-route parasitics, which put rounds 2 and 3 of r2-route-3 at +0.24 ns where the next extraction found -0.24 and -0.22 ns; the rounds converged, and sign-off is the check
+- the repair stage keeps no database of each round, only the one it continues from (`6_final.odb`) and each round's sign-off parasitics
+- `goshenite_r2`'s clock tree spreads 0.78 ns over its `core_clk` flops at the slow corner, against 0.37 ns in r2-route-2, after the gate drivers and the leaf repeaters of the repair rounds; setup and hold close, and the port registers lie within 0.151 ns of the mean arrival (sign-off's window is 0.5 ns)
+- mutant 5 of the derivative's draw (port 2's bypass of write port 2) survives: its proof (`make proof-mutant-5`) times out with 57 of 81 assertions proved, and no test reaches it, because the bench holds its maximum of twelve runs (doc/verification.rst, section Level goshenite_r2)
+- CI runs the derivative's synthesis and early sign-off but not its placement, for time
+- the repair stage's violator lists miss a pin less than 1 fF over its capacitance limit; SRAM outputs are covered by the 8% margin, and a logic cell output is caught as the worst pin of the next round only (300.4 fF of 300 fF in the trial round on r2-route-2's layout)
+- a host write granted in the last cycle of a step sets CANCEL although the store was made, at both ranks (interface document, section Host writes during a step at RANK 2); a change of `goshenite` for it would be an ECO
+- three mutants survive the release draw of `goshenite`. The preload hazard mutant (102) is proved equivalent to the design in function mode, so no test can catch it. `retry_q` inverted (30) is caught by all four RANK 2 runs, and the `proj_en` mutant (104) by a further bench only, which does not count at a release
+- sign-off's rtl check rests 26 of 13,972 compare points of `goshenite` on 20,000 random cycles rather than a proof (a note; the check passes). Their causes are named in the verification plan (section Equivalence with the RTL)
 - the comparison of the hand-off LEF with those of earlier runs was made outside the flow and has no make target
 - the decode of the RANK 2 states (`ST_P` to `ST_QS`) stays in the RANK 1 netlist, as logic without registers of its own
 - the kit's extra DRC rules are left out (`[decks] extra_rules = false`, as the release bars do above 10,000 cells)
-- the block has no metal fill, so every metal layer is below the kit's minimum density (doc/integration.rst)
+- neither level has metal fill, so every metal layer is below the kit's minimum density (doc/integration.rst)
 - the specification's Metal5 straps over the core are left out (plan, section Floorplan)
 
 ## Tools
@@ -184,7 +198,7 @@ The project needs these installed tools, and copies none of their files:
 - `signoff`, the sign-off command; only its SIGNOFF PASS signs the design off
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 PDK (`$PDK_ROOT`)
 - Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout
-- SBY with ABC and Z3, for the formal proof
+- SBY with ABC and Z3, for the formal proofs
 - Python 3 with NumPy, and pytest, which `.ci/run` installs
 - ImageMagick (`convert`), for the routed layout picture
 
@@ -200,15 +214,17 @@ sources (`make check-derived`), runs
 `signoff run signoff/goshenite.toml --only lock,design,bench,coverage,mutants`
 and the same for `signoff/goshenite_r2.toml`, the testbench at RANK 2 on the
 released cases (`make rank2`), the four-state simulation, the preload hazard
-proof (`make proof-preload`), the flow of `goshenite` through global
+proof (`make proof-preload`), the proof of the derivative's mutant 3 with
+its planted twins (`make proof-mutants`), the flow of `goshenite` through global
 placement with its constraint, macro, supply and floorplan checks, the
 search for RANK 2 flops in its synthesized netlist, `signoff run --early` on
 its placed database, and the comparison of its synthesized netlist with
 release 1.0.1's checksum (`make netlist-check`). For the derivative it
 runs synthesis and `signoff run --early` on the synthesized netlist, not its
 placement: with `make LEVEL=goshenite_r2 ci-place` CI took 28 minutes
-(23 minutes of steps) in a fresh clone, against an aim of 20, and without
-it 16 minutes (commit 8638ac6, 20 steps passed). The
+(23 minutes of steps) in a fresh clone, against an aim of 20. Without it
+CI took 20 minutes in a fresh clone with an empty HOME (commit ac0ab59,
+21 steps passed, beside other runs on the machine). The
 derivative's floorplan, pin and scan checks run in `make LEVEL=goshenite_r2
 place` and `make LEVEL=goshenite_r2 signoff`.
 
@@ -227,10 +243,11 @@ The main make targets are listed below.
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each saved as a database under `build/flow` |
 | `make ci-place` | synthesis through global placement with the CI checks |
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree, routing and the GDS |
-| `make eco` | the repair stage: up to four rounds of sign-off's parasitics, clock repeaters, repair and routing, then the GDS again |
+| `make eco` | the repair stage: up to four rounds (`ECO_ROUNDS`) of sign-off's parasitics, clock repeaters, buffers for SRAM outputs near their capacitance limit and, in `goshenite_r2`, for loads over their slew limit, then repair and routing, then the GDS again; it continues from the saved `6_final.odb` |
 | `make views` | the hand-off views in `build/views`, each checked |
 | `make rank2` | the testbench on the RTL built at RANK 2 |
 | `make proof-preload` | the proof that the tracker's preload hazard term is never true, at RANK 1 and RANK 2, with a planted property that must fail |
+| `make proof-mutants` | the proof that mutant 3 of the derivative's draw equals the design, with a planted twin that must not pass and one that must give a counterexample; `make proof-mutant-5` is the undecided proof of mutant 5 |
 | `make final-clock-slew` | the slew at every clock-tree pin in `func` and `shift` at the slow and fast corners, failing where a pin is over the constraints' limit |
 | `make final-integration` | the figures of the integration notes read from the final layout, its GDS, views and sign-off parasitics |
 | `make final-reports` | utilization over the L, the register-file group, the clock tree and its slew, the worst paths by class, the scan shift, the four-state simulation, the search for RANK 2 flops, the models against sign-off and the integration figures, on the final layout |
