@@ -37,6 +37,17 @@ the worst of the 6,814 clock-tree pins at 138 ps at the slow corner, the
 clock gate of the covariance lanes and the buffer it drives, as in
 route-11.
 
+The sign-off run ``signoff run signoff/goshenite.toml --release -j 8`` on
+route-12's layout, in the checkout at commit 610d89f (13:56 to 14:12 UTC),
+ended SIGNOFF PASS with 30 checks passed, the lock and the record among
+them.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS goshenite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Rebuild
 =======
 

@@ -31,7 +31,7 @@ The runs of the release are these.
 |---|---|---|
 | route-12 | `make signoff`, level `goshenite`, fresh clone of 2af14da, 8 threads (11:23 to 13:15 UTC, 26 December) | SIGNOFF PASS, 29 checks, every final report passed; floorplan, placed, clock-tree, routed and final databases, DEF and netlist with route-11's MD5 sums, GDS with route-11's geometry (runs/route-12.rst) |
 | r2-route-3 | `make LEVEL=goshenite_r2 signoff`, fresh clone of 2af14da, 7 threads (11:23 to 15:08 UTC, 225 min) | SIGNOFF FAIL, 27 checks passed: one SRAM address pin over its slew limit (`snap_ram0.macro/A_ADDR[3]`, 0.664 of 0.595 ns, slow corner), the record (no figures of the level at that commit) and a stale pending row; every final report passed (runs/r2-route-3.rst) |
-| checkout, `goshenite` | `signoff run signoff/goshenite.toml --release` on route-12's layout at commit 4f6bf63 | SIGNOFF PASS, 30 checks, the lock and the record among them |
+| checkout, `goshenite` | `signoff run signoff/goshenite.toml --release` on route-12's layout at commit 610d89f (13:56 to 14:12 UTC) | SIGNOFF PASS, 30 checks, the lock and the record among them |
 | checkout, `goshenite_r2` | `make LEVEL=goshenite_r2 eco FLOW_VARIANT=r3eco ECO_ROUNDS=1` on r2-route-3's routed database (run r2-eco-3), then the views, `make LEVEL=goshenite_r2 signoff-run FLOW_VARIANT=r3eco SIGNOFF_FLAGS=--release` and `make final-reports`, at commit ac0ab59 | SIGNOFF PASS, 30 checks, the lock and the record among them, with the views and every final report passed (runs/r2-route-3.rst); its record held the figures first written from r2-route-3, and the committed ones, written again from r2-eco-3, differ from them by less than 0.2% |
 
 Commit ac0ab59 adds the load buffer of the repair stage, which only
