@@ -39,7 +39,9 @@ Commit ac0ab59 adds the load buffer of the repair stage, which only
 other commits after 2af14da add the formal proofs of the derivative's
 mutants, the records, the sign-off figures of `goshenite_r2` in
 `runs/signoff.csv` and the documents. `goshenite_r2` is signed off on the
-layout of r2-eco-3, not on a clean rebuild (section Status, Open).
+layout of r2-eco-3, not on a clean rebuild (section Status, Open). The
+commits after 45e7130 change only this README and the run record
+route-12.
 
 ## goshenite: targets and results
 
