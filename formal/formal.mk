@@ -6,6 +6,7 @@
 SBY          ?= sby
 FORMAL_OUT   ?= build/formal
 PRELOAD_SBY  := formal/preload_hazard.sby
+BYPASS_SBY   := formal/bypass_hazard.sby
 
 PRELOAD_PROOFS := rank1_pdr rank2_pdr rank1_induction rank2_induction
 
@@ -52,6 +53,47 @@ proof-preload-planted:
 	@echo "PLANTED FAIL preload as expected (`sed -n 's/.*failed assertion .*\.\(g_stage.*preload_never\) at .* step \([0-9]*\)$$/\1 at step \2/p' $(FORMAL_OUT)/preload_planted.log | head -n 1`)"
 
 # ----------------------------------------------------------------------------
+# Write port 2 bypass on read port 2
+# ----------------------------------------------------------------------------
+
+.PHONY: proof-bypass proof-bypass-planted
+
+# SBY exits with 0 only on PASS. The status must list the bypass property,
+# the five schedule invariants and the sequencer's two assertions as proved,
+# and nothing else.
+proof-bypass:
+	@mkdir -p $(FORMAL_OUT)
+	@if ! $(SBY) -f $(BYPASS_SBY) -d $(FORMAL_OUT)/bypass_pdr pdr > $(FORMAL_OUT)/bypass_pdr.log 2>&1; then \
+	  tail -n 8 $(FORMAL_OUT)/bypass_pdr.log; \
+	  echo "PROOF FAIL bypass (see $(FORMAL_OUT)/bypass_pdr.log)"; exit 1; \
+	fi
+	@$(SBY) --status $(FORMAL_OUT)/bypass_pdr > $(FORMAL_OUT)/bypass_pdr.status
+	@bypass=`grep -c 'check.bypass_never  PASS$$' $(FORMAL_OUT)/bypass_pdr.status`; \
+	 proved=`grep -c ' PASS$$' $(FORMAL_OUT)/bypass_pdr.status`; \
+	 other=`grep -vc ' PASS$$' $(FORMAL_OUT)/bypass_pdr.status`; \
+	 if [ "$$bypass" != 1 ] || [ "$$proved" != 8 ] || [ "$$other" != 0 ]; then \
+	   cat $(FORMAL_OUT)/bypass_pdr.status; \
+	   echo "PROOF FAIL bypass ($$proved of 8 properties proved)"; exit 1; \
+	 fi
+	@echo "PROOF PASS bypass (8 properties, `cut -d' ' -f3 $(FORMAL_OUT)/bypass_pdr/status` s)"
+
+# The planted property leaves out the readers of port 2 and must fail with a
+# counterexample that z3 replays.
+proof-bypass-planted:
+	@mkdir -p $(FORMAL_OUT)
+	@if ! $(SBY) -f $(BYPASS_SBY) -d $(FORMAL_OUT)/bypass_planted planted > $(FORMAL_OUT)/bypass_planted.log 2>&1; then \
+	  tail -n 8 $(FORMAL_OUT)/bypass_planted.log; \
+	  echo "PROOF FAIL bypass planted case did not fail"; exit 1; \
+	fi
+	@$(SBY) --status $(FORMAL_OUT)/bypass_planted > $(FORMAL_OUT)/bypass_planted.status
+	@if ! grep -q 'check.bypass_never  FAIL$$' $(FORMAL_OUT)/bypass_planted.status || \
+	    [ ! -s $(FORMAL_OUT)/bypass_planted/engine_0/trace.vcd ]; then \
+	  cat $(FORMAL_OUT)/bypass_planted.status; \
+	  echo "PROOF FAIL bypass planted case gave no counterexample"; exit 1; \
+	fi
+	@echo "PLANTED FAIL bypass as expected (`sed -n 's/.*failed assertion .*\(check\.bypass_never\) at .* step \([0-9]*\)$$/\1 at step \2/p' $(FORMAL_OUT)/bypass_planted.log | head -n 1`)"
+
+# ----------------------------------------------------------------------------
 # Drawn mutants of goshenite_r2 against the design
 # ----------------------------------------------------------------------------
 
@@ -72,9 +114,11 @@ MUTANT_3_SHALLOW_EDIT := rtl/tracker_seq.sv 1030 'state == ST_NORM_END' 'state !
 
 .PHONY: proof-mutants $(MUTANTS:%=proof-mutant-%) $(MUTANTS:%=proof-mutant-%-planted) proof-mutant-3-shallow
 
-# Mutant 5 is left out until its proof closes: PDR proves part of its
-# assertions and times out on the rest.
-proof-mutants: proof-mutant-3 proof-mutant-3-planted proof-mutant-3-shallow
+# The miter of mutant 5 is left out, because PDR proves part of its
+# assertions and times out on the rest. The mutant changes port 2's read
+# data only while the bypass select of write port 2 is true, and
+# proof-bypass shows that no reader takes that data then.
+proof-mutants: proof-mutant-3 proof-mutant-3-planted proof-mutant-3-shallow proof-bypass proof-bypass-planted
 
 # SBY exits with 0 only on PASS, so UNKNOWN, TIMEOUT and ERROR fail here.
 $(MUTANTS:%=proof-mutant-%): proof-mutant-%:

@@ -1,0 +1,16 @@
+// ============================================================================
+// bypass_property.sv
+// Port 2 bypass of write port 2 never taken
+// ============================================================================
+
+module bypass_property (
+  input  logic [2:0] forward,
+  input  logic       preload_read,
+  input  logic       store_read
+);
+
+  always_comb begin
+    bypass_never : assert (!(forward[2] & (preload_read | store_read)));
+  end
+
+endmodule
