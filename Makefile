@@ -80,6 +80,8 @@ include flow/flow.mk
 include flow/views.mk
 include formal/formal.mk
 include flow/integration.mk
+include eco/eco.mk
+include flow/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -91,9 +93,12 @@ FINAL_REPORTS = build/final$(if $(filter goshenite,$(LEVEL)),,-$(LEVEL))
 
 # The whole sign-off run, then the checks that the command does not make.
 # Every step runs, and the target fails if any of them failed.
+# The ECO level's layout is goshenite's routed database with the patch
+# carried in (flow/eco1.mk).
+LAYOUT_STEPS = $(if $(filter goshenite_eco1,$(LEVEL)),eco1-layout,finish eco)
+
 signoff:
-	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory eco
+	for step in $(LAYOUT_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -108,7 +113,7 @@ signoff-run:
 
 # The RANK 1 register check has no meaning for a level at RANK 2.
 final-reports: final-utilization final-regfile final-clocks final-clock-slew final-paths final-scan \
-               $(if $(filter goshenite,$(LEVEL)),final-rank2-registers) xprop views-models final-integration
+               $(if $(filter goshenite goshenite_eco1,$(LEVEL)),final-rank2-registers) xprop views-models final-integration
 
 $(FINAL_REPORTS):
 	mkdir -p $@
@@ -170,7 +175,7 @@ xprop: export XPROP_CONFIG ?= $(CONFIG)
 xprop: export XPROP_OUT    ?= build/bench/xprop$(if $(filter goshenite,$(LEVEL)),,-$(LEVEL))
 
 # No flop of RANK 2 state in the synthesized or the final netlist
-ifeq ($(LEVEL),goshenite)
+ifneq ($(filter goshenite goshenite_eco1,$(LEVEL)),)
 final-rank2-registers: | $(FINAL_REPORTS)
 	set -o pipefail; $(PYTHON) scripts/rank2_registers.py $(FLOW_RESULTS)/1_2_yosys.v | tee $(FINAL_REPORTS)/rank2_registers.rpt
 	set -o pipefail; $(PYTHON) scripts/rank2_registers.py $(FLOW_RESULTS)/6_final.v | tee -a $(FINAL_REPORTS)/rank2_registers.rpt

@@ -15,7 +15,9 @@ added items DR-9 to DR-11. Each finding below has its failing case, its
 severity, the fix that the specification now contains, and the test or run
 that covers it. Runs are named as in ``design.json`` (for example
 ``case=workload``), and runs of the derivative as in
-``designs/goshenite_r2.json``.
+``designs/goshenite_r2.json``. Item EC-1 is the change of level
+``goshenite_eco1`` (interface, section Level goshenite_eco1), whose runs are
+named as in ``designs/goshenite_eco1.json``.
 
 The findings are listed in the following table.
 
@@ -103,6 +105,11 @@ The findings are listed in the following table.
      - serious
      - RANK 2 changes live in generate branches on RANK or in module files of their own. CI compares the synthesized netlist of ``goshenite`` with release 1.0.1's checksum, leaving out attribute lines, which hold the checkout path and line numbers. A change that ``goshenite`` would need is a separate ECO job.
      - CI step ``make netlist-check``, seen to fail once on a netlist with one cell changed
+   * - EC-1
+     - A host write to channel c that arrives while the store window of a step on c is open waits for it and is granted in the step's last cycle, after the store has been made. Release 1.0.1 sets CANCEL bit c, so software that reads it takes the previous subspace to stand where the step's new one was stored.
+     - moderate
+     - In ``goshenite_eco1`` the tracker tells the host registers of its last cycle, and a write granted in that cycle sets no CANCEL, in a floored step too. The release's RTL and testbench are kept, and the change is a patch applied to a copy of them.
+     - ``test=host_race,case=single`` of ``goshenite_eco1``, whose writes to both columns wait for the store window, and which fails on the RTL of release 1.0.1 (``make eco1-test-released``); the same run with the read probe, which sees the write at the macro in the cycle after the store; run R4 at RANK 2 (``make eco1-rank2``)
 
 Budgets
 =======

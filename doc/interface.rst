@@ -12,7 +12,8 @@ Goshenite-RFN has two AXI4-Stream ports on ``core_clk``, an AHB-Lite slave on
 a verification environment needs is given here or in the plan (Goshenite-RFN
 interference spatial nuller, sections Number formats and rounding and
 Tracker step). The level ``goshenite_r2`` differs only as given in section
-Level goshenite_r2 at RANK 2.
+Level goshenite_r2 at RANK 2, and the level ``goshenite_eco1`` only as given
+in section Level goshenite_eco1.
 
 Ports
 =====
@@ -194,11 +195,13 @@ resource is given in the following table.
    * - host write to channel c before the load, or after the step's last cycle
      - no cancel; a write before the load is used by the step, whose store then replaces it, and a later one stands
    * - host write to channel c in the step's last cycle, the first cycle after the store window
-     - CANCEL bit c is set although the store has been made, and the write stands; a write that waited for the store window is granted in this cycle
+     - the store has been made and the write stands; a write that waited for the store window is granted in this cycle. CANCEL bit c is set in release 1.0.1 and in ``goshenite_r2``, and is not set in ``goshenite_eco1`` (section Level goshenite_eco1)
    * - host write to ENABLE in the cycle of beat 0
      - beat 0 sees the previous value
-   * - FLOOR or CANCEL set in the cycle of a host clear
+   * - FLOOR set in the cycle of a host clear of FLOOR
      - the bit is set
+   * - CANCEL set in the cycle of a host clear of CANCEL
+     - never happens. The set is made by a subspace window write in the cycle that it is granted, and the clear by a register write in the cycle that it is decoded, and host accesses never overlap. A clear after the write finds the bit set and clears it
    * - a drop in the cycle of a DROPS write
      - DROPS reads 1 afterwards
    * - BUSY increment and decrement of one channel in one cycle
@@ -394,3 +397,50 @@ No register shows that rule 2 or rule 7 was applied. It can be seen only in
 the stored entries. A floored step still sends its projected burst, because
 the projection comes before Gram-Schmidt, and its BUSY count ends with the
 step as at RANK 1.
+
+Level goshenite_eco1
+====================
+
+The level ``goshenite_eco1`` is ``goshenite`` at RANK 1 with one functional
+change, made as an ECO on the released layout. Its ports, clocks, resets,
+modes, port timing and register map are those of ``goshenite``, and every
+section above holds for it except for a host write granted in the last
+cycle of a step on the written channel.
+
+The last cycle of a step is the cycle after the last store row is written,
+or for a floored step the cycle in which the step ends without a store. The
+tracker no longer holds the projector RAM in that cycle, so a window access
+that waited for the store window is granted in it. In ``goshenite_eco1`` a
+write granted in that cycle never sets CANCEL, because the store has
+already been made or, in a floored step, was never to be made.
+
+The outcome of a host write to channel c against a step on channel c is
+given for each level in the following table. Release 1.0.1 is that of
+``goshenite``, and ``goshenite_r2`` keeps its outcomes at RANK 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Write granted
+     - Release 1.0.1 and ``goshenite_r2``
+     - ``goshenite_eco1``
+   * - after the load window, up to the cycle before the store window opens
+     - the store is cancelled, CANCEL bit c is set, and the written entry and the rest of the previous subspace stand
+     - as in release 1.0.1
+   * - in the step's last cycle, after waiting for the store window
+     - the store has been made and the write stands; CANCEL bit c is set
+     - the store has been made and the write stands; CANCEL bit c is not set
+   * - in the last cycle of a floored step
+     - nothing is stored and the write stands; FLOOR bit c and CANCEL bit c are set
+     - nothing is stored and the write stands; FLOOR bit c is set, and CANCEL bit c is not
+   * - after the step's last cycle
+     - the write stands; no cancel
+     - as in release 1.0.1
+   * - to column 1, at any time
+     - nothing is written and there is no cancel in release 1.0.1; in ``goshenite_r2`` column 1 is written and takes the outcome of column 0 above
+     - nothing is written; no cancel
+
+A write granted in a floored step before its last cycle still sets CANCEL
+bit c at every level, although such a step stores nothing. The step's
+projected burst is sent in full in every case.

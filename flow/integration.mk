@@ -18,9 +18,9 @@ INTEGRATION_LAYER_MAP = $(VIEWS_PLATFORM)/sg13g2.map
 INTEGRATION_RULES     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 INTEGRATION_SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-INTEGRATION_INPUTS = $(FINAL_DB) $(INTEGRATION_GDS) $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL).v \
-                     $(foreach corner,$(INTEGRATION_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib \
-                       $(VIEWS_DIR)/$(LEVEL)_$(corner).spef $(VIEWS_DIR)/func_$(corner).sdc \
+INTEGRATION_INPUTS = $(FINAL_DB) $(INTEGRATION_GDS) $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).v \
+                     $(foreach corner,$(INTEGRATION_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib \
+                       $(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef $(VIEWS_DIR)/func_$(corner).sdc \
                        $(INTEGRATION_SIGNOFF)/$(INTEGRATION_CORNER_$(corner)).spef) \
                      $(INTEGRATION_LAYER_MAP) $(INTEGRATION_RULES) $(CONFIG)
 
@@ -29,7 +29,7 @@ INTEGRATION_INPUTS = $(FINAL_DB) $(INTEGRATION_GDS) $(VIEWS_DIR)/$(LEVEL).lef $(
 INTEGRATION_STEPS = lef layout netlist gds \
                     $(foreach step,clocks arcs spef,$(foreach corner,$(INTEGRATION_CORNERS),$(step)_$(corner)))
 
-INTEGRATION_ENV = DESIGN_NAME=$(LEVEL) \
+INTEGRATION_ENV = DESIGN_NAME=$(VIEWS_NAME) \
                   PROJECT_ROOT=$(CURDIR) \
                   PLATFORM_DIR=$(VIEWS_PLATFORM) \
                   SRAM_LIB_DIR=$(VIEWS_SRAM_LIBS) \
@@ -65,11 +65,11 @@ integration-inputs:
 # ============================================================================
 
 integration-lef: integration-inputs
-	$(INTEGRATION_PYTHON) scripts/integration/lef.py --lef $(VIEWS_DIR)/$(LEVEL).lef$(call level_option,--macro ) \
+	$(INTEGRATION_PYTHON) scripts/integration/lef.py --lef $(VIEWS_DIR)/$(VIEWS_NAME).lef$(call level_option,--macro ) \
 	  --report $(INTEGRATION_STEP).rpt $(INTEGRATION_KEEP)
 
 integration-netlist: integration-inputs
-	INTEGRATION_NETLIST=$(VIEWS_DIR)/$(LEVEL).v$(call level_option,DESIGN_NAME=) \
+	INTEGRATION_NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME).v$(call level_option,DESIGN_NAME=) \
 	  INTEGRATION_LEFS="$(VIEWS_PLATFORM)/lef/sg13g2_tech.lef $(VIEWS_PLATFORM)/lef/sg13g2_stdcell.lef" \
 	  INTEGRATION_SRAM_LEFS=$(INTEGRATION_SRAM_LEFS) \
 	  INTEGRATION_REPORT=$(INTEGRATION_STEP).rpt INTEGRATION_PORTS=$(INTEGRATION_STEP).ports \
@@ -86,7 +86,7 @@ integration-layout: integration-inputs
 
 integration-gds: integration-inputs
 	timeout $(INTEGRATION_TIMEOUT) klayout -b -r scripts/integration/gds.py -rd gds_file=$(INTEGRATION_GDS) \
-	  -rd lef_file=$(VIEWS_DIR)/$(LEVEL).lef$(call level_option,-rd design=) -rd map_file=$(INTEGRATION_LAYER_MAP) \
+	  -rd lef_file=$(VIEWS_DIR)/$(VIEWS_NAME).lef$(call level_option,-rd design=) -rd map_file=$(INTEGRATION_LAYER_MAP) \
 	  -rd rules_file=$(INTEGRATION_RULES) -rd threads=$(INTEGRATION_THREADS) \
 	  -rd report_file=$(INTEGRATION_STEP).rpt $(INTEGRATION_KEEP)
 
@@ -104,9 +104,9 @@ $(INTEGRATION_CORNERS:%=integration-arcs_%): integration-arcs_%: integration-inp
 	( $(INTEGRATION_ENV) VIEWS_CORNER=$* INTEGRATION_LIB=$(abspath $(INTEGRATION_STEP)).lib \
 	    $(INTEGRATION_OPENROAD) scripts/integration/model.tcl && \
 	  $(INTEGRATION_PYTHON) scripts/integration/arcs.py --uncorrected $(INTEGRATION_STEP).lib \
-	    --handoff $(VIEWS_DIR)/$(LEVEL)_$*.lib --corner $* --report $(INTEGRATION_STEP).rpt ) $(INTEGRATION_KEEP)
+	    --handoff $(VIEWS_DIR)/$(VIEWS_NAME)_$*.lib --corner $* --report $(INTEGRATION_STEP).rpt ) $(INTEGRATION_KEEP)
 
 $(INTEGRATION_CORNERS:%=integration-spef_%): integration-spef_%: integration-inputs
-	$(INTEGRATION_PYTHON) scripts/integration/spef.py --views $(VIEWS_DIR)/$(LEVEL)_$*.spef \
+	$(INTEGRATION_PYTHON) scripts/integration/spef.py --views $(VIEWS_DIR)/$(VIEWS_NAME)_$*.spef \
 	  --signoff $(INTEGRATION_SIGNOFF)/$(INTEGRATION_CORNER_$*).spef --corner $* \
 	  --report $(INTEGRATION_STEP).rpt $(INTEGRATION_KEEP)

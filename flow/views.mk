@@ -18,18 +18,20 @@ VIEWS_SRAM_LIBS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # that is not routed yet takes VIEWS_PARASITICS=placement.
 VIEWS_PARASITICS ?= extract
 
-# Every view, its cell and its top module take the name of the level.
+# Every view, its cell and its top module take the name of the level. The
+# ECO level replaces goshenite in place, so its views keep that name.
+VIEWS_NAME    = $(if $(filter goshenite_eco1,$(LEVEL)),goshenite,$(LEVEL))
 VIEWS_CORNERS = slow fast
 VIEWS_MODES   = func shift
-VIEWS_FILES   = $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL)_power.v \
-                $(foreach corner,$(VIEWS_CORNERS),$(LEVEL)_$(corner).lib $(LEVEL)_$(corner).spef) \
+VIEWS_FILES   = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v \
+                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).spef) \
                 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner).sdc))
 
 # The checks take goshenite when no level is named, so this option is left
 # empty for goshenite and its commands stay as released.
-level_option = $(if $(filter goshenite,$(LEVEL)),, $(1)$(LEVEL))
+level_option = $(if $(filter goshenite,$(VIEWS_NAME)),, $(1)$(VIEWS_NAME))
 
-VIEWS_ENV = DESIGN_NAME=$(LEVEL) \
+VIEWS_ENV = DESIGN_NAME=$(VIEWS_NAME) \
             PROJECT_ROOT=$(CURDIR) \
             PLATFORM_DIR=$(VIEWS_PLATFORM) \
             SRAM_LIB_DIR=$(VIEWS_SRAM_LIBS) \
@@ -51,25 +53,25 @@ $(VIEWS_DIR)/logs:
 # Layout
 # ============================================================================
 
-$(VIEWS_DIR)/$(LEVEL).gds: $(VIEWS_GDS) | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_GDS) | $(VIEWS_DIR)/logs
 	cp $< $@
 
 # The abstract is written beside its target and moved there only once the
 # check has passed, so that a failed LEF is never taken as up to date.
-$(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DB) flow/views_lef.tcl flow/geometry.tcl scripts/check_lef.py | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/$(VIEWS_NAME).lef: $(VIEWS_DB) flow/views_lef.tcl flow/geometry.tcl scripts/check_lef.py | $(VIEWS_DIR)/logs
 	VIEWS_LEF=$(abspath $@).new $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/lef.log flow/views_lef.tcl
 	openroad -python -exit scripts/check_lef.py --db $(VIEWS_DB) --lef $@.new \
 	  --report $(VIEWS_DIR)/logs/check_lef.rpt
 	mv $@.new $@
 
-$(VIEWS_DIR)/$(LEVEL).v $(VIEWS_DIR)/$(LEVEL)_power.v &: $(VIEWS_DB) flow/views_netlist.tcl | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_power.v &: $(VIEWS_DB) flow/views_netlist.tcl | $(VIEWS_DIR)/logs
 	$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/netlist.log flow/views_netlist.tcl
 
 # ============================================================================
 # Parasitics
 # ============================================================================
 
-$(VIEWS_DIR)/$(LEVEL)_%.spef: $(VIEWS_DB) flow/views_spef.tcl flow/views_design.tcl | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_DB) flow/views_spef.tcl flow/views_design.tcl | $(VIEWS_DIR)/logs
 	VIEWS_CORNER=$* $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/spef_$*.log flow/views_spef.tcl
 
 # ============================================================================
@@ -79,7 +81,7 @@ $(VIEWS_DIR)/$(LEVEL)_%.spef: $(VIEWS_DB) flow/views_spef.tcl flow/views_design.
 # One file for each mode and corner, because the port delays carry the
 # corner's mean clock arrival. Each is read alone in a fresh OpenSTA
 # session before it takes its place.
-VIEWS_SDC_INPUTS = $(VIEWS_DB) $(VIEWS_DIR)/$(LEVEL).v flow/views_sdc.tcl flow/views_design.tcl \
+VIEWS_SDC_INPUTS = $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).v flow/views_sdc.tcl flow/views_design.tcl \
                    scripts/check_views_sdc.py
 
 # The constraint files of each mode, as sign-off reads them
@@ -95,10 +97,10 @@ define views_sdc
 	mv $@.new $@
 endef
 
-$(VIEWS_DIR)/func_%.sdc: $(VIEWS_SOURCES_func) $(VIEWS_DIR)/$(LEVEL)_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/func_%.sdc: $(VIEWS_SOURCES_func) $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
 	$(call views_sdc,func)
 
-$(VIEWS_DIR)/shift_%.sdc: $(VIEWS_SOURCES_shift) $(VIEWS_DIR)/$(LEVEL)_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/shift_%.sdc: $(VIEWS_SOURCES_shift) $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_SDC_INPUTS) | $(VIEWS_DIR)/logs
 	$(call views_sdc,shift)
 
 # ============================================================================
@@ -107,11 +109,11 @@ $(VIEWS_DIR)/shift_%.sdc: $(VIEWS_SOURCES_shift) $(VIEWS_DIR)/$(LEVEL)_%.spef $(
 
 # Each model is written from the corner's hand-off constraints of function
 # mode, and kept once its pins and arcs match the netlist.
-$(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEWS_DIR)/$(LEVEL)_%.spef $(VIEWS_DIR)/func_%.sdc $(VIEWS_DIR)/$(LEVEL).v \
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_DIR)/func_%.sdc $(VIEWS_DIR)/$(VIEWS_NAME).v \
     flow/views_timing.tcl flow/views_design.tcl scripts/check_views_lib.py $(CONFIG) | $(VIEWS_DIR)/logs
 	VIEWS_CORNER=$* VIEWS_LIB=$(abspath $@).new \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/timing_$*.log flow/views_timing.tcl
-	$(PYTHON) scripts/check_views_lib.py --lib $@.new --netlist $(VIEWS_DIR)/$(LEVEL).v \
+	$(PYTHON) scripts/check_views_lib.py --lib $@.new --netlist $(VIEWS_DIR)/$(VIEWS_NAME).v \
 	  --sdc $(VIEWS_DIR)/func_$*.sdc --config $(CONFIG) --report $(VIEWS_DIR)/logs/check_lib_$*.rpt$(call level_option,--design )
 	mv $@.new $@
 
