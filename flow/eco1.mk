@@ -42,3 +42,5 @@ eco1-route:
 	cp $(ECO1_RESULTS)/6_eco.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report do-gds
 	$(MAKE) --no-print-directory route-image
+	klayout -zz -r flow/eco_image.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
+	  -rd png_file=$(FLOW_REPORTS)/6_eco1_cells.png -rd prefix=eco1_
