@@ -14,6 +14,21 @@ goshenite,setup_slack_ns,0.210593
 goshenite,synth_cells,37830
 goshenite,timed_endpoints,18266
 goshenite,wire_length_um,1.95488e+06
+goshenite_eco1,bench_burst_cycles,2176
+goshenite_eco1,bench_latency_cycles,2888
+goshenite_eco1,cell_area_um2,622261
+goshenite_eco1,core_area_um2,2.72581e+06
+goshenite_eco1,die_area_um2,2.79934e+06
+goshenite_eco1,excepted_endpoints,1210
+goshenite_eco1,exceptions,16
+goshenite_eco1,hold_slack_ns,0.092055
+goshenite_eco1,max_delays_ns,7.5
+goshenite_eco1,period_ns,7.5
+goshenite_eco1,power_mw,46.771
+goshenite_eco1,setup_slack_ns,0.210568
+goshenite_eco1,synth_cells,38199
+goshenite_eco1,timed_endpoints,18266
+goshenite_eco1,wire_length_um,1.95639e+06
 goshenite_r2,bench_burst_cycles,2176
 goshenite_r2,bench_latency_cycles,3387
 goshenite_r2,cell_area_um2,808716
