@@ -42,7 +42,7 @@ VIEWS_ENV = DESIGN_NAME=$(VIEWS_NAME) \
 
 VIEWS_OPENROAD = $(VIEWS_ENV) openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
-.PHONY: views views-models
+.PHONY: views views-models views-compare
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 
@@ -128,3 +128,15 @@ views-models: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	    --work $(VIEWS_DIR)/logs/models_$$corner$(call level_option,--design ) | tee $(VIEWS_DIR)/logs/models_$$corner.rpt; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+
+# ============================================================================
+# Comparison
+# ============================================================================
+
+# The ECO level replaces goshenite in place, so its abstract, ports and
+# model pins must equal those of goshenite's views.
+VIEWS_BASE_DIR ?= build/views
+
+views-compare: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+	$(PYTHON) scripts/compare_views.py $(VIEWS_BASE_DIR) $(VIEWS_DIR) | tee $(VIEWS_DIR)/logs/compare.rpt; \
+	  test $${PIPESTATUS[0]} -eq 0
