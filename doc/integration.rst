@@ -1039,6 +1039,69 @@ the ideal supply. The block carries no metal fill, and its drawn density
 over the L lies between 12.5% (Metal4) and 25.8% (Metal1), below the kit's
 minimum on every layer, as in ``goshenite``.
 
+Level goshenite_eco1
+====================
+
+``goshenite_eco1`` replaces ``goshenite`` in place. It is the routed block
+of release 1.0.1 with one functional change carried in as an ECO: a host
+write granted in the last cycle of a step no longer sets CANCEL
+(Goshenite-RFN interface, section Level goshenite_eco1). Its views keep the
+cell and module name ``goshenite``, and are written by ``make
+LEVEL=goshenite_eco1 views`` into ``build/views-goshenite_eco1``. ``make
+LEVEL=goshenite_eco1 views-compare`` sets them against the views of
+``goshenite``. The figures of this section come from the layout of run
+eco1-1 (run record eco1), read by ``make final-integration`` and that
+target.
+
+What changes
+------------
+
+Software sees the CANCEL bit stay clear after a write that waited for the
+store window of a step on its channel, and after a write in the last cycle
+of a floored step. Every other register, port and cycle count is that of
+``goshenite``.
+
+Inside the block, 56 cells were added round the host registers and 44
+were removed, and 224 nets were routed again. No other cell moved or
+changed its size. The changes that an integrator sees in the views are
+given in the following table.
+
+=================== ==========================================================
+View                Change against release 1.0.1
+=================== ==========================================================
+LEF                 none apart from comments; the 263 pins are unchanged
+Netlist             same module and ports; 41,187 cells against 41,175
+Liberty, slow       same pins, arcs and tables; values differ by at most 11 ps
+Liberty, fast       same pins, arcs and tables; values differ by at most 9 ps
+SPEF                41,345 nets against 41,333; 0.3 pF more wire over all
+Constraints         port delays follow the mean ``core_clk`` arrival, 2.792 ns against 2.791 ns (slow)
+GDS                 the ECO's cells and wires round the host registers
+=================== ==========================================================
+
+What stays
+----------
+
+The outline, pins, keep-outs, supply pins and grid, clock tree, scan
+chains, modes and port budgets are those of ``goshenite``, and the
+sections above hold for this level. The figures that moved are given in
+the following table.
+
+=============================== ============= ================
+Figure                          ``goshenite`` ``goshenite_eco1``
+=============================== ============= ================
+Setup slack, slow corner        +0.211 ns     +0.211 ns
+Hold slack, fast corner         +0.0918 ns    +0.0921 ns
+Mean ``core_clk`` arrival, slow 2.791 ns      2.792 ns
+``core_clk`` spread, slow       0.333 ns      0.334 ns
+Power on the workload           46.77 mW      46.77 mW
+Static IR drop                  0.09%         0.09%
+=============================== ============= ================
+
+The metal density over the L changes by less than 0.1 point on every
+layer. A chip that was built round release 1.0.1 takes the views of this
+level without a change of floorplan or grid, and its timing should be run
+again with the new models and parasitics.
+
 Open points
 ===========
 

@@ -1,0 +1,182 @@
+=============================================================
+eco1: the CANCEL change carried into goshenite's routed block
+=============================================================
+
+Level ``goshenite_eco1`` is ``goshenite`` with one functional change: a
+host write granted in the last cycle of a step no longer sets CANCEL
+(interface document, section Level goshenite_eco1). It is made as an ECO
+on the routed database of release 1.0.1, so that every other cell, wire,
+pin and the clock tree stay where that release put them.
+
+Patch
+=====
+
+The RTL change is ``eco/cancel_last_cycle.patch``, which ``make eco1-src``
+applies to a copy of ``rtl/`` in ``build/eco1/src``, with the test patch
+``eco/cancel_last_cycle_tb.patch`` for ``tb/``. The tracker gives its last
+cycle (state ``ST_FINISH``) to the host registers as ``step_last``, and the
+cancel term of the host registers is qualified by it:
+
+.. code-block:: text
+
+   assign cancel_set = host_go && access_write && column_exists
+                     && step_active && !step_done && !step_last
+                     && access_addr[10:7] == step_channel;
+
+The changed registers are the 16 CANCEL bits
+(``host_regs.cancel_status[15:0]``) and the step's cancel flag
+(``host_regs.step_cancel``). ``make eco1-test-released`` runs the patched
+bench on the released RTL and passes only when it fails with this line:
+
+.. code-block:: text
+
+   BENCH FAIL 129971.8 ns (core cycle 17330): CANCEL after a write to column 0 granted in the step's last cycle: read of 010 gave 00002000, expected 00000000 under mask ffffffff
+
+Method
+======
+
+``make eco1-layout`` rebuilds ``goshenite``'s routed database with its own
+flow, synthesizes the patched copy with ``goshenite``'s settings, and
+carries the cones into a copy of the routed database.
+
+1. ``scripts/eco_cone.py`` walks back from the D pin of each changed
+   register in the patched synthesis to flops, macros and ports. Where a
+   net of the cone has the same value as a net of the routed netlist on
+   4,096 random vectors of every register and port, a SAT run in Yosys over
+   both fan-in cones decides whether the two are equal, and an equal net of
+   the layout ends the cone. Buffers of the synthesis are left out.
+2. ``flow/functional_eco.tcl`` creates the cone's cells, joins the
+   registers' D pins to them, and removes every gate of the released cones
+   that is left without a load, with its antenna diodes. A net with more
+   loads than the fanout limit of 8 moves the new cells' loads to a
+   ``sg13g2_buf_2``.
+3. The new cells start at the mean of the pins that they join and are
+   legalized with every other cell held (status FIRM) and one free site
+   either side. The stage stops if any cell of the start database moved.
+4. Only the nets whose pins changed lose their wires. Global routing runs
+   incrementally, then detailed routing, antenna repair and fill, and the
+   GDS is written by the flow's own final steps.
+
+Trial eco1-try1
+===============
+
+The first trial carried the whole cone, because no net of the layout was
+matched yet. It added 125 cells and removed 64, and sign-off (``--only
+frozen,parasitics,slack,corners,electrical,goals``) failed two checks
+besides the list of removed cells, which was not yet written:
+
+.. code-block:: text
+
+   fail fanout/func/slow_1p08V_125C: 8 pins over; worst eco1__51831_/Y 16 (at most 8), host_regs.access_addr[7]$_DFFE_PP_/Q 10 (at most 8)
+   fail nets_rerouted: 369 (at most 300)
+
+The synthesized cone has no repair buffers, so one inverter drove 16
+loads. The count of rerouted nets includes the 125 new and 64 removed
+nets, which the goal's derivation had left out. The matching of step 1 and
+the fanout buffer of step 2 were added in answer. The goals were not
+changed.
+
+Run eco1-1
+==========
+
+Run eco1-1 is the ECO stage in the checkout at commit bd6983b, at four
+threads, on ``goshenite``'s routed database of run route-12 (route-11's
+checksums). The cone step printed this:
+
+.. code-block:: text
+
+   ECO-CONE simulated 40980 layout nets and 38279 patched nets on 4096 random vectors
+   ECO-CONE 17 registers, 55 cells, 34 boundary points {"net": 34}
+   ECO-CONE 86 candidate nets of the layout tried, 33 refuted by SAT: _01871_=_01871_ ...
+
+The 33 refuted candidates were the released D nets of the 17 registers and
+their outputs, which agree with the patched ones on every random vector
+because the changed case needs about fifteen terms true at once. The SAT
+run told them apart, which shows the check failing on unequal nets. The
+34 nets reused are the address decode, ``step_active``, ``step_done`` and
+the clear and hold term of each CANCEL bit, so the new cells form only the
+set term. The stage then printed this:
+
+.. code-block:: text
+
+   [INFO FLW-0990] 55 cells added, 17 register inputs joined to them
+   [INFO FLW-0991] 44 dead cells removed: _51129_ _51132_ ... _51205_ _57335_
+   [INFO FLW-0998] 1 buffers added for fanout
+   [INFO FLW-0994] 103 nets to route
+
+Detailed routing went from 355 violations to 0 in five iterations (6 min
+at four threads), and the whole stage took 15 min. The new cells are given
+by master in the following table.
+
+=================== =====
+Master              Cells
+=================== =====
+sg13g2_nand2_1      36
+sg13g2_nor2_1       6
+sg13g2_inv_1        3
+sg13g2_o21ai_1      2
+eight others        8
+sg13g2_buf_2        1 (fanout)
+=================== =====
+
+Sign-off (``make LEVEL=goshenite_eco1 signoff-run``, without the release
+bars) ended SIGNOFF PASS with 31 checks passed, and the frozen figures and
+goals are given in the following table.
+
+================ ======== =====================================================
+Figure           eco1-1   Goal
+================ ======== =====================================================
+cells_added      56       at most 140 (the full cone of 125 and 15 diodes)
+cells_removed    44       listed under ``[frozen] except``
+cells_moved      0        0
+cells_resized    0        0
+nets_rerouted    224      at most 300
+================ ======== =====================================================
+
+The ports, clock tree, pins, pin order and outline are unchanged, and
+``equiv`` proved the final netlist equal to the patched synthesis. The
+stage's own estimate from global routing read hold at -0.19 ns, as it does
+on the unchanged database, where sign-off's extraction gives +0.092 ns.
+
+Timing before and after the ECO, with sign-off's parasitics, is given in
+the following table (``make final-reports``, register-file report).
+
+=========== ============ ============ ============= =============
+Corner      Setup before Setup after  Hold before   Hold after
+=========== ============ ============ ============= =============
+slow        +0.211       +0.211       +0.298        +0.300
+fast        +2.210       +2.211       +0.100        +0.099
+=========== ============ ============ ============= =============
+
+The register-file group is unchanged at +0.211 ns setup (slow) and +0.100
+ns hold (fast). Sign-off's slack check gives +0.2106 ns setup and +0.0921 ns
+hold over both modes, against +0.2106 and +0.0918 ns in route-11.
+
+The record was then written from this layout (commit 8e2635a).
+
+Views
+=====
+
+``make LEVEL=goshenite_eco1 views-compare`` sets the views of eco1-1
+against those of route-12, which are release 1.0.1's. The LEF is
+identical apart from comments, every one of the 263 pins is unchanged,
+and so are the module's ports and the models' pins and arcs.
+
+.. code-block:: text
+
+   lef: identical apart from comments; 263 pins, 0 changed, 0 added
+   netlist: module goshenite -> goshenite, ports equal; 41175 -> 41187 cells, 56 added, 44 removed, 0 of other master
+   liberty goshenite_slow.lib: 939 tables, 0 missing, 0 added, 540 with other values, largest change 0.0112 ns (pin s_snap_tuser[2], related core_clk, hold_rising, rise_constraint)
+   spef goshenite_slow.spef: 41333 -> 41345 nets, 55 added, 43 removed, 1101 of the rest with other capacitance; total 344.03 -> 344.35
+   sdc func_slow.sdc: 64 -> 64 lines, 12 differ
+
+The mean ``core_clk`` arrival at the slow corner moved from 2.791 to 2.792
+ns, and the port delays of the constraints moved with it. The model tables
+changed by at most 11 ps. The target was seen to fail on a copy of the LEF
+with one pin moved by 0.5 um.
+
+Layout
+======
+
+The new cells lie in a box of 256 x 65 um round the host registers, in
+red in ``runs/eco1-cells.png``.
