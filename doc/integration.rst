@@ -1090,7 +1090,7 @@ the following table.
 Figure                          ``goshenite`` ``goshenite_eco1``
 =============================== ============= ================
 Setup slack, slow corner        +0.211 ns     +0.211 ns
-Hold slack, fast corner         +0.0918 ns    +0.0921 ns
+Hold slack, fast corner         +0.0915 ns    +0.0921 ns
 Mean ``core_clk`` arrival, slow 2.791 ns      2.792 ns
 ``core_clk`` spread, slow       0.333 ns      0.334 ns
 Power on the workload           46.77 mW      46.77 mW

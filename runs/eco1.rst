@@ -150,7 +150,7 @@ fast        +2.210       +2.211       +0.100        +0.099
 
 The register-file group is unchanged at +0.211 ns setup (slow) and +0.100
 ns hold (fast). Sign-off's slack check gives +0.2106 ns setup and +0.0921 ns
-hold over both modes, against +0.2106 and +0.0918 ns in route-11.
+hold over both modes, against +0.2106 and +0.0915 ns in route-12.
 
 The record was then written from this layout (commit 8e2635a).
 
