@@ -27,6 +27,19 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+# Without a source of estimates, a net that the repair changes is timed by
+# wire load (EST-0027), with no wire at all, so the repair took its new
+# buffers' nets as free. With ECO_ESTIMATE the resizer estimates each net
+# that it changes, and every other net keeps its extracted parasitics. A
+# full estimate_parasitics here would replace those, and left the repair
+# stopped by EST-0104 after the first buffers were placed by hand.
+# With that source, repair_timing crashed in its buffer removal move
+# (rsz::Resizer::stitchTrees, signal 11), so the move is left out.
+if {[env_var_exists_and_non_empty ECO_ESTIMATE]} {
+  ::est::set_parasitics_src $::env(ECO_ESTIMATE)
+  set ::env(SKIP_BUFFER_REMOVAL) 1
+}
+
 proc eco_report {label} {
   utl::info FLW 961 [format "%s: setup WNS %.3f TNS %.3f slow, hold WNS %.3f fast, %d slew, %d capacitance" \
     $label [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \

@@ -31,3 +31,9 @@ export CLOCK_GATE_DRIVER = sg13g2_buf_4
 # it in the repair stage, because snap_ram0's A_ADDR[3] stayed at 0.66 ns
 # of 0.595 ns over three rounds of buffering its driver (run r2-route-3).
 export ECO_LOAD_BUFFER = sg13g2_buf_4
+
+# Nets that a repair round changes are timed with a placement estimate of
+# their wire. Without one they were timed as wire-load nets with no wire,
+# and in run r2-route-4 the last round read +0.203 ns of setup where
+# sign-off then found -0.283 ns (flow/eco.tcl).
+export ECO_ESTIMATE = placement
