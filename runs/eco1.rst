@@ -154,11 +154,82 @@ hold over both modes, against +0.2106 and +0.0915 ns in route-12.
 
 The record was then written from this layout (commit 8e2635a).
 
+Run eco1-2
+==========
+
+Run eco1-2 is ``make LEVEL=goshenite_eco1 signoff THREADS=8 FLOW_CORES=8
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit 8e2635a with an empty
+build folder. It started at 17:34 UTC and ended at 19:27 UTC (112 min) with
+exit status 0, beside run r2-route-4 at seven threads.
+
+It first rebuilt ``goshenite``'s routed database with that level's flow.
+The repair stage printed route-11's lines round for round (setup -0.275 ns
+before the first round, 251 nets routed again, then 8, then nothing to
+repair). The outputs of ``goshenite`` are set against route-12's, which
+has route-11's checksums, in the following table.
+
+=================== ================================== ===============
+Output              MD5 in eco1-2                      Against route-12
+=================== ================================== ===============
+2_floorplan.odb     a038a1129e2829be4cca1f1ec24c21e8   equal
+3_place.odb         3978f6ac374b4d874b4b9ad0440be0dd   equal
+4_cts.odb           18d0412beff54bb578ac667c726b1e1e   equal
+5_route.odb         5f85f995352b5c7a77e7016dbb8099de   equal
+6_final.odb         8ae8981dcf646c416b99155bcf8f7ed0   equal
+6_final.def         96095c7ebe245b65d84c8a95a556cdb7   equal
+6_final.v           0542f91a94e8149bc44de4f8e6d52a98   equal
+6_final.gds         b08f72ea519172cdd0f319a841cb94a2   same geometry in all 309 cells (KLayout LayoutDiff); the file differs in its date
+=================== ================================== ===============
+
+The ECO stage printed the lines of eco1-1, and its final database, DEF and
+netlist have eco1-1's MD5 sums, so the ECO at eight threads gave the
+layout that it gave at four. The GDS has the same geometry in all 309
+cells.
+
+=================== ==================================
+Output of the ECO   MD5 in eco1-2 and eco1-1
+=================== ==================================
+6_0_cones.json      9479e81a120f1f839607107ab95111ee
+6_final.odb         bd7b79efb38dfa52f416a8564859f3a9
+6_final.def         3f8984213c1d064f7dd65ce25d22ae8a
+6_final.v           8e52ac8df67f9c213bffddd63a0c9d63
+6_final.gds         4b47f005721890fdac9cb8003cf17f84 (eco1-2)
+=================== ==================================
+
+Sign-off with the release bars passed every check that applies, and every
+final report and view check passed:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 244 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS goshenite_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SCAN PASS
+   XPROP PASS
+   views_models done: 0 failures
+   final-integration PASS: 0 failures
+
+The frozen figures and the slack are those of eco1-1 (56 cells added, 44
+removed, none moved or resized, 224 nets rerouted; setup +0.2106 ns, hold
++0.0921 ns). The lock is not applicable in a clone, so ``signoff run
+signoff/goshenite_eco1.toml --release`` was run on eco1-2's layout in the
+checkout at commit 19df78c, whose sign-off inputs are those of 8e2635a:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS goshenite_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
 Views
 =====
 
 ``make LEVEL=goshenite_eco1 views-compare`` sets the views of eco1-1
-against those of route-12, which are release 1.0.1's. The LEF is
+against those of route-12, which are release 1.0.1's, and
+``scripts/compare_views.py`` printed the same lines for the views of
+eco1-2. The LEF of both runs has the MD5 sum of route-12's
+(76982ba723d729bcc80869a02d4bafbc). The LEF is
 identical apart from comments, every one of the 263 pins is unchanged,
 and so are the module's ports and the models' pins and arcs.
 

@@ -99,6 +99,9 @@ r2-v3            global route,     0.09             0.000            --        0
 r2-route-2       GDS, sign-off     0.103            0.000            0.097     0        0    1,203,763
 r2-route-3       GDS, sign-off     0.243            0.000            0.100     0        0    1,202,810
 r2-eco-3         GDS, sign-off     0.243            0.000            0.101     0        0    1,202,830
+r2-route-4       GDS, sign-off     -0.283           -0.283           0.101     0        0    --
+r4eco-1          repair round,     0.107            0.000            0.101     --       --   --
+                 partial sign-off
 ================ ================= ================ ================ ========= ======== ==== ============
 
 r2-place-1 and r2-place-2 are the placements of the derivative's RTL
@@ -113,7 +116,32 @@ record checks (record r2-route). r2-route-3 is the clean ``make
 LEVEL=goshenite_r2 signoff`` of commit 2af14da with the closure's flow and
 four repair rounds, which failed one SRAM address pin's slew and the
 record, and r2-eco-3 is one further round of the repair stage on its routed
-database, in the checkout (record r2-route-3).
+database, in the checkout (record r2-route-3). r2-route-4 is the same clean
+command on commit 66ac4d6, whose repair stage gives a load over its slew
+limit a buffer beside it. It failed setup on one row-gate enable, because
+the repair stage timed the nets it created with no wire. r4eco-1 is one
+round of the changed repair stage of commit 77d8d93 on a copy of its
+routed database, in the checkout, with sign-off's parasitics, slack,
+electrical and clock checks only (record r2-route-4).
+
+The runs of the ECO level ``goshenite_eco1`` are listed in the following
+table, with sign-off's figures over both modes and the changes that the
+frozen check counts against ``goshenite``'s routed database.
+
+========== ========================== ======== ========= ===== ======= ===== ======
+Run        Stage reached              WNS (ns) Hold (ns) Added Removed Moved Nets
+========== ========================== ======== ========= ===== ======= ===== ======
+eco1-try1  ECO, partial sign-off      0.211    0.092     125   64      0     369
+eco1-1     ECO, sign-off              0.211    0.092     56    44      0     224
+eco1-2     clean rebuild, sign-off    0.211    0.092     56    44      0     224
+========== ========================== ======== ========= ===== ======= ===== ======
+
+eco1-try1 carried the whole cone and failed the fanout limit and the goal
+on rerouted nets. eco1-1 is the ECO stage with nets of the layout reused
+where a SAT run proved them equal, in the checkout, and eco1-2 is the
+clean ``make LEVEL=goshenite_eco1 signoff`` of commit 8e2635a, which
+rebuilt ``goshenite`` with route-11's checksums and eco1-1's layout bit for
+bit (record eco1).
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.
