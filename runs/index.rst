@@ -100,8 +100,7 @@ r2-route-2       GDS, sign-off     0.103            0.000            0.097     0
 r2-route-3       GDS, sign-off     0.243            0.000            0.100     0        0    1,202,810
 r2-eco-3         GDS, sign-off     0.243            0.000            0.101     0        0    1,202,830
 r2-route-4       GDS, sign-off     -0.283           -0.283           0.101     0        0    --
-r4eco-1          repair round,     0.107            0.000            0.101     --       --   --
-                 partial sign-off
+r4eco-1          GDS, sign-off     0.107            0.000            0.101     --       0    --
 ================ ================= ================ ================ ========= ======== ==== ============
 
 r2-place-1 and r2-place-2 are the placements of the derivative's RTL
@@ -121,8 +120,8 @@ command on commit 66ac4d6, whose repair stage gives a load over its slew
 limit a buffer beside it. It failed setup on one row-gate enable, because
 the repair stage timed the nets it created with no wire. r4eco-1 is one
 round of the changed repair stage of commit 77d8d93 on a copy of its
-routed database, in the checkout, with sign-off's parasitics, slack,
-electrical and clock checks only (record r2-route-4).
+routed database, in the checkout, which passed sign-off with the release
+bars (record r2-route-4).
 
 The runs of the ECO level ``goshenite_eco1`` are listed in the following
 table, with sign-off's figures over both modes and the changes that the

@@ -26,6 +26,24 @@ Hold passed at +0.101 ns, and electrical, clocks, DRC, LVS and the rest
 passed. The record failed only on the setup figure. Release 1.1 therefore
 still rests on the layout of run r2-eco-3 (run record r2-route-3).
 
+The final reports all ran, and those that check passed: every one of the
+9,548 clock-tree pins within 150 ps in both modes and corners (worst 137
+ps at the slow corner, a tree buffer input, and 92 ps at the fast one), the
+scan shift, the four-state run, the models against sign-off (0 failures)
+and the integration figures (0 failures). The register-file report gives
+the slack at both corners with sign-off's parasitics, in ns, in the
+following table.
+
+====== ====== ============ ====== ===========
+Corner Setup  Setup, group Hold   Hold, group
+====== ====== ============ ====== ===========
+slow   -0.283 -0.283       +0.318 +0.339
+fast   +2.226 +4.544       +0.101 +0.101
+====== ====== ============ ====== ===========
+
+The die area is 3,160,365 um2, within the goal of 3,161,000 um2, and the
+power 54.46 mW, of which 22.46 mW is the clock network.
+
 The outputs are given in the following table. Up to the routed database
 before the repair stage they are those of r2-route-3, because the load
 buffer acts only in the repair rounds.
@@ -135,9 +153,22 @@ then gave this:
    figures: period_ns=7.5 setup_slack_ns=0.10708 hold_slack_ns=0.10125
 
 The worst setup endpoint is now an ``ingest.input_slice.out_data`` flop at
-+0.107 ns, the path that round 4 had already cut to that figure. This is
-one round on a copy in the checkout, not a clean run, and the whole
-sign-off was not run on it.
++0.107 ns, the path that round 4 had already cut to that figure. The
+flow's final steps then wrote the GDS of that database, and the whole
+sign-off with the release bars (``signoff run signoff/goshenite_r2.toml
+--release``, in the checkout at commit ba802bc) passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          12 of 12 items passed, 893 s
+   PASS  drc          3 of 3 items passed, 943 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS goshenite_r2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This is one round on a copy in the checkout, as r2-eco-3 was, and not a
+clean run, so it does not sign the level off from a clean checkout. The
+views and final reports were not run on it.
 
 The flow's layer estimate is itself low on Metal5. A least-squares fit of
 every routed net's extracted capacitance in r2-route-4 against its length

@@ -51,8 +51,9 @@ nets that it created with no wire (EST-0027), so its last round read +0.203
 ns where sign-off found -0.283 ns. The repair stage of `goshenite_r2` now
 estimates each net that it changes (`ECO_ESTIMATE`, commit 77d8d93). One
 round of it on a copy of r2-route-4's routed database gave +0.107 ns of
-setup at sign-off's extraction, but it has not yet been through a clean
-run, so `goshenite_r2` stays signed off on r2-eco-3's layout.
+setup and SIGNOFF PASS with the release bars in the checkout (run
+r4eco-1), but it has not yet been through a clean run, so `goshenite_r2`
+stays signed off on r2-eco-3's layout.
 
 Commit ac0ab59 adds the load buffer of the repair stage, which only
 `goshenite_r2` sets (`ECO_LOAD_BUFFER`), so route-12 holds for it. The
@@ -248,7 +249,7 @@ Closed for `goshenite_r2`:
 
 Open:
 
-- `goshenite_r2` has no clean rebuild that signs off. The clean run of commit 2af14da (r2-route-3) failed one SRAM address pin's slew, and that of commit 66ac4d6 (r2-route-4) failed setup by -0.283 ns on one row-gate enable and the record on that figure. The layout of release 1.1 is r2-route-3's routed database after one more repair round in the checkout (r2-eco-3). The cause of r2-route-4's miss is that the repair stage timed the nets it created with no wire (EST-0027); the fix (`ECO_ESTIMATE`, commit 77d8d93) estimates each net that a round changes, and one round of it on a copy of r2-route-4's routed database gave +0.107 ns setup and +0.101 ns hold at sign-off's extraction (run r4eco-1, runs/r2-route-4.rst). A clean run of the fix takes about three hours at seven threads and has not been made
+- `goshenite_r2` has no clean rebuild that signs off. The clean run of commit 2af14da (r2-route-3) failed one SRAM address pin's slew, and that of commit 66ac4d6 (r2-route-4) failed setup by -0.283 ns on one row-gate enable and the record on that figure. The layout of release 1.1 is r2-route-3's routed database after one more repair round in the checkout (r2-eco-3). The cause of r2-route-4's miss is that the repair stage timed the nets it created with no wire (EST-0027); the fix (`ECO_ESTIMATE`, commit 77d8d93) estimates each net that a round changes, and one round of it on a copy of r2-route-4's routed database gave +0.107 ns setup and +0.101 ns hold, and SIGNOFF PASS with the release bars in the checkout (run r4eco-1, runs/r2-route-4.rst). A clean run of the fix takes about three hours at seven threads and has not been made
 - release 1.2 (`goshenite_eco1`) is not named, because it waits for that clean rebuild of release 1.1
 - the test of `goshenite_eco1` shows the grant in the step's last cycle by the write's wait alone in run 12; the cycle is seen at the projector RAM macro only in run 16 and the RANK 2 run R4, which do not count at a release. A write in the last cycle of a floored step is specified but not tested, and the stored-entry reference is the design's own store of the same burst
 - the repair stage of `goshenite_r2` leaves out the resizer's buffer removal, which crashed (signal 11 in `rsz::Resizer::stitchTrees`) once the resizer estimated changed nets
@@ -302,8 +303,8 @@ release 1.0.1's checksum (`make netlist-check`). For the derivative it
 runs synthesis and `signoff run --early` on the synthesized netlist, not its
 placement: with `make LEVEL=goshenite_r2 ci-place` CI took 28 minutes
 (23 minutes of steps) in a fresh clone, against an aim of 20. Without it
-CI took 20 minutes in a fresh clone with an empty HOME (commit ac0ab59,
-21 steps passed, beside other runs on the machine). The
+CI took 21 minutes in a fresh clone with an empty HOME (commit 77d8d93,
+24 steps passed, beside other runs on the machine). The
 derivative's floorplan, pin and scan checks run in `make LEVEL=goshenite_r2
 place` and `make LEVEL=goshenite_r2 signoff`.
 
