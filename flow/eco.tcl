@@ -552,7 +552,13 @@ utl::info FLW 962 "[dict size $touched] nets to route again"
 
 global_route -end_incremental
 
-eco_report "after repair, global-route parasitics"
+# The nets that the repair changed carry a placement estimate with
+# ECO_ESTIMATE and no wire without it, and every other net its extraction.
+if {[env_var_exists_and_non_empty ECO_ESTIMATE]} {
+  eco_report "after repair, changed nets estimated"
+} else {
+  eco_report "after repair, changed nets without wire"
+}
 
 # ============================================================================
 # Routing
