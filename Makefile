@@ -8,13 +8,18 @@ PYTHON       ?= python3
 SIGNOFF      ?= signoff
 THREADS      ?= 8
 
-# Level: goshenite, the released RANK 1 design, or goshenite_r2 at RANK 2
+# Level: goshenite, the released RANK 1 design, goshenite_eco1, goshenite's
+# routed block with the CANCEL change carried in as an ECO, or goshenite_r2
+# at RANK 2. make signoff with no LEVEL rebuilds and signs off all three.
+ifeq ($(origin LEVEL),undefined)
+SIGNOFF_LEVELS = goshenite goshenite_eco1 goshenite_r2
+endif
 LEVEL        ?= goshenite
 CONFIG       := signoff/$(LEVEL).toml
 FLOW_CONFIG  := $(if $(filter goshenite,$(LEVEL)),flow/config.mk,flow/$(LEVEL).mk)
 
 .PHONY: all cases check-cases model-test bench rank2 derive check-derived netlist-check mutants coverage xprop scan-shift clean \
-        signoff signoff-run final-reports final-scan final-utilization final-regfile final-clocks final-paths \
+        signoff signoff-all signoff-level signoff-run final-reports final-scan final-utilization final-regfile final-clocks final-paths \
         final-rank2-registers final-clock-slew
 
 all: place
@@ -97,12 +102,52 @@ FINAL_REPORTS = build/final$(if $(filter goshenite,$(LEVEL)),,-$(LEVEL))
 # carried in (flow/eco1.mk).
 LAYOUT_STEPS = $(if $(filter goshenite_eco1,$(LEVEL)),eco1-layout,finish eco)
 
-signoff:
+ifdef SIGNOFF_LEVELS
+signoff: signoff-all
+else
+signoff: signoff-level
+endif
+
+signoff-level:
 	for step in $(LAYOUT_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k final-reports || status=1; \
+	if $(MAKE) --no-print-directory -k final-reports; then echo "FINAL REPORTS PASS $(LEVEL)"; \
+	else echo "FINAL REPORTS FAIL $(LEVEL)"; status=1; fi; \
+	exit $$status
+
+# Every level in two chains side by side: goshenite and then goshenite_eco1,
+# which starts from goshenite's routed database, and goshenite_r2. Each level
+# keeps the thread count its layout was made with, because the placer and
+# router give another layout at another count. Each level's output goes to
+# its own log, and the target ends with one line per level.
+SIGNOFF_LOGS           = build/signoff-logs
+LEVEL_THREADS_goshenite      = 8
+LEVEL_THREADS_goshenite_eco1 = 8
+LEVEL_THREADS_goshenite_r2   = 7
+
+level_signoff = mkdir -p $(SIGNOFF_LOGS); \
+  $(MAKE) --no-print-directory LEVEL=$(1) THREADS=$(LEVEL_THREADS_$(1)) FLOW_CORES=$(LEVEL_THREADS_$(1)) \
+    signoff-level > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  echo $$? > $(SIGNOFF_LOGS)/$(1).status
+
+signoff-all:
+	rm -rf $(SIGNOFF_LOGS)
+	@echo "signoff: logs in $(SIGNOFF_LOGS)/LEVEL.log"
+	+( $(call level_signoff,goshenite); $(call level_signoff,goshenite_eco1) ) & \
+	( $(call level_signoff,goshenite_r2) ) & \
+	wait
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  log=$(SIGNOFF_LOGS)/$$level.log; \
+	  code=$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null || echo none); \
+	  verdict=$$(grep -h -E '^SIGNOFF (PASS|FAIL)' $$log 2>/dev/null | tail -1); \
+	  reports=$$(grep -h -E '^FINAL REPORTS (PASS|FAIL)' $$log 2>/dev/null | tail -1 | cut -d' ' -f3); \
+	  echo "$$level: make exit $$code; $${verdict:-no sign-off verdict}; final reports $${reports:-not run}"; \
+	  if [ "$$code" != 0 ] || [ "$$reports" != PASS ]; then status=1; fi; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--release applies the release bars

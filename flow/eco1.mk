@@ -15,10 +15,18 @@ ECO1_REGISTERS = host_regs.cancel_status* host_regs.step_cancel*
 
 .PHONY: eco1-base eco1-synth eco1-cones eco1-layout
 
-# goshenite's routed database, built by its own flow from the released RTL
+# goshenite's routed database, built by its own flow from the released RTL.
+# The repair stage is not repeated where it has already finished on this
+# routed database, as it has when goshenite was signed off first in the
+# same build folder, because a second pass would write its final database
+# and GDS again after their sign-off.
 eco1-base:
-	$(MAKE) --no-print-directory LEVEL=goshenite finish
-	$(MAKE) --no-print-directory LEVEL=goshenite eco
+	if [ $(ECO1_BASE)/6_eco.done -nt $(ECO1_BASE)/5_route.odb ]; then \
+	  echo "eco1-base: goshenite's repair stage has finished on its routed database"; \
+	else \
+	  $(MAKE) --no-print-directory LEVEL=goshenite finish && \
+	  $(MAKE) --no-print-directory LEVEL=goshenite eco; \
+	fi
 
 eco1-synth: eco1-src
 	$(MAKE) --no-print-directory LEVEL=goshenite_eco1 synth

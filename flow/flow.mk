@@ -67,6 +67,7 @@ ECO_ROUNDS     ?= 4
 ECO_PARASITICS  = build/signoff/eco-parasitics-$(LEVEL)-$(FLOW_VARIANT)
 
 eco:
+	rm -f $(FLOW_RESULTS)/6_eco.done
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round || exit 1; \
 	  if [ -f $(FLOW_RESULTS)/6_eco.clean ]; then break; fi; \
@@ -75,6 +76,7 @@ eco:
 	cp $(FLOW_RESULTS)/6_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report do-gds
 	$(MAKE) --no-print-directory route-image
+	touch $(FLOW_RESULTS)/6_eco.done
 
 eco-round:
 	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) --only parasitics -j $(FLOW_CORES) \
