@@ -410,7 +410,10 @@ cycle of a step on the written channel.
 The last cycle of a step is the cycle after the last store row is written,
 or for a floored step the cycle in which the step ends without a store. The
 tracker no longer holds the projector RAM in that cycle, so a window access
-that waited for the store window is granted in it. In ``goshenite_eco1`` a
+that waited for the store window is granted in it. A floored step has no
+store window, and the tracker holds the RAM only for its load, so no access
+waits into the last cycle of a floored step. A write is granted there only
+when it reaches the RAM in that cycle. In ``goshenite_eco1`` a
 write granted in that cycle never sets CANCEL, because the store has
 already been made or, in a floored step, was never to be made.
 

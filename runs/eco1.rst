@@ -251,3 +251,6 @@ Layout
 
 The new cells lie in a box of 256 x 65 um round the host registers, in
 red in ``runs/eco1-cells.png``.
+
+.. image:: eco1-cells.png
+   :alt: Routed layout of goshenite_eco1 with the cells added by the ECO in red
