@@ -471,14 +471,30 @@ eco_clock_repeaters
 # wire itself (snap_ram0 A_ADDR[3] stayed at 0.66 ns over three rounds in
 # run r2-route-3). Where ECO_LOAD_BUFFER is set, a load pin over its slew
 # limit gets a buffer of that cell beside it, which drives it alone.
+#
+# A driver over its own slew limit is kept for the weak-driver buffers
+# below, because once its net has changed it is timed with an estimate
+# and no longer reads as over. In trial r2-trial-5 a row-gate enable
+# driven by a sg13g2_o21ai_1 over 700 um was given a load buffer in one
+# round and a second one beside that in the next, and sign-off then read
+# 2.55 ns at the driver against its limit of 2.51 ns. A load buffer's own
+# input is therefore not buffered again.
+set slow_drivers {}
 if {[info exists ::env(ECO_LOAD_BUFFER)] && $::env(ECO_LOAD_BUFFER) ne ""} {
   set dbu [$block getDbUnitsPerMicron]
   set buffered 0
   foreach pin [lsort -unique [concat [eco_violators -max_slew] [eco_worst -max_slew]]] {
     set load [get_pins $pin]
-    if {[get_property $load direction] ne "input"} continue
+    if {[get_property $load direction] ne "input"} {
+      lappend slow_drivers $pin
+      continue
+    }
     set net [get_nets -of_objects $load]
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    if {[string match eco_load_* [[[sta::sta_to_db_pin $load] getInst] getName]]} {
+      utl::warn FLW 978 "Load buffer input $pin over its slew limit, left to its driver"
+      continue
+    }
     lassign [eco_point [sta::sta_to_db_pin $load]] x y
     insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net $net -load_pins $load \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -498,7 +514,7 @@ repair_design_helper
 proc eco_weak_drivers {} {
   set drivers {}
   set pins [concat [eco_violators -max_capacitance] [eco_worst -max_capacitance] \
-    [eco_violators -max_slew] [eco_worst -max_slew] $::macro_outputs]
+    [eco_violators -max_slew] [eco_worst -max_slew] $::macro_outputs $::slow_drivers]
   foreach pin [lsort -unique $pins] {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
     if {[$net getSigType] eq "CLOCK"} continue

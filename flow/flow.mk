@@ -63,7 +63,10 @@ finish:
 # each extracting the result of the one before, because detailed routing
 # lays a repaired net other than global routing foresaw. The rounds stop
 # once one finds nothing to repair, and the last is finished as before.
-ECO_ROUNDS     ?= 4
+# goshenite_r2 gets six, because its fourth round still changed 37 nets in
+# trial r2-trial-5, and a round's own changes are read with extraction only
+# by the next round or by sign-off.
+ECO_ROUNDS     ?= $(if $(filter goshenite_r2,$(LEVEL)),6,4)
 ECO_PARASITICS  = build/signoff/eco-parasitics-$(LEVEL)-$(FLOW_VARIANT)
 
 eco:
