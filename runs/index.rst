@@ -40,6 +40,7 @@ route-9          GDS, sign-off     0.211            0.000            0.091     0
 route-10         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 route-11         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 route-12         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
+route-13         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -101,6 +102,9 @@ r2-route-3       GDS, sign-off     0.243            0.000            0.100     0
 r2-eco-3         GDS, sign-off     0.243            0.000            0.101     0        0    1,202,830
 r2-route-4       GDS, sign-off     -0.283           -0.283           0.101     0        0    --
 r4eco-1          GDS, sign-off     0.107            0.000            0.101     --       0    --
+r2-trial-5       repair, partial   0.011            0.000            0.100     --       --   --
+r2-trial-5, t5b  repair, partial   0.114            0.000            0.100     --       --   --
+r2-route-5       GDS, sign-off     0.037            0.000            0.101     0        0    --
 ================ ================= ================ ================ ========= ======== ==== ============
 
 r2-place-1 and r2-place-2 are the placements of the derivative's RTL
@@ -121,7 +125,12 @@ limit a buffer beside it. It failed setup on one row-gate enable, because
 the repair stage timed the nets it created with no wire. r4eco-1 is one
 round of the changed repair stage of commit 77d8d93 on a copy of its
 routed database, in the checkout, which passed sign-off with the release
-bars (record r2-route-4).
+bars (record r2-route-4). r2-trial-5 is the whole repair stage of commit
+ab64590 on another copy of that database, read by sign-off's slack,
+electrical and clocks checks. Its rounds converged, and it failed only the
+slew of one row-gate enable whose weak driver two load buffers could not
+help. t5b is one round of the stage of commit dcef92b, which buffers such
+a driver, on its result (record r2-trial-5).
 
 The runs of the ECO level ``goshenite_eco1`` are listed in the following
 table, with sign-off's figures over both modes and the changes that the
@@ -133,6 +142,7 @@ Run        Stage reached              WNS (ns) Hold (ns) Added Removed Moved Net
 eco1-try1  ECO, partial sign-off      0.211    0.092     125   64      0     369
 eco1-1     ECO, sign-off              0.211    0.092     56    44      0     224
 eco1-2     clean rebuild, sign-off    0.211    0.092     56    44      0     224
+eco1-3     clean rebuild, sign-off    0.211    0.092     56    44      0     224
 ========== ========================== ======== ========= ===== ======= ===== ======
 
 eco1-try1 carried the whole cone and failed the fanout limit and the goal
@@ -141,6 +151,13 @@ where a SAT run proved them equal, in the checkout, and eco1-2 is the
 clean ``make LEVEL=goshenite_eco1 signoff`` of commit 8e2635a, which
 rebuilt ``goshenite`` with route-11's checksums and eco1-1's layout bit for
 bit (record eco1).
+
+route-13, eco1-3 and r2-route-5 are one ``make signoff
+SIGNOFF_FLAGS=--release`` of commit dcef92b in a fresh clone, which builds
+every level. route-13 and eco1-3 rebuilt route-11's and eco1-2's layouts
+with the same checksums and signed off. r2-route-5 failed only the record,
+which was then written from its layout, and passed in the checkout on that
+layout. They are release 1.2 (record release-1.2).
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.
