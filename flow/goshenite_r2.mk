@@ -68,6 +68,15 @@ export CLOCK_GATE_REGIONS = 1
 # Each register-file row gets a subtree by script, two cells deep.
 export CLOCK_ROW_LEAF = sg13g2_buf_16
 
+# Each half of a row gets a spine of its own at its centroid, driving two
+# leaves of six flops. One spine for the whole row drove its three leaves
+# over up to 977 um of routed wire at up to 0.25 ns in trial r2-trial-6,
+# and the repair stage's 113 clock buffers on those spines spread the
+# block's flops over 0.605 ns. At the clock tree stage (trial r2-cts-4)
+# the split left no row pin over 150 ps, against seven, for the same clock
+# power estimate.
+export CLOCK_ROW_SPINES = 2
+
 # Rebuffer chains of more than four cells are removed after the repair at
 # the clock tree and the repair run again (flow/cts_repair.tcl).
 export REBUFFER_CHAIN_LIMIT = 4
