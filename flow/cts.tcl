@@ -230,10 +230,30 @@ proc gate_regions {name gate_root regional regions x_column} {
 # taken in order along the row. The tree builder skips these nets.
 set ::row_nets {}
 proc row_subtree {name x y gated sinks} {
+  # With CLOCK_ROW_ROOTS=2 as well, the gate's buffer drives one
+  # sg13g2_buf_16 for each half beside it, and each of those drives its
+  # half's spine alone, so that no row net carries both halves' wire. In
+  # trial r2-trial-6 the rows' long nets picked up 15 to 20 vias of about
+  # 20 ohm each once routed (480 ohm on 408 um of one spine net, where the
+  # placement estimate counts 0.44 ohm/um of wire and no via), and their
+  # extracted slew was up to twice the estimate.
+  set roots 1
+  if {[info exists ::env(CLOCK_ROW_ROOTS)] && $::env(CLOCK_ROW_ROOTS) == 2} {
+    if {!([info exists ::env(CLOCK_ROW_SPINES)] && $::env(CLOCK_ROW_SPINES) == 2)} {
+      utl::error FLW 947 "CLOCK_ROW_ROOTS=2 needs CLOCK_ROW_SPINES=2"
+    }
+    set roots 2
+  }
   set gate_buffer [clock_buffer $name [expr {$x + 4.0}] $y $gated {} sg13g2_buf_4]
-  set root [clock_buffer ${name}_spine [expr {$x + 8.0}] $y [[$gate_buffer findITerm X] getNet] {}]
-  set root_net [[$root findITerm X] getNet]
-  lappend ::row_nets [[[$gate_buffer findITerm X] getNet] getName] [$root_net getName]
+  set gate_net [[$gate_buffer findITerm X] getNet]
+  if {$roots == 1} {
+    set root [clock_buffer ${name}_spine [expr {$x + 8.0}] $y $gate_net {}]
+    set root_net [[$root findITerm X] getNet]
+    lappend ::row_nets [$gate_net getName] [$root_net getName]
+  } else {
+    lappend ::row_nets [$gate_net getName]
+    set root_net ""
+  }
 
   set ordered {}
   foreach iterm $sinks {
@@ -259,6 +279,12 @@ proc row_subtree {name x y gated sinks} {
         lappend members [lindex $pair 1]
       }
       lassign [centroid $members] x_spine y_spine
+      if {$roots == 2} {
+        set x_root [expr {$x + ($side eq "west" ? 8.0 : 12.0)}]
+        set root [clock_buffer ${name}_root_$side $x_root $y $gate_net {}]
+        set root_net [[$root findITerm X] getNet]
+        lappend ::row_nets [$root_net getName]
+      }
       set spine [clock_buffer ${name}_$side $x_spine $y_spine $root_net {}]
       set feed [[$spine findITerm X] getNet]
       lappend ::row_nets [$feed getName]
