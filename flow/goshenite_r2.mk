@@ -77,6 +77,12 @@ export CLOCK_ROW_LEAF = sg13g2_buf_16
 # power estimate.
 export CLOCK_ROW_SPINES = 2
 
+# The gate's buffer drives a root for each half beside it, and each root
+# drives its half's spine alone. A row spine of 408 um routed in r2-trial-6
+# carried 480 ohm, 300 of it in 15 vias that the placement estimate does
+# not count, so a net that carries both halves' wire is left to none.
+export CLOCK_ROW_ROOTS = 2
+
 # Rebuffer chains of more than four cells are removed after the repair at
 # the clock tree and the repair run again (flow/cts_repair.tcl).
 export REBUFFER_CHAIN_LIMIT = 4
