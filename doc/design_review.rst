@@ -20,8 +20,8 @@ that covers it. Runs are named as in ``design.json`` (for example
 named as in ``designs/goshenite_eco1.json``. Items CT-1 to CT-9 come from
 a reading of the clock-tree plan of ``goshenite_r2`` for release 1.3 (plan,
 section Clock tree at RANK 2) before its first trial. They are covered by
-the trials at the clock tree stage (run records r2-cts-1 to r2-cts-3) and
-the full trial r2-trial-6.
+the trials at the clock tree stage (run records r2-cts-1 to r2-cts-4) and
+the full trials r2-trial-6 to r2-trial-8.
 
 The findings are listed in the following table.
 
@@ -118,7 +118,7 @@ The findings are listed in the following table.
      - A register-file row gate (``sg13g2_slgcp_1``) driving a ``sg13g2_buf_16`` directly reaches about 160 ps at the slow corner, as the release's own comment in the tree script records.
      - serious
      - The row gate drives a ``sg13g2_buf_4`` beside it, which drives the row's ``sg13g2_buf_16``.
-     - r2-cts-2 onwards; every clock pin in ``make final-clock-slew`` of r2-trial-6
+     - r2-cts-2 onwards; every clock pin in ``make final-clock-slew`` of r2-trial-6 and r2-trial-8
    * - CT-2
      - The leaf buffer is not a setting of ``set_cts_config``. Left to the tree builder it was ``sg13g2_buf_16`` in release 1.2, and ``CTS_ARGS`` replaces the flow's own flags.
      - serious
@@ -128,37 +128,37 @@ The findings are listed in the following table.
      - The tree builder clusters the 78 row-gate clock pins and the SRAM drivers as macro sinks in fours up to 1,569 um across, which a ``sg13g2_buf_8`` branch cannot drive within 150 ps.
      - serious
      - Macro sinks are clustered in eights within 100 um (``CLOCK_MACRO_CLUSTERING``).
-     - clock pin slew at the clock tree stage, r2-cts-2 and r2-cts-3; sign-off clocks and electrical of r2-trial-6
+     - clock pin slew at the clock tree stage, r2-cts-2 and r2-cts-3; sign-off clocks and electrical of r2-trial-6 and r2-trial-8
    * - CT-4
      - Smaller delay buffers ahead of an SRAM driver would break the 150 ps limit over the 400 um that the delay-buffer skip allows.
      - moderate
      - The balance buffers stayed ``sg13g2_buf_16`` (79 in r2-cts-2), so the skip is unchanged.
-     - cell count by class in r2-cts-2 and r2-cts-3; SRAM driver inputs in sign-off of r2-trial-6
+     - cell count by class in r2-cts-2 and r2-cts-3; SRAM driver inputs in sign-off of r2-trial-6 and r2-trial-8
    * - CT-5
      - A regional buffer of the lane gate fed over 700 to 800 um round the cov strip by one wire would exceed 150 ps.
      - serious
      - The lane gate's regional buffers are reached by a chain with a buffer every 300 um at most, below the cov strip and up the arm's east column.
-     - r2-cts-2 onwards; sign-off of r2-trial-6
+     - r2-cts-2 onwards; sign-off of r2-trial-6 and r2-trial-8
    * - CT-6
      - The tree builder's balancing may not see the hand-built row nets, which have no estimate before the tree, and may rebuild them.
      - moderate
      - The row nets are given to ``set_cts_config -skip_nets``. Latency by gate is read at the clock tree stage and after routing.
-     - no CTS-0010 line for a row net in r2-cts-2; latency by gate in r2-cts-2, r2-cts-3 and r2-trial-6
+     - no CTS-0010 line for a row net in r2-cts-2; latency by gate in r2-cts-2, r2-cts-3, r2-trial-6 and r2-trial-8
    * - CT-7
      - Fitted wire values set in one stage would be lost in the next, and the repair margins were set on the flow's values.
      - moderate
      - The fitted values are read by the flow's own loader at every stage from the tree on (``LAYER_PARASITICS_FILE``), and each stage logs FLW-0940. The margins are unchanged and judged by sign-off.
-     - FLW-0940 in the logs of r2-trial-6; its estimate against extraction in each repair round
+     - FLW-0940 in the logs of r2-trial-6 and r2-trial-8; its estimate against extraction in each repair round
    * - CT-8
      - Less padding before the SRAMs leaves fewer delay buffers to skip, so SRAM read setup and input hold can move.
      - moderate
      - The skip is unchanged. The SRAM clock lead is read at the clock tree stage.
-     - FLW-0963 lines of r2-cts-3; SRAM setup and hold in sign-off of r2-trial-6
+     - FLW-0963 lines of r2-cts-3; SRAM setup and hold in sign-off of r2-trial-6 and r2-trial-8
    * - CT-9
      - Shift mode is sound, because every gate is open with ``scan_en`` high, but chains cross between row subtrees and tree-built neighbours, whose arrivals change.
      - minor
      - No change. Shift hold at the fast corner is judged by sign-off.
-     - sign-off slack in mode ``shift`` of r2-trial-6
+     - sign-off slack in mode ``shift`` of r2-trial-6 and r2-trial-8
 
 Budgets
 =======

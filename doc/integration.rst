@@ -1044,26 +1044,30 @@ Clock tree of release 1.3
 
 Release 1.3 of ``goshenite_r2``, in progress, changes only its clock tree
 and wire estimates, so its ports, pins, outline and models keep the terms
-above. Its figures so far come from trial r2-trial-6, read by ``make
-final-integration`` on that layout, and are given in the following table
-in ns, with sign-off's parasitics and the constraints' ``sg13g2_buf_4``
-driving each clock port. They will change with the release run.
+above. Its figures come from trial r2-trial-8, the flow of the release
+candidate, read by ``make final-integration`` on that layout, and are
+given in the following table in ns, with sign-off's parasitics and the
+constraints' ``sg13g2_buf_4`` driving each clock port. The release run
+must give the same layout (run record r2-trial-8, section Databases).
 
 ========== ===== ===== ======== ========= ======== ======== ========= ========
 Clock      Sinks Count Slow min Slow mean Slow max Fast min Fast mean Fast max
 ========== ===== ===== ======== ========= ======== ======== ========= ========
-core_clk   flops 5,163 3.341    3.523     3.946    1.457    1.536     1.724
-core_clk   SRAMs 7     2.552    3.271     3.607    1.120    1.453     1.593
-fabric_clk flops 72    0.459    0.463     0.469    0.195    0.198     0.203
+core_clk   flops 5,163 3.335    3.491     3.651    1.463    1.528     1.595
+core_clk   SRAMs 7     2.544    3.264     3.590    1.121    1.455     1.591
+fabric_clk flops 72    0.459    0.465     0.474    0.194    0.199     0.205
 ========== ===== ===== ======== ========= ======== ======== ========= ========
 
-The mean over the ``core_clk`` flops is 0.13 ns later at the slow corner
-than in release 1.1's layout, so the chip's tree should lead the block's
-clock pin by that much more. ``make final-clock-slew`` found all 8,862
-clock-tree pins within 150 ps in both modes and at both corners. The power
-on the workload is 46.33 mW, of which the clock network takes 14.41 mW
-(31.1%), the flops 15.43 mW, the combinational logic 5.80 mW and the SRAMs
-10.70 mW, and the static IR drop 1.40 mV (0.12%).
+The mean over the ``core_clk`` flops is 0.10 ns later at the slow corner
+than in release 1.2's layout (3.390 ns in run r2-route-5), so the chip's
+tree should lead the block's clock pin by that much more. The flops'
+spread at the slow corner falls from 0.708 to 0.316 ns. ``make
+final-clock-slew`` found all 9,260 clock-tree pins within 150 ps in both
+modes and at both corners; the worst, a lane-gate tree buffer's input in
+the arm's east column, reads 0.150 ns at the slow corner. The power on the
+workload is 46.32 mW, of which the clock network takes 14.39 mW (31.1%),
+the flops 15.43 mW, the combinational logic 5.80 mW and the SRAMs
+10.70 mW, and the static IR drop is 1.41 mV (0.12%).
 
 Level goshenite_eco1
 ====================

@@ -1069,12 +1069,19 @@ The tree is built as follows.
    of eight lane-3 flops ran 1,677 um round it.
 4. Each register-file row is built by script and skipped by the tree
    builder. The row gate, at the centroid of its flops, drives a
-   ``sg13g2_buf_4``, which drives a ``sg13g2_buf_16``, which drives one
-   ``sg13g2_buf_16`` leaf at the centroid of each eight flops in order
-   along the row. The tree builder had made each row a four- to five-level
-   tree of 50 um clusters with one or two flops each. Row gates toggle
-   about 2e5 times per second, so the row buffers cost almost no dynamic
-   power.
+   ``sg13g2_buf_4``, which drives two ``sg13g2_buf_16`` roots beside it,
+   one for each half of the row. Each root drives a ``sg13g2_buf_16``
+   spine at the centroid of its half, and each spine drives two
+   ``sg13g2_buf_16`` leaves of six flops taken in order along the row
+   (``CLOCK_ROW_SPINES=2`` and ``CLOCK_ROW_ROOTS=2``). The tree builder
+   had made each row a four- to five-level tree of 50 um clusters with
+   one or two flops each. A single spine for the whole row (trial
+   r2-trial-6) and a spine for each half under one root (trial
+   r2-trial-7) both left long row nets over 150 ps once routed, because a
+   routed row net picks up 15 to 20 vias of about 20 ohm each, which the
+   placement estimate does not count. With a root for each half no row net
+   carries both halves' wire. Row gates toggle about 2e5 times per second,
+   so the row buffers cost almost no dynamic power.
 5. From the tree on, the flow's wire estimates take the values fitted on
    r2-route-5 against sign-off's extraction (``flow/layer_rc.tcl``). The
    fit puts Metal5 at 0.204 fF/um at the slow corner against the
@@ -1092,15 +1099,18 @@ values, the clock power on the workload falls from 22.84 mW for release
 from 0.386 to 0.293 ns (run record r2-cts-3). On release 1.2's tree that
 estimate read 1.8% above sign-off's figure for the routed layout.
 
-Routed and signed off in trial r2-trial-6, the tree took 14.41 mW of the
-block's 46.33 mW, and setup was +0.241 ns. The ``core_clk`` spread was
-0.605 ns, over the target of 0.45 ns, because of the register-file rows.
-Each row's ``sg13g2_buf_16`` spine drives its three leaves over up to
-977 um of wire, which reached 0.25 ns of slew once routed, so the repair
-stage gave those nets 113 clock buffers and moved their rows' flops up to
-0.33 ns later than the rest (run record r2-trial-6). Every other flop lay
-within 0.275 ns. The next change gives each half of a row a spine of its
-own, so that each leaf lies within one buffer's reach at 150 ps. It is in
-``flow/cts.tcl`` behind ``CLOCK_ROW_SPINES=2`` and not yet set for the
-level. At the clock tree stage it left no row pin over 150 ps, against
-seven, with the same power and spread (run record r2-cts-4).
+Routed and signed off in trial r2-trial-6, with one spine for each row,
+the tree took 14.41 mW of the block's 46.33 mW, and setup was +0.241 ns,
+but the ``core_clk`` spread was 0.605 ns, over the target of 0.45 ns. Each
+row's ``sg13g2_buf_16`` spine drove its three leaves over up to 977 um of
+wire, which reached 0.25 ns of slew once routed, so the repair stage gave
+those nets 113 clock buffers and moved their rows' flops up to 0.33 ns
+later than the rest. A spine for each half of a row under one root (trial
+r2-trial-7) still left the root's net, which reaches both spines, over
+150 ps in seven rows once routed. With a root for each half (trial
+r2-trial-8, release 1.3's tree) the first extraction found one clock pin
+over 150 ps (0.151 ns), the repair stage converged in one round, and the
+figures at sign-off were 14.39 mW of clock power in 46.32 mW, setup
++0.252 ns, hold +0.098 ns, and a ``core_clk`` spread of 0.316 ns from
+3.335 to 3.651 ns, with a mean of 3.491 ns (run records r2-trial-7 and
+r2-trial-8).

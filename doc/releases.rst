@@ -216,6 +216,12 @@ and ``goshenite_eco1`` keep their layouts.
 
 Trial r2-trial-6 (runs/r2-trial-6.rst) met every target but the spread:
 46.33 mW, 14.41 mW of clock power, setup +0.241 ns and hold +0.075 ns, and
-a spread of 0.605 ns from the register-file rows. The record of
-``goshenite_r2`` now holds its figures. No release run has been made, so
-release 1.2 stands.
+a spread of 0.605 ns from the register-file rows. Trial r2-trial-7 split
+each row's spine in two under one root, and trial r2-trial-8 gave each
+half of a row a root of its own (runs/r2-trial-7.rst and
+runs/r2-trial-8.rst). r2-trial-8, the flow of commit e3e1867, ended
+SIGNOFF PASS with the release bars and passed every final report:
+46.32 mW, 14.39 mW of clock power, setup +0.252 ns, hold +0.098 ns, a
+spread of 0.316 ns and one repair round. The record of ``goshenite_r2``
+holds its figures. No release run of this flow has been made, so release
+1.2 stands; the release run must give r2-trial-8's databases.

@@ -31,16 +31,16 @@ goshenite_eco1,timed_endpoints,18266
 goshenite_eco1,wire_length_um,1.95639e+06
 goshenite_r2,bench_burst_cycles,2176
 goshenite_r2,bench_latency_cycles,3387
-goshenite_r2,cell_area_um2,776690
+goshenite_r2,cell_area_um2,783042
 goshenite_r2,core_area_um2,3.08218e+06
 goshenite_r2,die_area_um2,3.16037e+06
 goshenite_r2,excepted_endpoints,1278
 goshenite_r2,exceptions,16
-goshenite_r2,hold_slack_ns,0.074667
+goshenite_r2,hold_slack_ns,0.097629
 goshenite_r2,max_delays_ns,7.5
 goshenite_r2,period_ns,7.5
-goshenite_r2,power_mw,46.3272
-goshenite_r2,setup_slack_ns,0.240765
+goshenite_r2,power_mw,46.3242
+goshenite_r2,setup_slack_ns,0.252029
 goshenite_r2,synth_cells,46983
 goshenite_r2,timed_endpoints,23334
-goshenite_r2,wire_length_um,3.67446e+06
+goshenite_r2,wire_length_um,3.69481e+06

@@ -38,36 +38,39 @@ doc/releases.rst, and every run in runs/index.rst.
 
 Release 1.3 gives `goshenite_r2` a clock tree built from its loads in
 place of `sg13g2_buf_16` throughout, regional buffers for the lane gate,
-register-file rows built by script, and wire estimates fitted to
-sign-off's extraction from the tree on (doc/plan.rst, section Clock tree
-at RANK 2). `goshenite` and `goshenite_eco1` keep their released layouts.
-Its targets are sign-off goals in `signoff/goshenite_r2.toml` and final
-reports of `make signoff`. The trial r2-trial-6 ran this flow at 7
-threads from release 1.2's placed database to sign-off (flow of commits
-77d8da9 and f9f2c98, runs/r2-trial-6.rst), and its figures are given
-below. The release run from a clean clone has not been made.
+register-file rows built by script with a root and a spine for each half
+of a row, and wire estimates fitted to sign-off's extraction from the tree
+on (doc/plan.rst, section Clock tree at RANK 2). `goshenite` and
+`goshenite_eco1` keep their released layouts. Its targets are sign-off
+goals in `signoff/goshenite_r2.toml` and final reports of `make signoff`.
 
-| Target | r2-route-5 (release 1.2) | r2-trial-6 | Bound |
-|---|---|---|---|
-| Power on the workload | 54.48 mW | 46.33 mW | at most 48.5 mW |
-| Clock network power | 22.44 mW | 14.41 mW | at most 15.7 mW |
-| Setup, slow corner | +0.037 ns | +0.241 ns | at least +0.10 ns |
-| `core_clk` spread, slow corner, `func` | 0.708 ns | **0.605 ns, missed** | at most 0.45 ns |
-| Clock-pin slew, every pin | 147 ps | 150 ps at a row leaf's input, none of 8,862 pins over | at most 150 ps |
-| Hold, fast corner | +0.101 ns | +0.075 ns | at least 0 |
-| Sign-off | | 29 passed, the record failed on release 1.2's figures; the record now holds r2-trial-6's | SIGNOFF PASS |
+The flow of the release candidate is that of commit e3e1867, which the
+later commits leave unchanged. Trial r2-trial-8 ran it at 7 threads from
+release 1.2's placed database to sign-off with the release bars, in a
+clone of e3e1867 (runs/r2-trial-8.rst): **SIGNOFF PASS** with 29 checks
+and every final report passed. The record of `goshenite_r2` in
+`runs/signoff.csv` is written from that layout. **The release run from a
+clean clone has not been made yet, so release 1.2 still stands.**
 
-The spread comes from the register-file rows alone, whose script-built
-spines drive leaves over up to 977 um, so the repair stage gave them 113
-clock buffers (every other flop lies within 0.275 ns). The first attempt
-at that target missed it. The next, a spine for each half of a row, is
-in `flow/cts.tcl` behind `CLOCK_ROW_SPINES=2` and left no row pin over
-150 ps at the clock tree stage (runs/r2-cts-4.rst); it has not been
-routed yet.
+| Target | r2-route-5 (release 1.2) | r2-trial-6 | r2-trial-8 | Bound |
+|---|---|---|---|---|
+| Power on the workload | 54.48 mW | 46.33 mW | 46.32 mW | at most 48.5 mW |
+| Clock network power | 22.44 mW | 14.41 mW | 14.39 mW | at most 15.7 mW |
+| Setup, slow corner | +0.037 ns | +0.241 ns | +0.252 ns | at least +0.10 ns |
+| `core_clk` spread, slow corner, `func` | 0.708 ns | 0.605 ns, missed | 0.316 ns | at most 0.45 ns |
+| Clock-pin slew, every pin | 147 ps | 150 ps, none of 8,862 over | 150 ps, none of 9,260 over | at most 150 ps |
+| Hold, fast corner | +0.101 ns | +0.075 ns | +0.098 ns | at least 0 |
+| Repair rounds that changed the layout | 4 | 4 | 1 | at most 2 |
+| Sign-off, release bars | | 29 passed, record failed on release 1.2's figures | **SIGNOFF PASS**, 29 checks | SIGNOFF PASS |
 
-The repair stage's setup estimate came within 0.05 ns of the next
-extraction in every round, but the stage took four rounds of repair, not
-two, because of those clock buffers.
+The spread target took three attempts. With one spine for a whole row
+(r2-trial-6) the rows' long nets went over 150 ps once routed and the
+repair stage's 113 clock buffers moved those rows' flops up to 0.33 ns
+later. A spine for each half under one root (r2-trial-7, runs/r2-trial-7.rst)
+still left the root's net over 150 ps in seven rows. The cause is the
+routed rows' vias, about 20 ohm each and 15 to 20 to a net, which the
+placement estimate does not count. A root for each half beside the gate
+(r2-trial-8) gives no row net both halves' wire.
 
 ## Targets and results
 
@@ -116,9 +119,11 @@ Closed:
 
 Open:
 
-- `goshenite_r2`'s release 1.3: the `core_clk` spread is 0.605 ns against 0.45 ns in trial r2-trial-6, its repair stage takes four rounds against a target of two, and no release run of the new flow has been made; at the head of main `make LEVEL=goshenite_r2 signoff` therefore fails `make final-clock-spread`
+- `goshenite_r2`'s release 1.3: its flow met every target in trial r2-trial-8, but no release run of it from a clean clone has been made, so release 1.2 stands; that run must give r2-trial-8's databases (MD5 sums in its run record) and keep `goshenite`'s and `goshenite_eco1`'s
+- the repair stage's clock repeaters take a net's sinks by their distance along the wire from the driver, not by branch, so a repeater on one branch can be given sinks of another; in r2-trial-6's layout (read with `odb` after the run) row 41's first repeater stands at x 1,149 um, west of its spine at 1,389 um, and drives a leaf at 1,847 um, and 48 repeaters' nets were over 150 ps in the second round. It did not act in r2-trial-8, whose one repaired net had one sink, and it is not changed in release 1.3's flow
 - `goshenite` and `goshenite_eco1` keep the platform's wire estimate, whose Metal5 capacitance is 0.086 fF/um where sign-off extracts about 0.20 fF/um, because a change would move their layouts and the ECO built on them; `goshenite_r2` uses values fitted on r2-route-5 from the clock tree on (`flow/layer_rc.tcl`)
 - the repair stage of `goshenite_r2` leaves out the resizer's buffer removal, which crashed (signal 11) in release 1.2's flow; with the fitted estimate it ran in four rounds of a trial without a crash but removed nothing, so it is still left out; no database of each round is kept
+- the placement estimate counts no via resistance, so a long routed clock net reads up to twice the estimated slew; release 1.3's tree keeps the rows' nets short for that reason, and the estimate itself is unchanged
 - the repair stage leaves a load buffer's input over its slew limit to its driver (FLW-0978); a slew that comes from the wire alone at such a pin would be caught only by sign-off
 - `goshenite_r2` and `goshenite` keep release 1.0.1's CANCEL outcome for a write in a step's last cycle; only `goshenite_eco1` changes it
 - the ECO test's weaknesses are listed in the verification plan: the stored-entry reference is the design's own store, the last-cycle grant is seen at the macro only in runs that do not count at a release, and the floored step is reached only with an all-zero burst and one clock ratio
