@@ -1107,7 +1107,8 @@ wire, which reached 0.25 ns of slew once routed, so the repair stage gave
 those nets 113 clock buffers and moved their rows' flops up to 0.33 ns
 later than the rest. A spine for each half of a row under one root (trial
 r2-trial-7) still left the root's net, which reaches both spines, over
-150 ps in seven rows once routed. With a root for each half (trial
+150 ps in seven rows once routed, and the repair stage's repeaters on
+those nets left a spread of 0.476 ns. With a root for each half (trial
 r2-trial-8, release 1.3's tree) the first extraction found one clock pin
 over 150 ps (0.151 ns), the repair stage converged in one round, and the
 figures at sign-off were 14.39 mW of clock power in 46.32 mW, setup

@@ -112,6 +112,7 @@ r2-cts-2         global route,     -0.633 (-0.879)  --               0.100     0
 r2-cts-3         global route      0.163 (-0.354)   0.000 (-1.364)   0.100     0        --   --
 r2-trial-6       GDS, sign-off     0.241            0.000            0.075     0        0    --
 r2-cts-4         clock tree        0.163            0.000            0.102     --       --   --
+r2-trial-7       GDS, sign-off     0.277            0.000            0.100     0        0    --
 r2-trial-8       GDS, sign-off     0.252            0.000            0.098     0        0    --
 ================ ================= ================ ================ ========= ======== ==== ============
 
@@ -149,7 +150,10 @@ through routing, the repair stage, the views and sign-off with the release
 bars, which failed only the record of release 1.2, and the final reports,
 which failed only the clock spread (record r2-trial-6). r2-cts-4 is the
 clock tree stage with a spine for each half of a register-file row
-(record r2-cts-4). r2-trial-8 is the whole flow of commit e3e1867, with a root
+(record r2-cts-4). r2-trial-7 is the whole flow with that spine split, at 7
+threads in the checkout, which passed sign-off with the release bars and
+failed the final report of the spread, 0.476 ns (record r2-trial-7).
+r2-trial-8 is the whole flow of commit e3e1867, with a root
 and a spine for each half of a row, at 7 threads from r2-route-5's placed
 database in a clone, which passed sign-off with the release bars and every
 final report (record r2-trial-8).

@@ -67,7 +67,8 @@ The spread target took three attempts. With one spine for a whole row
 (r2-trial-6) the rows' long nets went over 150 ps once routed and the
 repair stage's 113 clock buffers moved those rows' flops up to 0.33 ns
 later. A spine for each half under one root (r2-trial-7, runs/r2-trial-7.rst)
-still left the root's net over 150 ps in seven rows. The cause is the
+still left the root's net over 150 ps in seven rows, and missed with
+0.476 ns, because one row ended behind two repair repeaters. The cause is the
 routed rows' vias, about 20 ohm each and 15 to 20 to a net, which the
 placement estimate does not count. A root for each half beside the gate
 (r2-trial-8) gives no row net both halves' wire.
@@ -120,7 +121,7 @@ Closed:
 Open:
 
 - `goshenite_r2`'s release 1.3: its flow met every target in trial r2-trial-8, but no release run of it from a clean clone has been made, so release 1.2 stands; that run must give r2-trial-8's databases (MD5 sums in its run record) and keep `goshenite`'s and `goshenite_eco1`'s
-- the repair stage's clock repeaters take a net's sinks by their distance along the wire from the driver, not by branch, so a repeater on one branch can be given sinks of another; in r2-trial-6's layout (read with `odb` after the run) row 41's first repeater stands at x 1,149 um, west of its spine at 1,389 um, and drives a leaf at 1,847 um, and 48 repeaters' nets were over 150 ps in the second round. It did not act in r2-trial-8, whose one repaired net had one sink, and it is not changed in release 1.3's flow
+- the repair stage's clock repeaters take a net's sinks by their distance along the wire from the driver, not by branch, so a repeater on one branch can be given sinks of another. Read with `odb` in the routed databases after the runs: in r2-trial-6 row 41's first repeater stands at x 1,149 um, west of its spine at 1,389 um, and drives a leaf at 1,847 um; in r2-trial-7 six of the seven first-round repeaters drive both spines of their row, and row 43's needed a second repeater, which took the spread to 0.476 ns. It did not act in r2-trial-8, whose one repaired net had one sink, and it is not changed in release 1.3's flow
 - `goshenite` and `goshenite_eco1` keep the platform's wire estimate, whose Metal5 capacitance is 0.086 fF/um where sign-off extracts about 0.20 fF/um, because a change would move their layouts and the ECO built on them; `goshenite_r2` uses values fitted on r2-route-5 from the clock tree on (`flow/layer_rc.tcl`)
 - the repair stage of `goshenite_r2` leaves out the resizer's buffer removal, which crashed (signal 11) in release 1.2's flow; with the fitted estimate it ran in four rounds of a trial without a crash but removed nothing, so it is still left out; no database of each round is kept
 - the placement estimate counts no via resistance, so a long routed clock net reads up to twice the estimated slew; release 1.3's tree keeps the rows' nets short for that reason, and the estimate itself is unchanged
