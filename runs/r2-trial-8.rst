@@ -213,7 +213,10 @@ Not checked
 ===========
 
 The trial started from a copy of r2-route-5's placed database, not from
-synthesis; the release run makes that database again, and r2-route-5's
-clean run made it with the same MD5. The clock tree stage's MD5 was not
+synthesis. ``make LEVEL=goshenite_r2 THREADS=7 FLOW_CORES=7 place`` in a
+fresh clone of commit 3b83549 with an empty build folder (13:45 to 14:03
+UTC) made that database again with the same MD5, and ``1_synth.odb``
+(476bbd39a31f72658026fd87a2ebf856) and ``2_floorplan.odb`` with those of
+the trial's copies. The clock tree stage's MD5 was not
 repeated at another thread count in this trial (r2-cts-3's was the same at
 4 and 7 threads). No release run of this flow has been made.
