@@ -203,20 +203,30 @@ File            MD5
 2_floorplan.odb e515a1ac11f1e9579daef55b974f5c79
 3_place.odb     63bfe7a0829a8fc795c2fbba38ae0c87
 4_cts.odb       361704d8459cb4c04a00743a43abd1dc
+5_2_route.odb   fad846bb39b2820974ece2872a220108
 5_route.odb     d01819a7fefbba232b8f191a197f63a5
 6_final.odb     f09ceea7ad546f2a1c8bd53e95f378bf
 6_final.gds     d2736b970811a3362dd0f96b5d77a3a3
 6_final.v       6204fc2b2aebd7872f6d45c1552fc80a
 =============== ================================
 
-Not checked
-===========
+Reproduction
+============
 
 The trial started from a copy of r2-route-5's placed database, not from
 synthesis. ``make LEVEL=goshenite_r2 THREADS=7 FLOW_CORES=7 place`` in a
 fresh clone of commit 3b83549 with an empty build folder (13:45 to 14:03
 UTC) made that database again with the same MD5, and ``1_synth.odb``
 (476bbd39a31f72658026fd87a2ebf856) and ``2_floorplan.odb`` with those of
-the trial's copies. The clock tree stage's MD5 was not
-repeated at another thread count in this trial (r2-cts-3's was the same at
-4 and 7 threads). No release run of this flow has been made.
+the trial's copies. The same clone then ran the clock tree stage
+(``4_cts.odb`` 361704d8, the trial's), global route and detailed routing
+at 7 threads, to 15:15 UTC. Its ``5_1_grt.odb`` differs from the
+trial's in 104 bytes of the file, but not in its instances, their IDs,
+nets, connections, guides (``route.guide`` MD5 equal), congestion grid or
+log, and its ``5_2_route.odb`` has the trial's MD5
+(fad846bb39b2820974ece2872a220108); what those bytes hold was not found.
+Global route's database is therefore left out of the table of
+databases above.
+
+Not checked: the repair stage, the views and sign-off were not repeated
+in that clone, and no release run of this flow has been made.
