@@ -21,7 +21,9 @@ named as in ``designs/goshenite_eco1.json``. Items CT-1 to CT-9 come from
 a reading of the clock-tree plan of ``goshenite_r2`` for release 1.3 (plan,
 section Clock tree at RANK 2) before its first trial. They are covered by
 the trials at the clock tree stage (run records r2-cts-1 to r2-cts-4) and
-the full trials r2-trial-6 to r2-trial-8.
+the full trials r2-trial-6 to r2-trial-8. The release run r2-route-6
+rebuilt r2-trial-8's layout with the same MD5 sums and ran the same
+checks and final reports on it (run record release-1.3).
 
 The findings are listed in the following table.
 

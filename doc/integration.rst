@@ -871,8 +871,10 @@ and are written by ``make LEVEL=goshenite_r2 views`` into
 ``build/views-goshenite_r2``, and ``make LEVEL=goshenite_r2
 final-integration`` writes its report to
 ``build/final-goshenite_r2/integration.rpt``. The figures of this section
-come from the layout of run r2-eco-3, which is release 1.1 of the level,
-as read by that target unless a table names another source.
+come from the layout of run r2-route-6, the release run of release 1.3,
+as read by that target in that run unless a table names another source
+(run record release-1.3). That layout is the one of trial r2-trial-8,
+with the same MD5 sums.
 
 Outline and pins
 ----------------
@@ -933,10 +935,10 @@ Layer     West    South   East    North   Notch west Notch floor
 ========= ======= ======= ======= ======= ========== ===========
 cells     10.08   11.34   10.08   11.34   10.08      11.34
 Metal1    10.08   11.12   10.08   11.12   10.08      11.12
-Metal2    1.81    0.84    10.51   11.20   2.29       3.21
-Metal3    0.96    2.00    10.40   11.24   0.96       3.26
-Metal4    1.81    1.96    14.66   11.20   12.38      11.20
-Metal5    1.78    8.72    14.66   11.03   12.34      11.03
+Metal2    1.81    0.84    10.51   11.20   1.81       1.96
+Metal3    0.96    2.00    10.40   11.24   0.96       2.00
+Metal4    1.81    1.96    14.66   11.20   1.82       11.20
+Metal5    1.78    7.88    14.66   11.03   12.34      11.03
 TopMetal1 22.58   10.71   29.50   10.71   5.46       1.64
 ========= ======= ======= ======= ======= ========== ===========
 
@@ -976,31 +978,36 @@ chip's.
 Clocks
 ------
 
-The trees follow section Insertion delay, except that the step and lane
-clock gates each drive a ``sg13g2_buf_4`` ahead of the tree's
-``sg13g2_buf_16``. The insertion delay from each clock port is given in
-the following table, in ns, with sign-off's parasitics, the constraints'
-``sg13g2_buf_4`` driving the port, and the driver's own delay in the last
-column.
+The tree is release 1.3's, built from its loads (Goshenite-RFN plan,
+section Clock tree at RANK 2): ``sg13g2_buf_4`` leaf buffers and
+``sg13g2_buf_8`` branches under ``sg13g2_buf_16`` trunks, regional
+buffers for the lane gate's sinks in the arm's east column and the
+channel, and register-file rows built by script with a root, a spine and
+two leaves for each half of a row. The insertion delay from each clock
+port is given in the following table, in ns, with sign-off's parasitics,
+the constraints' ``sg13g2_buf_4`` driving the port, and the driver's own
+delay at the slow corner in the last column.
 
 ========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
 Clock      Sinks Count Slow min Slow mean Slow max Fast min Fast mean Fast max Driver slow
 ========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
-core_clk   flops 5,163 3.160    3.390     3.939    1.425    1.517     1.766    0.077
-core_clk   SRAMs 7     2.341    3.052     3.329    1.049    1.374     1.487    0.077
-fabric_clk flops 72    0.476    0.489     0.495    0.204    0.217     0.222    0.112
+core_clk   flops 5,163 3.335    3.491     3.651    1.463    1.528     1.595    0.077
+core_clk   SRAMs 7     2.544    3.264     3.590    1.121    1.455     1.591    0.077
+fabric_clk flops 72    0.459    0.465     0.474    0.194    0.199     0.205    0.110
 ========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
 
-
-The mean over the ``core_clk`` flops is 0.60 ns later than in
-``goshenite`` at the slow corner, because the tree crosses a larger die,
-and the spread over the flops is wider (0.78 ns between the earliest and
-the latest flop in sign-off's clocks check, against 0.33 ns). The chip's
-tree should still deliver each clock to the block's pin earlier than to
-its own port registers by the mean insertion delay. ``make
-final-clock-slew`` found all 9,548 clock-tree pins within 150 ps in both
-modes and at both corners, the worst at 137 ps at the slow corner on a tree
-buffer's input and 108 ps on a clock gate's output.
+The mean over the ``core_clk`` flops is 0.70 ns later than in
+``goshenite`` at the slow corner (2.791 ns), because the tree crosses a
+larger die and the register-file rows hang behind their gates, and 0.10 ns
+later than in release 1.2's layout (3.390 ns in run r2-route-5). The
+spread over the flops is 0.316 ns between the earliest and the latest flop
+in sign-off's clocks check, against 0.708 ns at release 1.2 and 0.33 ns in
+``goshenite``. The chip's tree should still deliver each clock to the
+block's pin earlier than to its own port registers by the mean insertion
+delay. ``make final-clock-slew`` found all 9,260 clock-tree pins within
+150 ps in both modes and at both corners; the worst, a lane-gate tree
+buffer's input in the arm's east column, reads 0.150 ns at the slow
+corner, and the worst clock gate output 0.124 ns.
 
 Timing models
 -------------
@@ -1010,7 +1017,7 @@ are written as those of ``goshenite`` (section Timing models and
 constraints), with the constraints of both modes for each corner.
 ``make LEVEL=goshenite_r2 views-models`` found 0 failures against the
 flat netlist and sign-off at both corners. Without the on-chip variation
-correction the setup arcs of the snapshot stream would be up to 0.337 ns
+correction the setup arcs of the snapshot stream would be up to 0.323 ns
 more optimistic at the slow corner (``s_snap_tvalid``), against 0.298 ns
 in run r2-route-2, and the correction is kept in the hand-off model.
 
@@ -1025,49 +1032,21 @@ Power on the workload).
 =============================== ===========
 Group                           Power (mW)
 =============================== ===========
-clock network                   22.46
-flops                           15.54
-combinational logic             5.77
+clock network                   14.39
+flops                           15.43
+combinational logic             5.80
 SRAM macros                     10.70
-total                           54.46
+total                           46.32
 of which leakage                0.01
 =============================== ===========
 
-The static IR drop at the typical corner's power is 1.61 mV (0.13%) on
-``VSS`` and 1.26 mV (0.10%) on ``VDD``, with every TopMetal1 pin held at
-the ideal supply. The block carries no metal fill, and its drawn density
-over the L lies between 12.5% (Metal4) and 25.8% (Metal1), below the kit's
-minimum on every layer, as in ``goshenite``.
-
-Clock tree of release 1.3
--------------------------
-
-Release 1.3 of ``goshenite_r2``, in progress, changes only its clock tree
-and wire estimates, so its ports, pins, outline and models keep the terms
-above. Its figures come from trial r2-trial-8, the flow of the release
-candidate, read by ``make final-integration`` on that layout, and are
-given in the following table in ns, with sign-off's parasitics and the
-constraints' ``sg13g2_buf_4`` driving each clock port. The release run
-must give the same layout (run record r2-trial-8, section Databases).
-
-========== ===== ===== ======== ========= ======== ======== ========= ========
-Clock      Sinks Count Slow min Slow mean Slow max Fast min Fast mean Fast max
-========== ===== ===== ======== ========= ======== ======== ========= ========
-core_clk   flops 5,163 3.335    3.491     3.651    1.463    1.528     1.595
-core_clk   SRAMs 7     2.544    3.264     3.590    1.121    1.455     1.591
-fabric_clk flops 72    0.459    0.465     0.474    0.194    0.199     0.205
-========== ===== ===== ======== ========= ======== ======== ========= ========
-
-The mean over the ``core_clk`` flops is 0.10 ns later at the slow corner
-than in release 1.2's layout (3.390 ns in run r2-route-5), so the chip's
-tree should lead the block's clock pin by that much more. The flops'
-spread at the slow corner falls from 0.708 to 0.316 ns. ``make
-final-clock-slew`` found all 9,260 clock-tree pins within 150 ps in both
-modes and at both corners; the worst, a lane-gate tree buffer's input in
-the arm's east column, reads 0.150 ns at the slow corner. The power on the
-workload is 46.32 mW, of which the clock network takes 14.39 mW (31.1%),
-the flops 15.43 mW, the combinational logic 5.80 mW and the SRAMs
-10.70 mW, and the static IR drop is 1.41 mV (0.12%).
+The static IR drop at the typical corner's power is 1.41 mV (0.12%) on
+``VDD`` and 1.25 mV (0.10%) on ``VSS``, with every TopMetal1 pin held at
+the ideal supply. The clock network takes 31.1% of the power, against
+41% at release 1.2 (22.44 of 54.48 mW, run r2-route-5). The block carries
+no metal fill, and its drawn density over the L lies between 12.5%
+(Metal4) and 25.5% (Metal1), below the kit's minimum on every layer, as in
+``goshenite``.
 
 Level goshenite_eco1
 ====================
@@ -1162,7 +1141,8 @@ figures of runs route-9 and route-10.
   test that switches it must allow for that.
 * The kit's extra DRC rules were not run on the block, and the SRAMs are
   the kit's black boxes in the block's DRC and LVS.
-* ``goshenite_r2``'s figures come from the layout of run r2-eco-3, one
-  repair round on the routed database of the clean run r2-route-3, made in
-  the checkout. A clean ``make LEVEL=goshenite_r2 signoff`` of a commit
-  that holds that repair stage has not been run yet.
+* ``goshenite_r2``'s figures come from the layout of the clean release run
+  r2-route-6 (release 1.3). Its clock tree differs from release 1.2's, so
+  a chip built round release 1.2's views must take the new models,
+  parasitics and constraints; its outline, pins and supply straps are
+  unchanged.

@@ -1016,7 +1016,7 @@ In ``goshenite_r2`` the repair stage now gives such a load a
 ``sg13g2_buf_4`` beside it (``ECO_LOAD_BUFFER``), and one more round on
 r2-route-3's routed database (r2-eco-3) closed the level: SIGNOFF PASS
 with the release bars, setup +0.243 ns and hold +0.101 ns (run record
-r2-route-3). A clean run with that stage has not been made yet.
+r2-route-3). The clean runs from r2-route-4 on hold that stage.
 
 Clock tree at RANK 2
 --------------------
@@ -1114,4 +1114,6 @@ over 150 ps (0.151 ns), the repair stage converged in one round, and the
 figures at sign-off were 14.39 mW of clock power in 46.32 mW, setup
 +0.252 ns, hold +0.098 ns, and a ``core_clk`` spread of 0.316 ns from
 3.335 to 3.651 ns, with a mean of 3.491 ns (run records r2-trial-7 and
-r2-trial-8).
+r2-trial-8). The release run r2-route-6, from a clean clone of commit
+414cdc2, rebuilt that layout with the same MD5 sums and the same figures,
+and it is release 1.3 of the level (run record release-1.3).

@@ -20,6 +20,8 @@ Release Commit   Levels                                      Sign-off runs
 1.1     45e7130  ``goshenite``, ``goshenite_r2``             route-12, r2-route-3, r2-eco-3
 1.2     3260ac2  ``goshenite``, ``goshenite_eco1``,          route-13, eco1-3, r2-route-5
                  ``goshenite_r2``
+1.3     414cdc2  ``goshenite``, ``goshenite_eco1``,          route-14, eco1-4, r2-route-6
+                 ``goshenite_r2``
 ======= ======== =========================================== ==============================
 
 Release 1.0
@@ -201,27 +203,69 @@ Its changes since release 1.1 are these:
 ``goshenite``'s layout is that of releases 1.0 to 1.1, and ``goshenite_r2``'s
 layout is new, with setup at +0.037 ns against +0.243 ns at release 1.1.
 
-Release 1.3, in progress
-========================
+Release 1.3
+===========
+
+Release 1.3 is commit 414cdc2. Its run is ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with an empty
+build folder, nothing touched by hand, from 15:43 to 17:48 UTC on 27
+December (runs route-14, eco1-4 and r2-route-6, runs/release-1.3.rst).
+Every level ended SIGNOFF PASS with the release bars and passed every
+final report, ``goshenite_r2`` this time on the clean run's own layout
+with no record-only exception. The results are given in the following
+table.
+
+================== ========== ================================================================
+Level              Run        Result
+================== ========== ================================================================
+``goshenite``      route-14   SIGNOFF PASS, 29 checks, every final report passed; databases,
+                              DEF and netlist with route-13's MD5 sums (15:43 to 17:13 UTC)
+``goshenite_eco1`` eco1-4     SIGNOFF PASS, 30 checks, every final report passed; eco1-3's
+                              databases, DEF and netlist with the same MD5 sums (17:13 to
+                              17:48 UTC)
+``goshenite_r2``   r2-route-6 SIGNOFF PASS, 29 checks, every final report passed; every
+                              database from synthesis to ``6_final.odb``, the DEF and the
+                              netlist with the MD5 sums of trial r2-trial-8, whose figures
+                              the record holds (15:43 to 17:29 UTC)
+================== ========== ================================================================
+
+The GDS of each level has the same geometry as the earlier run's in every
+cell (KLayout ``LayoutDiff``); the files differ in their time stamps. Lock
+does not apply in a clone; in the checkout, ``signoff lock`` printed LOCK
+PASS at commit 414cdc2, and the sign-off runs there on the clean run's
+layouts are given in the run record.
 
 Release 1.3 changes ``goshenite_r2`` alone: a clock tree built from its
-loads, regional buffers for the lane gate, register-file rows built by
-script, wire estimates fitted to sign-off's extraction from the tree on,
-and repair rounds that go on until the level's setup goal is read (plan,
-section Clock tree at RANK 2). Its targets are goals in
-``signoff/goshenite_r2.toml`` (power at most 48.5 mW, clock power at most
-15.7 mW, setup at least +0.10 ns) and final reports of ``make signoff``
-(``core_clk`` spread at most 0.45 ns, clock power by class). ``goshenite``
-and ``goshenite_eco1`` keep their layouts.
+loads (``sg13g2_buf_4`` leaves, ``sg13g2_buf_8`` branches), regional
+buffers for the lane gate, register-file rows built by script with a root
+and a spine for each half of a row, wire estimates fitted to sign-off's
+extraction from the tree on, and repair rounds that go on until the
+level's setup goal is read (plan, section Clock tree at RANK 2). Its
+targets are goals in ``signoff/goshenite_r2.toml`` (power at most
+48.5 mW, clock power at most 15.7 mW, setup at least +0.10 ns) and final
+reports of ``make signoff`` (``core_clk`` spread at most 0.45 ns, clock
+power by class). The figures against release 1.2 are given in the
+following table.
 
-Trial r2-trial-6 (runs/r2-trial-6.rst) met every target but the spread:
-46.33 mW, 14.41 mW of clock power, setup +0.241 ns and hold +0.075 ns, and
-a spread of 0.605 ns from the register-file rows. Trial r2-trial-7 split
-each row's spine in two under one root, and trial r2-trial-8 gave each
-half of a row a root of its own (runs/r2-trial-7.rst and
-runs/r2-trial-8.rst). r2-trial-8, the flow of commit e3e1867, ended
-SIGNOFF PASS with the release bars and passed every final report:
-46.32 mW, 14.39 mW of clock power, setup +0.252 ns, hold +0.098 ns, a
-spread of 0.316 ns and one repair round. The record of ``goshenite_r2``
-holds its figures. No release run of this flow has been made, so release
-1.2 stands; the release run must give r2-trial-8's databases.
+=================================== ============ ============ ============
+Figure                              r2-route-5   r2-route-6   Target
+=================================== ============ ============ ============
+Power on the workload               54.48 mW     46.32 mW     48.5 mW
+Clock network power                 22.44 mW     14.39 mW     15.7 mW
+Setup, slow corner                  +0.037 ns    +0.252 ns    +0.10 ns
+``core_clk`` spread, slow, func     0.708 ns     0.316 ns     0.45 ns
+Clock-pin slew, worst               147 ps       150 ps       150 ps
+Hold, fast corner                   +0.101 ns    +0.098 ns    0 ns
+Repair rounds that changed the      4            1            2
+layout
+=================================== ============ ============ ============
+
+The spread target took three attempts. Trial r2-trial-6 (one spine for
+each row) met every target but the spread, 0.605 ns; trial r2-trial-7 (a
+spine for each half under one root) reached 0.476 ns; trial r2-trial-8 (a
+root and a spine for each half) met it at 0.316 ns, and the release run
+repeated that trial's layout (runs/r2-trial-6.rst to runs/r2-trial-8.rst).
+``goshenite`` and ``goshenite_eco1`` keep their layouts and the platform's
+wire estimate. The resizer's buffer removal stays left out of the repair
+stage of ``goshenite_r2``, and the repair stage's clock repeaters still
+take sinks by distance rather than by branch (README, section Status).

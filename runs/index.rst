@@ -41,6 +41,7 @@ route-10         GDS, sign-off     0.211            0.000            0.091     0
 route-11         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 route-12         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 route-13         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
+route-14         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -114,6 +115,7 @@ r2-trial-6       GDS, sign-off     0.241            0.000            0.075     0
 r2-cts-4         clock tree        0.163            0.000            0.102     --       --   --
 r2-trial-7       GDS, sign-off     0.277            0.000            0.100     0        0    --
 r2-trial-8       GDS, sign-off     0.252            0.000            0.098     0        0    --
+r2-route-6       GDS, sign-off     0.252            0.000            0.098     0        0    --
 ================ ================= ================ ================ ========= ======== ==== ============
 
 r2-place-1 and r2-place-2 are the placements of the derivative's RTL
@@ -169,6 +171,7 @@ eco1-try1  ECO, partial sign-off      0.211    0.092     125   64      0     369
 eco1-1     ECO, sign-off              0.211    0.092     56    44      0     224
 eco1-2     clean rebuild, sign-off    0.211    0.092     56    44      0     224
 eco1-3     clean rebuild, sign-off    0.211    0.092     56    44      0     224
+eco1-4     clean rebuild, sign-off    0.211    0.092     56    44      0     224
 ========== ========================== ======== ========= ===== ======= ===== ======
 
 eco1-try1 carried the whole cone and failed the fanout limit and the goal
@@ -184,6 +187,12 @@ every level. route-13 and eco1-3 rebuilt route-11's and eco1-2's layouts
 with the same checksums and signed off. r2-route-5 failed only the record,
 which was then written from its layout, and passed in the checkout on that
 layout. They are release 1.2 (record release-1.2).
+
+route-14, eco1-4 and r2-route-6 are the same command on commit 414cdc2 in
+a fresh clone. route-14 and eco1-4 rebuilt route-13's and eco1-3's
+databases with the same checksums, and r2-route-6 rebuilt r2-trial-8's,
+from synthesis on. Every level ended SIGNOFF PASS with the release bars and
+passed every final report. They are release 1.3 (record release-1.3).
 
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.

@@ -8,7 +8,7 @@ projected entries with a block exponent. It is hardened flat in IHP SG13G2
 with a 133 MHz core clock, a 66.7 MHz AHB-Lite host port, seven SRAMs, an
 L-shaped outline and full scan.
 
-<img src="runs/route.png" width="480" alt="Routed layout of goshenite (runs route-11 to route-13, one layout)">
+<img src="runs/route.png" width="480" alt="Routed layout of goshenite (runs route-11 to route-14, one layout)">
 
 ## Levels
 
@@ -17,24 +17,27 @@ sign-off configuration in `signoff/`. Their state is given below.
 
 | Level | What it is | State |
 |---|---|---|
-| `goshenite` | the design at RANK 1 in an L of 2,045.76 x 1,368.36 um | release 1.2 (run route-13), signed off; the layout of releases 1.0 to 1.1 |
-| `goshenite_eco1` | `goshenite`'s routed block with one functional change carried in as an ECO: a host write granted in the last cycle of a step no longer sets CANCEL (`eco/`) | release 1.2 (run eco1-3), signed off |
-| `goshenite_r2` | the same RTL at RANK 2 in an L of 2,177.28 x 1,451.52 um | release 1.2 (run r2-route-5), signed off in the checkout on the clean run's layout once its record was written; release 1.3, a lower-power clock tree, is in progress (below) |
+| `goshenite` | the design at RANK 1 in an L of 2,045.76 x 1,368.36 um | release 1.3 (run route-14), signed off; the layout of releases 1.0 to 1.2 |
+| `goshenite_eco1` | `goshenite`'s routed block with one functional change carried in as an ECO: a host write granted in the last cycle of a step no longer sets CANCEL (`eco/`) | release 1.3 (run eco1-4), signed off; the layout of release 1.2 |
+| `goshenite_r2` | the same RTL at RANK 2 in an L of 2,177.28 x 1,451.52 um | release 1.3 (run r2-route-6), signed off; a new, lower-power clock tree (below) |
 
-**Release 1.2 is commit 3260ac2.** Its layouts are those of one clean
-`make signoff SIGNOFF_FLAGS=--release` of commit dcef92b in a fresh clone
-(23:05 to 02:57 UTC, 26 and 27 December), and 3260ac2 adds only the record
-of `goshenite_r2`'s figures written from that layout. `goshenite` and
-`goshenite_eco1` ended SIGNOFF PASS in the clean run. `goshenite_r2` failed
-there only the record, whose setup figure came from release 1.1's layout,
-and ended SIGNOFF PASS with 30 checks in the checkout on the same layout
-once the record was written. Every final report of every level passed.
-This README and its figures are at the head of main.
+**Release 1.3 is commit 414cdc2.** Its layouts are those of one clean
+`make signoff SIGNOFF_FLAGS=--release` of that commit in a fresh clone,
+with an empty build folder and nothing touched by hand (15:43 to 17:48
+UTC, 27 December; runs/release-1.3.rst). Every level ended SIGNOFF PASS
+with the release bars in that run and passed every final report.
+`goshenite` and `goshenite_eco1` rebuilt release 1.2's databases with the
+same MD5 sums, and `goshenite_r2` rebuilt, from synthesis on, the
+databases of trial r2-trial-8, whose figures its record holds. Lock does
+not apply in a clone; in the checkout at 414cdc2, `signoff lock` printed
+LOCK PASS, and `signoff run --release` on the clean run's results passed
+each level with lock included (30, 31 and 30 checks). The figures below come from that run; the commits after
+414cdc2 change only documents and run records.
 
-Releases 1.0 to 1.2, their runs, commits and changes are in
+Releases 1.0 to 1.3, their runs, commits and changes are in
 doc/releases.rst, and every run in runs/index.rst.
 
-## Release 1.3 of `goshenite_r2`, in progress
+## Release 1.3 of `goshenite_r2`
 
 Release 1.3 gives `goshenite_r2` a clock tree built from its loads in
 place of `sg13g2_buf_16` throughout, regional buffers for the lane gate,
@@ -42,26 +45,19 @@ register-file rows built by script with a root and a spine for each half
 of a row, and wire estimates fitted to sign-off's extraction from the tree
 on (doc/plan.rst, section Clock tree at RANK 2). `goshenite` and
 `goshenite_eco1` keep their released layouts. Its targets are sign-off
-goals in `signoff/goshenite_r2.toml` and final reports of `make signoff`.
+goals in `signoff/goshenite_r2.toml` and final reports of `make signoff`,
+and every one is met in the release run r2-route-6.
 
-The flow of the release candidate is that of commit e3e1867, which the
-later commits leave unchanged. Trial r2-trial-8 ran it at 7 threads from
-release 1.2's placed database to sign-off with the release bars, in a
-clone of e3e1867 (runs/r2-trial-8.rst): **SIGNOFF PASS** with 29 checks
-and every final report passed. The record of `goshenite_r2` in
-`runs/signoff.csv` is written from that layout. **The release run from a
-clean clone has not been made yet, so release 1.2 still stands.**
-
-| Target | r2-route-5 (release 1.2) | r2-trial-6 | r2-trial-8 | Bound |
-|---|---|---|---|---|
-| Power on the workload | 54.48 mW | 46.33 mW | 46.32 mW | at most 48.5 mW |
-| Clock network power | 22.44 mW | 14.41 mW | 14.39 mW | at most 15.7 mW |
-| Setup, slow corner | +0.037 ns | +0.241 ns | +0.252 ns | at least +0.10 ns |
-| `core_clk` spread, slow corner, `func` | 0.708 ns | 0.605 ns, missed | 0.316 ns | at most 0.45 ns |
-| Clock-pin slew, every pin | 147 ps | 150 ps, none of 8,862 over | 150 ps, none of 9,260 over | at most 150 ps |
-| Hold, fast corner | +0.101 ns | +0.075 ns | +0.098 ns | at least 0 |
-| Repair rounds that changed the layout | 4 | 4 | 1 | at most 2 |
-| Sign-off, release bars | | 29 passed, record failed on release 1.2's figures | **SIGNOFF PASS**, 29 checks | SIGNOFF PASS |
+| Target | r2-route-5 (release 1.2) | r2-trial-6 | r2-trial-8 | r2-route-6 (release 1.3) | Bound |
+|---|---|---|---|---|---|
+| Power on the workload | 54.48 mW | 46.33 mW | 46.32 mW | 46.32 mW | at most 48.5 mW |
+| Clock network power | 22.44 mW | 14.41 mW | 14.39 mW | 14.39 mW | at most 15.7 mW |
+| Setup, slow corner | +0.037 ns | +0.241 ns | +0.252 ns | +0.252 ns | at least +0.10 ns |
+| `core_clk` spread, slow corner, `func` | 0.708 ns | 0.605 ns, missed | 0.316 ns | 0.316 ns | at most 0.45 ns |
+| Clock-pin slew, every pin | 147 ps | 150 ps, none of 8,862 over | 150 ps, none of 9,260 over | 150 ps, none of 9,260 over | at most 150 ps |
+| Hold, fast corner | +0.101 ns | +0.075 ns | +0.098 ns | +0.098 ns | at least 0 |
+| Repair rounds that changed the layout | 4 | 4 | 1 | 1 | at most 2 |
+| Sign-off, release bars | FAIL on the record alone, PASS in the checkout once written | 29 passed, record failed on release 1.2's figures | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks, clean clone | SIGNOFF PASS |
 
 The spread target took three attempts. With one spine for a whole row
 (r2-trial-6) the rows' long nets went over 150 ps once routed and the
@@ -75,20 +71,20 @@ placement estimate does not count. A root for each half beside the gate
 
 ## Targets and results
 
-The figures come from the release run of commit dcef92b, one `make
-signoff SIGNOFF_FLAGS=--release` in a fresh clone: run route-13 for
-`goshenite`, eco1-3 for `goshenite_eco1` and r2-route-5 for
-`goshenite_r2` (runs/release-1.2.rst). Setup is at the slow corner
+The figures come from the release run of commit 414cdc2, one `make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone: run route-14 for
+`goshenite`, eco1-4 for `goshenite_eco1` and r2-route-6 for
+`goshenite_r2` (runs/release-1.3.rst). Setup is at the slow corner
 (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with
 extracted parasitics and 5% OCV.
 
-| Target | Specification | `goshenite` (route-13) | `goshenite_eco1` (eco1-3) | `goshenite_r2` (r2-route-5) |
+| Target | Specification | `goshenite` (route-14) | `goshenite_eco1` (eco1-4) | `goshenite_r2` (r2-route-6) |
 |---|---|---|---|---|
-| Setup, `core_clk` 7.5 ns | WNS >= 0 | +0.211 ns | +0.211 ns | +0.037 ns |
-| Hold, both modes | >= 0 | +0.091 ns | +0.092 ns | +0.101 ns |
-| Register-file group, setup slow and hold fast | reported | +0.211 / +0.100 ns | +0.211 / +0.100 ns | +0.037 / +0.101 ns |
+| Setup, `core_clk` 7.5 ns | WNS >= 0 | +0.211 ns | +0.211 ns | +0.252 ns |
+| Hold, both modes | >= 0 | +0.091 ns | +0.092 ns | +0.098 ns |
+| Register-file group, setup slow and hold fast | reported | +0.211 / +0.100 ns | +0.211 / +0.100 ns | +0.252 / +0.100 ns |
 | `fabric_clk` 15 ns | met | met | met | met |
-| Clock-pin slew, every tree pin, both modes and corners | at most 150 ps | 138 ps worst of 6,814 pins | 138 ps of 6,814 | 147 ps of 9,546 |
+| Clock-pin slew, every tree pin, both modes and corners | at most 150 ps | 138 ps worst of 6,814 pins | 138 ps of 6,814 | 150 ps of 9,260, none over |
 | Throughput | one burst per 2,176 cycles | 2,176 | 2,176 | 2,176 |
 | Latency, last snapshot to last beat | at most 4,400 cycles | 2,888; 3,522 back to back | 2,888; 3,522 | 3,387; 4,021 |
 | Bit-exact output, RTL and both netlists | every run | 12 of 12, gatesim 24 of 24 | 12 of 12, gatesim 24 of 24 | 12 of 12, gatesim 24 of 24 |
@@ -97,12 +93,12 @@ extracted parasitics and 5% OCV.
 | Logic cells | about 31,000 (RANK 2 at most 78,000) | 29,812 | 30,121 | 36,886 |
 | Die area | at most 2,800,000 um2 (RANK 2 3,161,000 um2) | 2,799,336 um2 | 2,799,336 um2 | 3,160,365 um2 |
 | Scan | 8 chains, none across clocks | 7 core chains and 1 fabric, each shifts its pattern | as `goshenite`, no flop added | 7 core chains of 737 to 738 flops and 1 fabric of 72, each shifts its pattern |
-| Power on the workload | reported | 46.8 mW | 46.8 mW | 54.5 mW |
-| Static IR drop | 3% a rail | 0.09% | 0.09% | 0.13% |
+| Power on the workload | reported | 46.8 mW | 46.8 mW | 46.3 mW, of which clock 14.4 mW (target at most 48.5 and 15.7) |
+| Static IR drop | 3% a rail | 0.09% | 0.09% | 0.12% |
 | Routing, DRC, LVS, antennas | clean | 0 overflow, 0 router violations; all pass | all pass | 0 overflow, 0 router violations; all pass |
 | ECO goals | cells added at most 140, moved 0, resized 0, nets rerouted at most 300 | | 56, 0, 0, 224 | |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, constraints | built and checked, models 0 failures, integration 0 failures | the same, cell name `goshenite` | built and checked, models 0 failures, integration 0 failures |
-| Sign-off, release bars | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | clean run: SIGNOFF FAIL on the record alone (setup +0.037 ns against the recorded +0.243 ns), 28 checks passed; record written from its layout (commit 3260ac2), then **SIGNOFF PASS**, 30 checks, in the checkout on that layout |
+| Sign-off, release bars | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks |
 
 The main rules of DRC run at a release; the kit's extra rules are left out
 above 10,000 cells, and LVS takes the SRAMs as the kit's black boxes.
@@ -117,11 +113,11 @@ Closed:
 - the hand-off views of every level, each checked, and integration notes whose figures are read from the final layout (doc/integration.rst)
 - formal proofs of the preload hazard term, of mutant 3 of `goshenite_r2`'s draw, and that mutant 5's bypass is never selected while its data is read, each with a planted case that must fail, in CI
 - the CANCEL change of `goshenite_eco1`, specified, reviewed and tested on the patched RTL and netlists, the floored step's last cycle included, and carried into the routed block by a scripted ECO within its goals
+- `goshenite_r2`'s release 1.3: a clock tree built from its loads that meets the power, clock power, setup, spread, clock-pin slew and repair-round targets in the clean release run r2-route-6, whose databases are those of trial r2-trial-8
 
 Open:
 
-- `goshenite_r2`'s release 1.3: its flow met every target in trial r2-trial-8, but no release run of it from a clean clone has been made, so release 1.2 stands; that run must give r2-trial-8's databases (MD5 sums in its run record) and keep `goshenite`'s and `goshenite_eco1`'s
-- the repair stage's clock repeaters take a net's sinks by their distance along the wire from the driver, not by branch, so a repeater on one branch can be given sinks of another. Read with `odb` in the routed databases after the runs: in r2-trial-6 row 41's first repeater stands at x 1,149 um, west of its spine at 1,389 um, and drives a leaf at 1,847 um; in r2-trial-7 six of the seven first-round repeaters drive both spines of their row, and row 43's needed a second repeater, which took the spread to 0.476 ns. It did not act in r2-trial-8, whose one repaired net had one sink, and it is not changed in release 1.3's flow
+- the repair stage's clock repeaters take a net's sinks by their distance along the wire from the driver, not by branch, so a repeater on one branch can be given sinks of another. Read with `odb` in the routed databases after the runs: in r2-trial-6 row 41's first repeater stands at x 1,149 um, west of its spine at 1,389 um, and drives a leaf at 1,847 um; in r2-trial-7 six of the seven first-round repeaters drive both spines of their row, and row 43's needed a second repeater, which took the spread to 0.476 ns. It did not act in r2-trial-8 or in the release run r2-route-6, whose one repaired net had one sink, and it is not changed in release 1.3's flow
 - `goshenite` and `goshenite_eco1` keep the platform's wire estimate, whose Metal5 capacitance is 0.086 fF/um where sign-off extracts about 0.20 fF/um, because a change would move their layouts and the ECO built on them; `goshenite_r2` uses values fitted on r2-route-5 from the clock tree on (`flow/layer_rc.tcl`)
 - the repair stage of `goshenite_r2` leaves out the resizer's buffer removal, which crashed (signal 11) in release 1.2's flow; with the fitted estimate it ran in four rounds of a trial without a crash but removed nothing, so it is still left out; no database of each round is kept
 - the placement estimate counts no via resistance, so a long routed clock net reads up to twice the estimated slew; release 1.3's tree keeps the rows' nets short for that reason, and the estimate itself is unchanged
@@ -178,5 +174,5 @@ take `LEVEL` the same way, and `build/` holds every result.
 - doc/verification.rst: the model, the cases, the testbench and the proofs
 - doc/design_review.rst: the review findings and what covers each
 - doc/integration.rst: notes for chip integration, for each level
-- doc/releases.rst: releases 1.0 to 1.2, their runs, commits and changes
+- doc/releases.rst: releases 1.0 to 1.3, their runs, commits and changes
 - runs/index.rst: the run table, with a record for each run that decided something
