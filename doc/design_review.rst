@@ -25,6 +25,14 @@ the full trials r2-trial-6 to r2-trial-8. The release run r2-route-6
 rebuilt r2-trial-8's layout with the same MD5 sums and ran the same
 checks and final reports on it (run record release-1.3).
 
+Items DR-12 to DR-17 are the faults found in the plan of the speed grade
+``goshenite_s150`` (plan, section Speed grade goshenite_s150), and items
+SG-1 to SG-8 come from one further reading of its specification against
+the requirements and the plan before its RTL was committed. That reading
+timed release 1.3's routed ``goshenite`` itself and ran scratch copies of
+the RTL on the bench to make its cases concrete. Runs of the speed grade
+are named as in ``designs/goshenite_s150.json``.
+
 The findings are listed in the following table.
 
 .. list-table::
@@ -161,6 +169,76 @@ The findings are listed in the following table.
      - minor
      - No change. Shift hold at the fast corner is judged by sign-off.
      - sign-off slack in mode ``shift`` of r2-trial-6 and r2-trial-8
+   * - DR-12
+     - A speed grade built by parameters in the shared modules would move the lines that the patch of ``goshenite_eco1`` matches, since that level is built by applying the patch to a copy of the RTL. The patch would then fail or apply at an offset, and the released ECO database would no longer rebuild. The netlist guard of DR-11 covered ``goshenite`` alone, so CI would not see it, and ``make signoff`` would fail hours in.
+     - serious
+     - The speed grade changes no file that a released level elaborates. Its modules are its own files in ``rtl/s150/``, and CI checks the released files against release 1.3 and the synthesized netlists of all three released levels, ``goshenite_eco1``'s after its patch, against release 1.3's checksums.
+     - CI steps ``make release-guard`` and ``make netlist-check-release``, each seen to fail once on a changed input; the release run's MD5 sums of the three released levels
+   * - DR-13
+     - The plan kept ``goshenite``'s outline but gave no starting utilization for the speed grade. ``goshenite`` started at 45.35% over the L with 524,694 um2 of cells, the speed grade's registers add about 14,000 um2, and mapping for 6.666 ns can add more, while the requirements fix the start at 46%.
+     - moderate
+     - The starting utilization is measured on the floorplan of the first synthesis and must round to 46%, at most 46.5%. Above that, area is recovered in the level's RTL or mapping before its RTL freeze, and the outline stays.
+     - the level's first synthesis and floorplan in a run record; the placement check of the flow
+   * - DR-14
+     - ``goshenite``'s back-to-back run measured 3,522 cycles, 2,888 plus 634 at the admission, where the admission allows 700. The speed grade adds cycles before the last projected entry, so its worst case is 3,588 plus that delta, and a bench that only reuses the released run falls at least 66 cycles short of it.
+     - moderate
+     - The speed grade's bench has a back-to-back run in which every last beat waits at the admission, reports the largest latency and fails any burst over 4,400. The specification states delta.
+     - ``case=backtoback`` of ``goshenite_s150`` and its FIGURE latency_cycles against the locked goal
+   * - DR-15
+     - With a partial-sum stage the accumulate is one cycle later. If the preload read were also issued one cycle earlier, a reduction's preload would reach the accumulator in the cycle of the previous reduction's last term, one cycle before its own first partial sum, and both results would be wrong.
+     - minor
+     - The specification gives one cycle table for the MAC, with the preload's issue cycle, and the preload reaches the accumulator's input with the partial sums of the term that carries it. The bench checks that alignment in every run.
+     - the MAC checker of the speed grade's bench in every run, seen to fail on a copy whose preload enters one cycle early
+   * - DR-16
+     - The plan let the grid change if a run showed a cause, but the TopMetal1 straps are the block's supply pins, so moving one changes the abstract and the chip's connection at ``goshenite``'s site.
+     - minor
+     - The straps stay where ``goshenite`` has them. At 1.125 times the power the static drop of 0.09% becomes about 0.10%, far within 3%.
+     - ``make views-compare`` of the level against ``goshenite`` (LEF differing only in the cell name); sign-off's IR check
+   * - DR-17
+     - The plan stated that every port's internal budget falls by 0.834 ns, but the ``h*`` ports are timed on ``fabric_clk``, which stays at 15 ns.
+     - minor
+     - The budgets are given by interface: ``s_snap_*`` 3.466 ns, ``m_proj_*`` 2.366 ns, ``h*`` 7.8 ns unchanged.
+     - sign-off's port budgets in mode ``func``
+   * - SG-1
+     - The planned stage relieved the accumulate loop, which passes at 6.666 ns on route-14 (+0.127 ns), and left the multiply failing (operand_a to the ii product at -0.306 ns), while costing a cycle of latency and a tracking stage.
+     - serious
+     - The stage is kept and the work moved. Each product is registered as two 12 x 6 halves at c + 2, and the halves are added into the partial sums at c + 3, so the loop keeps its three-input sum and the multiply is split.
+     - placed timing of the product, partial-sum and accumulator endpoints in run s150-place-2
+   * - SG-2
+     - The cycle of a projected entry's scaled covariance word was not given. Its path from the cov RAM's bank select into the MAC fails at 6.666 ns (-0.524 ns), and a word registered one cycle later without a new alignment breaks every entry from the second on (a scratch bench run of the review failed at burst 0, beat 0).
+     - serious
+     - The MAC registers the covariance words on arrival. The scaled word's cycle is stated against the entry's first term, it enters the preload stage of the entry's second term directly and is held if that term stalls, and the W line is three cycles deep.
+     - the bench's MAC checker in every run; placed timing of the covariance class in run s150-place-2
+   * - SG-3
+     - The read addresses of ports 0 and 1 one cycle ahead would follow the issue decision, which settles about 4.2 ns after the clock on route-14 and already fails into the issue fields (-0.222 ns), and then feed a 35-row decode. Placement of the first RTL showed the store start, which also followed the decision, into port 2's selects at -0.077 ns.
+     - moderate
+     - The candidate's addresses are presented whenever a candidate is offered, the term's fields and the covariance address load on the candidate, and only ``s0_valid`` follows the decision. The store starts from the sequencer's state, and an assertion checks that a term issues with it.
+     - assertions ``addresses_agree`` and ``store_starts_on_issue`` in every run; placed timing of the selects in run s150-place-2
+   * - SG-4
+     - The specification cited a measured list of failing classes that it did not contain, and five of the failing classes (lanes, covariance rounding, multiply, ingest, egress) lie in shared modules that no speed-grade file covered.
+     - moderate
+     - Section Measured starting point gives the classes of run record s150-measure-1 with the cure of each. Classes of -0.3 ns or worse get an RTL change in the level's own files, and the rest are left to placement and repair at 6.666 ns, judged at placement.
+     - run record s150-measure-1; runs s150-place-1 and s150-place-2
+   * - SG-5
+     - RANK 2 content was carried into a RANK 1 level. In particular the RANK 2 form of port 3's early address, ``N_BASE + below_q[0]``, ported unmasked, would read row ``P_ADDR`` after any floored step, because nothing clears ``below_q[0]``, and the next step would store a saturated subspace with FLOOR clear.
+     - moderate
+     - The specification describes the RANK 1 step only. Port 3's early address keeps the RANK mask of the released address register, so it reads the norm row.
+     - assertion ``addresses_agree`` in every run; runs with floored bursts followed by normal ones (``case=dr_edges``)
+   * - SG-6
+     - The preload was said to reach the accumulator with a reduction's first partial sum, which is false for every projected entry, whose preload comes with its second term, so a check written from the sentence would fire on all 136 entries or be loosened until it missed a preload one term early.
+     - minor
+     - The preload reaches the accumulator at c + 4 of the term that carries it: the first term for Y, the second term and never the first for a projected entry.
+     - the bench's MAC checker in every run, seen to fail on a copy whose preload enters one cycle early
+   * - SG-7
+     - Several figures were overstated or unnamed: about 1 ns of SRAM read margin where route-14 has +0.384 ns, an area estimate without the new pipeline registers, two latency bounds for one requirement, a nominal latency without a run, and no step length.
+     - minor
+     - Each figure is corrected or named: the SRAM margin from run record s150-measure-1, the area from the first synthesis, 4,400 cycles as the only bound at the port, the latency from the bench runs and the step length of about 816 cycles.
+     - run record s150-measure-1; bench runs of the level
+   * - SG-8
+     - The scan chains were said to be those of ``goshenite``, but the level has more core flops, so a test program written for ``goshenite``'s chain lengths would shift the wrong number of cycles.
+     - minor
+     - The level's chain lengths are its own and are given in the integration notes from its layout.
+     - the level's scan shift of its placed and final databases
 
 Budgets
 =======

@@ -12,8 +12,9 @@ Goshenite-RFN has two AXI4-Stream ports on ``core_clk``, an AHB-Lite slave on
 a verification environment needs is given here or in the plan (Goshenite-RFN
 interference spatial nuller, sections Number formats and rounding and
 Tracker step). The level ``goshenite_r2`` differs only as given in section
-Level goshenite_r2 at RANK 2, and the level ``goshenite_eco1`` only as given
-in section Level goshenite_eco1.
+Level goshenite_r2 at RANK 2, the level ``goshenite_eco1`` only as given
+in section Level goshenite_eco1, and the level ``goshenite_s150`` only as
+given in section Level goshenite_s150.
 
 Ports
 =====
@@ -447,3 +448,41 @@ given for each level in the following table. Release 1.0.1 is that of
 A write granted in a floored step before its last cycle still sets CANCEL
 bit c at every level, although such a step stores nothing. The step's
 projected burst is sent in full in every case.
+
+Level goshenite_s150
+====================
+
+The level ``goshenite_s150`` is ``goshenite`` at RANK 1 with a core clock of
+150 MHz. Its ports, port names, widths, directions, resets, modes and
+register map, the ID value included, are those of ``goshenite``, and every
+section above holds for it except for the figures given here. Host writes
+during a step have the outcomes of release 1.0.1, as in ``goshenite``.
+Nothing changes at the ports but the clock period and the port timing
+that follows from it.
+
+The changed figures are given in the following table.
+
+=================================== ================= =====================
+Figure                              ``goshenite``     ``goshenite_s150``
+=================================== ================= =====================
+``core_clk`` period in ``func``     7.5 ns            6.666 ns
+``fabric_clk`` period in ``func``   15.0 ns           15.0 ns
+``s_snap_*`` internal budget        4.3 ns            3.466 ns
+``m_proj_*`` internal budget        3.2 ns            2.366 ns
+``h*`` internal budget              7.8 ns            7.8 ns
+burst period                        2,176 cycles,     2,176 cycles,
+                                    16.3 us           14.5 us
+latency at the nominal rate         2,888 cycles      2,959 cycles
+latency, required                   4,400 cycles      4,400 cycles
+=================================== ================= =====================
+
+The input and output delays in ns are those of ``goshenite``, so a source
+or sink on ``s_snap_*`` or ``m_proj_*`` sees the same 3.0 ns and 4.1 ns
+windows within the shorter period. Both streams still have a register
+slice at the boundary. The tracker presents its projected entries 71
+cycles later in a step than ``goshenite`` does (plan, section Latency at
+150 MHz), so a burst's projected beats leave 71 cycles later. The minimum
+reset low times of section Resets hold unchanged, because they are set by
+the fabric clock. The scan chains keep their ports and their split by
+clock, but the level has more core flops, so its chain lengths are its
+own (integration notes, section goshenite_s150).

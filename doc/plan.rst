@@ -1117,3 +1117,362 @@ figures at sign-off were 14.39 mW of clock power in 46.32 mW, setup
 r2-trial-8). The release run r2-route-6, from a clean clone of commit
 414cdc2, rebuilt that layout with the same MD5 sums and the same figures,
 and it is release 1.3 of the level (run record release-1.3).
+
+Speed grade goshenite_s150
+==========================
+
+Names and function
+------------------
+
+The level ``goshenite_s150`` hardens ``goshenite`` at RANK 1 with a core
+clock of 150 MHz (``core_clk``, 6.666 ns) for the tile's wider-band variant.
+It keeps the outline of ``goshenite`` and its pin positions, so that the
+chip can place it at the site of ``goshenite``. Its top module and its
+cell in every view are named ``goshenite_s150``. Function, ports, port
+names, host register map (ID value included), macros, modes and clock names
+are those of ``goshenite``, with release 1.0.1's CANCEL outcome. The
+CANCEL change stays in ``goshenite_eco1`` alone. What differs at the ports
+is given in the interface document (Goshenite-RFN interface, section Level
+goshenite_s150).
+
+Throughput and latency are counted in core cycles. A burst period stays
+2,176 cycles, now 14.5 us, and the last projected beat of a burst must
+leave at most 4,400 cycles after its last snapshot beat is accepted.
+
+``goshenite``, ``goshenite_eco1`` and ``goshenite_r2`` stay as released in
+1.3. ``goshenite_eco1`` is built by applying its patch to a copy of the
+RTL, so a shared file that moved under the patch would stop that level from
+rebuilding its released database (design review, item DR-12). The speed
+grade therefore edits no file that a released level elaborates. Its
+modules live in ``rtl/s150/``, one module per file, and every other module
+is shared unchanged. Its constraints are in ``constraints/s150/``, its flow
+settings in ``flow/goshenite_s150.mk`` and its sign-off configuration in
+``signoff/goshenite_s150.toml``. Shared flow scripts change only through
+settings by level. CI fails when a file that a released level elaborates
+differs from release 1.3 (``make release-guard``), and compares the
+synthesized netlists of the three released levels, that of
+``goshenite_eco1`` after its patch, with release 1.3's checksums
+(``make netlist-check-release``).
+
+The level's own files are listed in the following table.
+
+================================== ==========================================
+File                               Content
+================================== ==========================================
+``rtl/s150/goshenite_s150.sv``     top, generated from ``rtl/goshenite.sv``
+                                   by ``scripts/derive_s150.py``
+``rtl/s150/tracker_s150.sv``       tracker with the read-path checks
+``rtl/s150/tracker_seq_s150.sv``   sequencer with addresses one cycle ahead
+                                   and one more tracking stage
+``rtl/s150/regfile_s150.sv``       register file with registered selects
+``rtl/s150/cmac_s150.sv``          MAC with split products, a partial-sum
+                                   stage and registered covariance words
+``tb/goshenite_s150_tb.sv``        bench top, generated from
+                                   ``tb/goshenite_tb.sv`` by
+                                   ``scripts/derive_s150.py``
+``tb/s150/s150_mac_checker.sv``    preload and accumulate checks
+================================== ==========================================
+
+The speed grade is a RANK 1 design. Its step runs the load, W, G, the
+projection, the norm of column 1, the normalization unit, Q_f and the
+store, and the sequencer's states for p, V, n_v and Q_s are never entered,
+as in ``goshenite``. Preloads are shifted by 9 (W for Y) or 5 (the scaled
+covariance of a projected entry), and port 3 reads only the norm row.
+
+Timing at 150 MHz
+-----------------
+
+The period falls by 0.834 ns, so every core path with less than 0.834 ns of
+setup slack at 7.5 ns fails. The uncertainties (0.2 ns setup on
+``core_clk``, 0.4 ns on ``fabric_clk``, 50 ps hold), the 5% derates and the
+I/O delays in ns are unchanged. The budgets by interface are given in the
+following table.
+
+================== ============== ================= ========================
+Interface          Clock          External delay    Internal budget
+================== ============== ================= ========================
+``s_snap_*``       ``core_clk``   3.0 ns            3.466 ns (was 4.3)
+``m_proj_*``       ``core_clk``   4.1 ns            2.366 ns (was 3.2)
+``h*``             ``fabric_clk`` 6.8 ns            7.8 ns, unchanged
+crossings          both           none              6.666 ns, both modes
+reset pins         both           none              6.666 ns
+================== ============== ================= ========================
+
+The crossings and the reset pins take the core period as their
+``set_max_delay`` bound, as they took 7.5 ns before. The fabric-to-core
+ratio becomes 2.25. The resets' minimum low times of the interface
+document are set by the fabric clock and still cover every synchronizer,
+the core synchronizer now taking 13.3 ns. Scan shift stays at 40 ns for
+both clocks.
+
+Measured starting point
+-----------------------
+
+Release 1.3's routed ``goshenite`` (run route-14) was timed with the speed
+grade's constraints and sign-off's extraction before the RTL (run record
+s150-measure-1). At the slow corner 140 of 9,132 endpoints fail, with a
+worst slack of -0.623 ns and a total of -26.85 ns, all on ``core_clk``.
+Hold does not depend on the period and stays +0.091 ns. The failing
+endpoints by class are given in the following table, with the file that
+takes each class.
+
+=============================== ===== ========= ==============================
+Class                           Fail  Worst     Cure
+=============================== ===== ========= ==============================
+register-file read              24    -0.620    selects one cycle ahead
+                                                (``regfile_s150``,
+                                                ``tracker_seq_s150``)
+preload                         18    -0.623    the same, port 2
+sequencer, port 2 store read    27    -0.457    the same, and the store
+and issue fields                                started from the state
+                                                (``tracker_seq_s150``)
+covariance rounding             18    -0.524    covariance words registered
+                                                in ``cmac_s150``
+lane accumulators               10    -0.428    placement at 6.666 ns (none
+                                                below +0.5 ns in s150-place-1)
+other MAC stages (multiply)     14    -0.306    products in two halves
+                                                (``cmac_s150``)
+``s_snap_*`` and ingest         9     -0.180    placement and repair at
+                                                6.666 ns
+egress and ``m_proj_*``         20    -0.099    placement and repair at
+                                                6.666 ns
+=============================== ===== ========= ==============================
+
+The accumulate loop passed at +0.127 ns, the crossings at +5.33 ns and the
+SRAM reads into their flops at +0.384 ns (a 5.55 ns access), and no
+endpoint of the normalization unit or the host port failed. The figures
+belong to a layout built and repaired for 7.5 ns, so the classes of about
+-0.2 ns and better were left to the flow, and each class of -0.3 ns or
+worse got a change in the RTL. The first placement of the speed grade's
+RTL (run s150-place-1) showed one further class, the MAC's rounding
+stage, at -0.357 ns, from the rounding increment followed by the
+saturation compare.
+
+MAC pipeline
+------------
+
+At 7.5 ns the read of port 2 for a preload, with its address decode, read
+multiplexer and bypass, set the worst path of ``goshenite``, and the
+operand reads were within 0.1 ns of it. The speed grade moves the address
+decode one cycle ahead, splits each product over two stages and registers
+the covariance words, and the loop then holds only the accumulator's
+first-term select and one three-input sum.
+
+The MAC of the speed grade has these stages, for a term whose issue is
+decided in cycle c:
+
+- c, issue: the sequencer presents the candidate's read addresses for
+  ports 0 and 1, whether or not it issues. The file registers a one-hot
+  select of the rows that each port reaches and the compare of each read
+  address with each write address.
+- c + 1, read: each port's data is the AND-OR of the selected row and of
+  the bypassed write data, into the operand registers. For a term with a
+  preload from the file, the sequencer presents the preload's address on
+  port 2 in this cycle.
+- c + 2, multiply: each 12 x 12 product is registered as two 12 x 6 halves,
+  the low half of the multiplier unsigned and the high half signed. Port
+  2's read is registered in the preload register.
+- c + 3, partial sum: the halves are added, subtracted products inverted,
+  and the sums rr + ii and ri + ir, with the carries of the subtracted
+  products, are registered. The preload word (the preload register, or the
+  registered covariance word for a projected entry's second term) is
+  sign-extended, shifted left by 9 or 5 and gated by the term's preload
+  flag into the preload stage register.
+- c + 4, accumulate: the accumulator takes its own value, or zero for a
+  reduction's first term, plus the preload stage and the partial sums.
+- c + 5, rounding: the quotient and the rounding bit are registered.
+- c + 6, saturation: the bounds are compared against the quotient and its
+  neighbours beside the increment, and the result is registered.
+- c + 7, write: the result is written by write port 0, and a read in the
+  same cycle takes it through the bypass.
+
+The cycles of ``goshenite`` and of the speed grade are compared in the
+following table, for a term decided in cycle c.
+
+============================ ==================== ====================
+Step                         ``goshenite``        ``goshenite_s150``
+============================ ==================== ====================
+read address presented       c + 1                c
+select and compare flops     none                 loaded at the end of c
+read into operand registers  c + 1                c + 1
+preload address (port 2)     c + 2                c + 1
+preload register             c + 2                c + 2
+products registered          c + 2, whole         c + 2, in halves
+partial sums registered      none                 c + 3
+preload shifted              in the accumulate    c + 3
+accumulate                   c + 3                c + 4
+result register              c + 5                c + 6
+write and bypass             c + 6                c + 7
+============================ ==================== ====================
+
+A read, with the bypass of a write in the same cycle, still reaches the
+operand registers in the cycle after its address is presented, and the
+accumulator still closes on itself every cycle. A preload reaches the
+accumulator's input at c + 4 of the term that carries it, with that term's
+partial sums: the first term for Y, and for a projected entry the second
+term and never the first (design review, item DR-15). A term whose
+address was presented but which did not issue leaves ``s0_valid`` low, so
+its read is never used.
+
+A projected entry's scaled covariance word is read with the entry's first
+term. For a first term decided in cycle d, the word leaves the rounding
+unit in cycle d + 3 and is registered in the MAC at the end of that cycle.
+It is held there until the next word arrives, so the entry's second term,
+decided in d + 1 or later, meets it at its own c + 3. A W term takes its
+rounded covariance value from the same kind of register, so the W line is
+three cycles deep, one more than at 7.5 ns.
+
+The register file keeps its 48 entries, and its ports reach 35, 35, 32 and
+2 rows. The selects take 104 flops and the compares 12. The file keeps its
+own copies of the write addresses for the row writes, and copies of the
+read addresses that only the checks read, which synthesis removes.
+
+Sequencer
+---------
+
+The result is written one cycle later than at 7.5 ns, so the sequencer
+tracks each reduction over six stages in place of five, and everything
+timed from a result moves with it:
+
+- A candidate that reads a destination in stages 0 to 4 waits, where
+  stages 0 to 3 made it wait at 7.5 ns. A dependent reduction thus starts
+  six cycles after the last term of the reduction that it reads, one cycle
+  later than before.
+- A projected entry counts against the window of two entries from its
+  first term until its last term leaves stage 5, and is presented on
+  ``ent_valid`` from stage 6.
+- The normalization unit starts in the cycle that the norm is written, at
+  stage 6.
+- The store of the subspace starts with the seventh Q term in place of the
+  sixth, so that each row is read in the cycle that its last column is
+  written.
+
+The issue decision settles late in the cycle, so only ``s0_valid``
+follows it. The term's fields, the addresses of ports 0 and 1 and the
+covariance address are loaded whenever a candidate is offered, and every
+user of a field is qualified by ``s0_valid``. The store starts from the
+sequencer's state alone, when the root has been seen and the seventh Q
+term is the candidate. Once the root is seen, a Q term issues in every
+cycle, so that term issues with it, and an assertion checks this in every
+run.
+
+Latency at 150 MHz
+------------------
+
+The window of two entries binds in the projection at RANK 1, because an
+entry takes two terms and stays in the window about three times as long.
+With one more stage a pair of entries takes seven cycles in place of six,
+which adds 68 cycles over the 136 entries. One cycle more is added by the
+W line, one ahead of the first Y term, which reads G, and one at
+``ent_valid``, so the last projected entry comes delta = 71 cycles later
+than at 7.5 ns. The Y rows' waits fall inside the window's waits. The step
+takes at most about 816 cycles, far within the 2,176 of a burst period.
+
+The latency at the nominal rate becomes 2,888 + 71 = 2,959 cycles. A
+source that runs ahead adds at most the admission part, which the ingest
+holds to 640 cycles (section Latency at RANK 2), so the worst case is
+about 3,600 cycles. The sum 3,588 + 71 = 3,659, which takes the whole
+700-cycle admission window, bounds it from above and leaves 741 cycles to
+the 4,400 required.
+
+The bench of the speed grade replaces ``goshenite``'s back-to-back case
+with one that holds ``s_snap_tvalid`` high over 32 enabled bursts, so
+that every last beat waits at the admission, reports the largest latency
+as ``FIGURE latency_cycles`` and fails any burst over 4,400 cycles (design
+review, item DR-14). ``goshenite``'s case held each burst at most 634
+cycles at the admission.
+
+Read-path and pipeline checks
+-----------------------------
+
+Assertions in ``rtl/s150/tracker_s150.sv`` check in every run that each
+port's read equals the indexed read of its registered address, bypass
+included, that the file's registered addresses equal the sequencer's
+address registers, that each operand register holds its port's read one
+cycle after the address is presented, and that the preload register holds
+port 2's read one cycle after the preload's address is presented. An
+assertion in ``rtl/s150/tracker_seq_s150.sv`` checks that the store starts
+only with an issued term.
+
+The bench's MAC checker (``tb/s150/s150_mac_checker.sv``) follows every
+issued term through the stages of section MAC pipeline with a shadow of
+the register file, written from the file's write ports alone. In the
+accumulate cycle of each term it requires the preload stage register to
+hold that term's own preload, shifted (the file's value at the preload
+address in the term's multiply cycle, bypass included, or the oldest
+scaled covariance word not yet used), and zero for a term without one. In
+every cycle after a valid term it requires the accumulator to equal its
+previous value, or zero on a first term, plus the previous preload stage
+and partial sums. A run in which no term reached the accumulator fails.
+
+The speed grade has no multicycle or false path inside ``core_clk``.
+
+Size, outline and floorplan
+---------------------------
+
+The outline is the frozen L of ``goshenite``, 2,045.76 x 1,368.36 um. The
+pins are placed by the same queries at the same positions, and the
+TopMetal1 straps, which are the block's supply pins, stay where
+``goshenite`` has them, so ``make views-compare`` must show the LEF
+abstract differing from ``goshenite``'s only in the cell name (design
+review, item DR-16). At 1.125 times the power, the static drop of 0.09%
+becomes about 0.10%, within the 3% allowed. The regions and SRAM strips of
+section Floorplan stay unless a run shows a cause to move one. Signals use
+Metal1 to Metal5.
+
+The starting utilization is measured on the floorplan of the first
+synthesis and must round to 46%, at most 46.5% (design review, item
+DR-13). Above that, area is recovered in the level's RTL or mapping before
+its RTL freeze, and the outline is not changed. The estimate was 32,000
+logic cells and about 46.0% over the L. The first synthesis of the level
+gave 29,994 logic cells, 608 fewer than ``goshenite``'s 30,602 in the same
+count, because the selects replace the address decode of the read trees,
+and 45.99% over the L (run s150-place-1).
+
+The wire estimates take layer values fitted to sign-off's extraction from
+placement on. The RTL is frozen once placed timing at the slow corner,
+with scan flops, clock gates, OCV and the 0.2 ns uncertainty in, is within
+5% of the period, a worst slack of -0.333 ns or better.
+
+Clock tree and power
+--------------------
+
+The tree of ``goshenite`` is ``sg13g2_buf_16`` throughout and would draw
+about 21 mW at 150 MHz (18.76 mW times 1.125). The speed grade builds its
+tree by the method of section Clock tree at RANK 2 (buffers sized to their
+loads, regional buffers for the large clock gates, a root for each half of
+a register-file row) on its own placement.
+
+The level's targets are given in the following table.
+
+================================================ =====================
+Target                                           Bound
+================================================ =====================
+setup, slow corner, 5% OCV, 0.2 ns uncertainty   worst slack >= 0
+hold, fast corner, both modes                    worst slack >= 0
+power on the workload                            at most 52.6 mW
+``core_clk`` spread, slow corner, ``func``       at most 0.40 ns
+clock-tree pin slew, both modes and corners      at most 150 ps
+starting utilization over the L                  rounds to 46%, at most
+                                                 46.5%
+repair rounds that change the layout             at most 2
+================================================ =====================
+
+The power bound is ``goshenite``'s 46.77 mW of run route-9 scaled by
+150 / 133.3, so a burst takes no more energy than in the release (763 nJ).
+The spread of 0.40 ns is 6% of the period, as 0.45 ns was of 7.5 ns. The
+final reports give the register-file path group's worst setup and hold
+slack at both corners and the clock power by class.
+
+Scan and verification
+---------------------
+
+Scan keeps eight chains, seven of core flops and one of fabric flops, and
+shifts at 25 MHz. The level has more core flops than ``goshenite``, so
+its chain lengths are its own and are given in the integration notes from
+its layout. The bench of ``goshenite`` runs at ``+period_ns=6.666``
+through the bench top ``goshenite_s150_tb``, with its twelve runs and the
+back-to-back case of section Latency at 150 MHz, coverage and mutants at
+the release bars, the gate-level runs on the synthesized and final
+netlists, scan shift and the four-state run. The released bench files do
+not change.
