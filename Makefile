@@ -15,6 +15,10 @@ ifeq ($(origin LEVEL),undefined)
 SIGNOFF_LEVELS = goshenite goshenite_eco1 goshenite_r2
 endif
 LEVEL        ?= goshenite
+
+# Constraints by level: the speed grade has its own clock period
+LEVEL_CONSTRAINTS = $(if $(filter goshenite_s150,$(LEVEL)),constraints/s150,constraints)
+export CONSTRAINTS_DIR := $(CURDIR)/$(LEVEL_CONSTRAINTS)
 CONFIG       := signoff/$(LEVEL).toml
 FLOW_CONFIG  := $(if $(filter goshenite,$(LEVEL)),flow/config.mk,flow/$(LEVEL).mk)
 
@@ -88,6 +92,8 @@ include formal/formal.mk
 include flow/integration.mk
 include eco/eco.mk
 include flow/eco1.mk
+include flow/release_guard.mk
+include flow/s150_bench.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -215,7 +221,7 @@ final-clock-slew: | $(FINAL_REPORTS)
 # once complete, so that a failed run is never taken as up to date.
 FINAL_CLOCK_TABLE = $(FINAL_REPORTS)/clock_network.tsv
 
-$(FINAL_CLOCK_TABLE): $(FINAL_DB) $(CLOCK_SLEW_SPEF_slow) scripts/clock_network.tcl constraints/func.sdc | $(FINAL_REPORTS)
+$(FINAL_CLOCK_TABLE): $(FINAL_DB) $(CLOCK_SLEW_SPEF_slow) scripts/clock_network.tcl $(LEVEL_CONSTRAINTS)/func.sdc | $(FINAL_REPORTS)
 	rm -f $@ $@.new
 	$(VIEWS_ENV) VIEWS_CORNER=slow CLOCK_SPEF=$(CLOCK_SLEW_SPEF_slow) CLOCK_TABLE=$(abspath $@).new \
 	  openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit \

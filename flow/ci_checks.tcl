@@ -31,7 +31,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   }]
 }
 set mode [expr {[info exists ::env(CI_MODE)] ? $::env(CI_MODE) : "func"}]
-read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
 if {$mode eq "func"} {
   read_sdc $::env(PROJECT_ROOT)/constraints/regfile.sdc
 }

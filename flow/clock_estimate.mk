@@ -20,7 +20,7 @@ CLOCK_ESTIMATE_ENV  = $(VIEWS_ENV) VIEWS_DB=$(abspath $(CLOCK_ESTIMATE_DB)) CLOC
 CLOCK_ESTIMATE_TOOL = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
 # Clock-path slew limit of function mode
-CLOCK_ESTIMATE_SLEW_LIMIT = $(shell sed -n 's/^ *set_max_transition \+\([0-9.]\+\) \+-clock_path.*/\1/p' constraints/func.sdc)
+CLOCK_ESTIMATE_SLEW_LIMIT = $(shell sed -n 's/^ *set_max_transition \+\([0-9.]\+\) \+-clock_path.*/\1/p' $(LEVEL_CONSTRAINTS)/func.sdc)
 
 .PHONY: clock-estimate
 
@@ -28,7 +28,7 @@ clock-estimate:
 	@test -n "$(CLOCK_ACTIVITY)" || { echo "clock-estimate: CLOCK_ACTIVITY names no reference activity file"; exit 1; }
 	@test -f "$(CLOCK_ACTIVITY)" || { echo "clock-estimate: no activity file at $(CLOCK_ACTIVITY)"; exit 1; }
 	@test -f "$(CLOCK_ESTIMATE_DB)" || { echo "clock-estimate: no database at $(CLOCK_ESTIMATE_DB)"; exit 1; }
-	@test -n "$(CLOCK_ESTIMATE_SLEW_LIMIT)" || { echo "clock-estimate: no clock-path slew limit in constraints/func.sdc"; exit 1; }
+	@test -n "$(CLOCK_ESTIMATE_SLEW_LIMIT)" || { echo "clock-estimate: no clock-path slew limit in $(LEVEL_CONSTRAINTS)/func.sdc"; exit 1; }
 	mkdir -p $(FLOW_REPORTS)
 	rm -f $(CLOCK_ESTIMATE_BASE)_*
 

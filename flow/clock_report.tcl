@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 if {[info exists ::env(CLOCK_SPEF_SLOW)]} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/$stage.odb
-  read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+  read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
   foreach corner {slow fast} {
     set spef $::env(CLOCK_SPEF_[string toupper $corner])
     if {![file isfile $spef]} {

@@ -15,7 +15,10 @@ export DESIGN_NICKNAME = goshenite
 # ============================================================================
 
 export VERILOG_FILES ?= $(filter-out %/goshenite_r2.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
-export SDC_FILE       = $(PROJECT_ROOT)/constraints/flow.sdc
+# Each level reads the constraints of its own clock. The project's Makefile
+# sets the folder by level, and the flow scripts read it from here.
+export CONSTRAINTS_DIR ?= $(PROJECT_ROOT)/constraints
+export SDC_FILE         = $(CONSTRAINTS_DIR)/flow.sdc
 
 # SRAM views are taken from the PDK, because the platform folder carries
 # only some of the kinds.

@@ -6,7 +6,7 @@
 # The port delays count from the mean clock arrival at the registers, which
 # only exists once the tree is built, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/flow.sdc
 estimate_parasitics -placement
 
 # ============================================================================

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # paths keep their hold repair, and the parasitics that sign-off extracted
 # for each corner.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
 
 foreach corner {slow fast} {

@@ -33,6 +33,7 @@ level_option = $(if $(filter goshenite,$(VIEWS_NAME)),, $(1)$(VIEWS_NAME))
 
 VIEWS_ENV = DESIGN_NAME=$(VIEWS_NAME) \
             PROJECT_ROOT=$(CURDIR) \
+            CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
             PLATFORM_DIR=$(VIEWS_PLATFORM) \
             SRAM_LIB_DIR=$(VIEWS_SRAM_LIBS) \
             RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules \
@@ -85,8 +86,8 @@ VIEWS_SDC_INPUTS = $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).v flow/views_sdc.tcl f
                    scripts/check_views_sdc.py
 
 # The constraint files of each mode, as sign-off reads them
-VIEWS_SOURCES_func  = constraints/func.sdc constraints/regfile.sdc
-VIEWS_SOURCES_shift = constraints/shift.sdc
+VIEWS_SOURCES_func  = $(LEVEL_CONSTRAINTS)/func.sdc constraints/regfile.sdc
+VIEWS_SOURCES_shift = $(LEVEL_CONSTRAINTS)/shift.sdc
 
 define views_sdc
 	VIEWS_MODE=$(1) VIEWS_CORNER=$* VIEWS_SDC=$(abspath $@).new VIEWS_SOURCES="$(VIEWS_SOURCES_$(1))" \

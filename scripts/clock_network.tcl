@@ -30,7 +30,7 @@ if {$spef ne ""} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 
 # The layer values are the platform's, or those of CLOCK_RC_TCL in their

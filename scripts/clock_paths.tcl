@@ -45,7 +45,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/flow.sdc
 read_sdc $::env(PROJECT_ROOT)/constraints/regfile.sdc
 set_propagated_clock [all_clocks]
 

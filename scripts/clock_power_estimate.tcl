@@ -50,7 +50,7 @@ if {$spef ne ""} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 
 if {$estimate eq "placement"} {

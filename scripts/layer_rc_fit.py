@@ -163,6 +163,8 @@ def main():
     parser.add_argument("--label", default="")
     parser.add_argument("--heavy", type=float, default=0.7,
                         help="share of a net's wire on Metal5 that makes it Metal5-heavy")
+    parser.add_argument("--flow", action="store_true",
+                        help="add the values for set_layer_rc and set_wire_rc")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -277,6 +279,31 @@ def main():
     ratio_all = capacitance[length >= 100] / estimate[length >= 100]
     out.append(f"All nets of 100 um or more: extracted / setRC wire estimate median "
                f"{numpy.median(ratio_all):.2f}")
+
+    # Values for the flow's estimate
+    if args.flow:
+        wire_part = float(numpy.sum(wire @ cap_fit[:len(layers)]))
+        scale = float(numpy.sum(fitted)) / wire_part
+        types = numpy.array([lengths[name]["type"] for name in names])
+        out.append("")
+        out.append(f"Flow values, kOhm and pF per um: layer capacitance times {scale:.4f}, "
+                   f"the fitted total over its wire part, because a via has no capacitance "
+                   f"in the estimate")
+        out.append("Layer       resistance   capacitance")
+        for index, layer in enumerate(layers):
+            out.append(f"{layer:<10}  {res_fit[index] * 1e-3:10.3E}   {cap_fit[index] * scale:11.3E}")
+        for index, via in enumerate(vias, len(layers)):
+            out.append(f"{via:<10}  {res_fit[index] * 1e-3:10.3E}")
+        out.append("Wire        resistance   capacitance   nets      wire um")
+        for kind in ("SIGNAL", "CLOCK"):
+            chosen = types == kind
+            if not chosen.any():
+                fail(f"no {kind} nets in {args.table}")
+            total_length = float(length[chosen].sum())
+            wire_resistance = float(numpy.sum(wire[chosen] @ res_fit[:len(layers)])) / total_length
+            out.append(f"{kind.lower():<10}  {wire_resistance * 1e-3:10.3E}   "
+                       f"{float(fitted[chosen].sum()) / total_length:11.3E}   "
+                       f"{int(chosen.sum()):6d}  {total_length:11,.0f}")
 
     text = "\n".join(out) + "\n"
     with open(args.out, "w") as handle:

@@ -17,7 +17,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
 if {[info exists ::env(PATHS_SPEF_SLOW)]} {
   set ::clock_tree_built 1
-  read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+  read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
   read_sdc $::env(PROJECT_ROOT)/constraints/regfile.sdc
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
@@ -30,7 +30,7 @@ if {[info exists ::env(PATHS_SPEF_SLOW)]} {
   set parasitics "extracted at sign-off, function mode"
 } else {
   set ::clock_tree_built [expr {![string match 3_* $stage]}]
-  read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+  read_sdc $::env(CONSTRAINTS_DIR)/flow.sdc
   read_sdc $::env(PROJECT_ROOT)/constraints/regfile.sdc
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
