@@ -1427,12 +1427,26 @@ its RTL freeze, and the outline is not changed. The estimate was 32,000
 logic cells and about 46.0% over the L. The first synthesis of the level
 gave 29,994 logic cells, 608 fewer than ``goshenite``'s 30,602 in the same
 count, because the selects replace the address decode of the read trees,
-and 45.99% over the L (run s150-place-1).
+and 45.99% over the L (run s150-place-1). The frozen RTL gives 29,703
+logic cells and 46.31% (run s150-place-3).
 
 The wire estimates take layer values fitted to sign-off's extraction from
 placement on. The RTL is frozen once placed timing at the slow corner,
 with scan flops, clock gates, OCV and the 0.2 ns uncertainty in, is within
 5% of the period, a worst slack of -0.333 ns or better.
+
+RTL freeze of the speed grade
+-----------------------------
+
+The RTL of ``goshenite_s150`` is frozen at commit 4ec0204. Placed with
+the fitted wire values in every placement step, its worst setup slack at
+the slow corner is -0.022 ns, one endpoint (the covariance word into its
+MAC register), within the 5% of the period that the freeze allows (run
+s150-place-3). The first placement of the first RTL read -0.555 ns and the
+second -0.273 ns (runs s150-place-1 and s150-place-2, run record
+s150-place-3). The frozen RTL has 29,703 logic cells and starts at 46.31%
+over the L. From the freeze on, a change of the level's RTL needs a reason
+from a report, a review or a failing test.
 
 Clock tree and power
 --------------------

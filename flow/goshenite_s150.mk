@@ -67,3 +67,12 @@ export LAYER_RC_FIT          = r2-route-5
 
 export ECO_LOAD_BUFFER  = sg13g2_buf_4
 export ECO_ESTIMATE     = placement
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Core chains are evened out after their ends are traded, because the
+# trades left 613 to 616 flops in run s150-place-3, over the floorplan
+# check's spread of two (flow/scan.tcl).
+export SCAN_BALANCE = 1

@@ -264,6 +264,77 @@ proc ::scan_trade_ends {chains follows} {
   return $chains
 }
 
+# A traded end that is tied to its neighbour lengthens its chain by one and
+# shortens the donor. Where SCAN_BALANCE is set, the longest chain then
+# gives the flop before its last to the next chain towards the shortest,
+# behind that chain's first flop, until no two core chains differ by more
+# than two. Neighbouring chains follow each other in the placed order, so
+# the flop moves a short way. goshenite_s150's first trades left 613 to
+# 616 flops (run s150-place-3).
+proc ::scan_balance {chains follows} {
+  set led [dict create]
+  dict for {name next} $follows {
+    dict set led [$next getName] 1
+  }
+  for {set round 0} {$round < 100} {incr round} {
+    set lengths [lmap flops $chains { llength $flops }]
+    set longest  [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+    set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+    if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= 2} {
+      return $chains
+    }
+
+    # Towards a later chain the flop comes from the giver's end and goes
+    # behind the taker's first flop, towards an earlier one the other way.
+    set later [expr {$shortest > $longest}]
+    set to    [expr {$later ? $longest + 1 : $longest - 1}]
+    set flops [lindex $chains $longest]
+    set order [::scan_range 1 [expr {[llength $flops] - 1}]]
+    if {$later} {
+      set order [lreverse $order]
+    }
+    set moved -1
+    foreach index $order {
+      if {[::scan_free [lindex $flops $index] $follows $led]} {
+        set moved $index
+        break
+      }
+    }
+    if {$moved < 0} {
+      utl::error FLW 929 "Chain $longest has no free flop to give"
+    }
+    set flop [lindex $flops $moved]
+    lset chains $longest [lreplace $flops $moved $moved]
+
+    # The flop goes between two flops that no tie joins.
+    set target [lindex $chains $to]
+    set places [::scan_range 1 [llength $target]]
+    if {!$later} {
+      set places [lreverse $places]
+    }
+    set place -1
+    foreach index $places {
+      if {![dict exists $follows [[lindex $target [expr {$index - 1}]] getName]]} {
+        set place $index
+        break
+      }
+    }
+    if {$place < 0} {
+      utl::error FLW 929 "Chain $to has no place for a flop"
+    }
+    lset chains $to [linsert $target $place $flop]
+  }
+  utl::error FLW 953 "Core chains not balanced after 100 moves"
+}
+
+proc ::scan_range {first last} {
+  set values {}
+  for {set value $first} {$value < $last} {incr value} {
+    lappend values $value
+  }
+  return $values
+}
+
 # ============================================================================
 # Port buffers
 # ============================================================================
@@ -308,6 +379,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set start $end
 }
 set chains [::scan_trade_ends $chains $follows]
+if {[info exists ::env(SCAN_BALANCE)] && $::env(SCAN_BALANCE)} {
+  set chains [::scan_balance $chains $follows]
+}
 lassign [::scan_order $fabric_flops $band_height] fabric_order fabric_follows
 lappend chains [::scan_ends $fabric_order $fabric_follows]
 
