@@ -9,10 +9,11 @@ SIGNOFF      ?= signoff
 THREADS      ?= 8
 
 # Level: goshenite, the released RANK 1 design, goshenite_eco1, goshenite's
-# routed block with the CANCEL change carried in as an ECO, or goshenite_r2
-# at RANK 2. make signoff with no LEVEL rebuilds and signs off all three.
+# routed block with the CANCEL change carried in as an ECO, goshenite_r2 at
+# RANK 2, or goshenite_s150, the speed grade at 150 MHz. make signoff with
+# no LEVEL rebuilds and signs off all four.
 ifeq ($(origin LEVEL),undefined)
-SIGNOFF_LEVELS = goshenite goshenite_eco1 goshenite_r2
+SIGNOFF_LEVELS = goshenite goshenite_eco1 goshenite_r2 goshenite_s150
 endif
 LEVEL        ?= goshenite
 
@@ -125,14 +126,16 @@ signoff-level:
 	exit $$status
 
 # Every level in two chains side by side: goshenite and then goshenite_eco1,
-# which starts from goshenite's routed database, and goshenite_r2. Each level
-# keeps the thread count its layout was made with, because the placer and
-# router give another layout at another count. Each level's output goes to
-# its own log, and the target ends with one line per level.
+# which starts from goshenite's routed database, and goshenite_r2 and then
+# goshenite_s150. Each level keeps the thread count its layout was made
+# with, because the placer and router give another layout at another
+# count. Each level's output goes to its own log, and the target ends with
+# one line per level.
 SIGNOFF_LOGS           = build/signoff-logs
 LEVEL_THREADS_goshenite      = 8
 LEVEL_THREADS_goshenite_eco1 = 8
 LEVEL_THREADS_goshenite_r2   = 7
+LEVEL_THREADS_goshenite_s150 = 7
 
 level_signoff = mkdir -p $(SIGNOFF_LOGS); \
   $(MAKE) --no-print-directory LEVEL=$(1) THREADS=$(LEVEL_THREADS_$(1)) FLOW_CORES=$(LEVEL_THREADS_$(1)) \
@@ -143,7 +146,7 @@ signoff-all:
 	rm -rf $(SIGNOFF_LOGS)
 	@echo "signoff: logs in $(SIGNOFF_LOGS)/LEVEL.log"
 	+( $(call level_signoff,goshenite); $(call level_signoff,goshenite_eco1) ) & \
-	( $(call level_signoff,goshenite_r2) ) & \
+	( $(call level_signoff,goshenite_r2); $(call level_signoff,goshenite_s150) ) & \
 	wait
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -166,7 +169,8 @@ signoff-run:
 # The RANK 1 register check has no meaning for a level at RANK 2.
 final-reports: final-utilization final-regfile final-clocks final-clock-slew final-clock-spread final-clock-power \
                final-paths final-scan \
-               $(if $(filter goshenite goshenite_eco1,$(LEVEL)),final-rank2-registers) xprop views-models final-integration
+               $(if $(filter goshenite goshenite_eco1 goshenite_s150,$(LEVEL)),final-rank2-registers) \
+               $(if $(filter goshenite_s150,$(LEVEL)),views-site) xprop views-models final-integration
 
 $(FINAL_REPORTS):
 	mkdir -p $@
@@ -232,8 +236,9 @@ $(FINAL_CLOCK_TABLE): $(FINAL_DB) $(CLOCK_SLEW_SPEF_slow) scripts/clock_network.
 # Spread and clock power against the level's own bounds. The released
 # levels have none and only print their figures. CLOCK_SPREAD_MAX and
 # CLOCK_POWER_MAX replace a bound only to show the check failing.
-CLOCK_SPREAD_BOUND_goshenite_r2 = 0.45
-CLOCK_POWER_BOUND_goshenite_r2  = 15.7
+CLOCK_SPREAD_BOUND_goshenite_r2   = 0.45
+CLOCK_POWER_BOUND_goshenite_r2    = 15.7
+CLOCK_SPREAD_BOUND_goshenite_s150 = 0.40
 CLOCK_SPREAD_MAX ?= $(CLOCK_SPREAD_BOUND_$(LEVEL))
 CLOCK_POWER_MAX  ?= $(CLOCK_POWER_BOUND_$(LEVEL))
 
@@ -267,7 +272,7 @@ xprop: export XPROP_CONFIG ?= $(CONFIG)
 xprop: export XPROP_OUT    ?= build/bench/xprop$(if $(filter goshenite,$(LEVEL)),,-$(LEVEL))
 
 # No flop of RANK 2 state in the synthesized or the final netlist
-ifneq ($(filter goshenite goshenite_eco1,$(LEVEL)),)
+ifneq ($(filter goshenite goshenite_eco1 goshenite_s150,$(LEVEL)),)
 final-rank2-registers: | $(FINAL_REPORTS)
 	set -o pipefail; $(PYTHON) scripts/rank2_registers.py $(FLOW_RESULTS)/1_2_yosys.v | tee $(FINAL_REPORTS)/rank2_registers.rpt
 	set -o pipefail; $(PYTHON) scripts/rank2_registers.py $(FLOW_RESULTS)/6_final.v | tee -a $(FINAL_REPORTS)/rank2_registers.rpt

@@ -138,6 +138,15 @@ views-models: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 # model pins must equal those of goshenite's views.
 VIEWS_BASE_DIR ?= build/views
 
+# The speed grade is placed at goshenite's site, so its abstract must equal
+# goshenite's but for the cell name.
+VIEWS_SITE_REFERENCE ?= build/views/goshenite.lef
+
+.PHONY: views-site
+views-site: $(VIEWS_DIR)/$(VIEWS_NAME).lef
+	$(PYTHON) scripts/compare_site.py $(VIEWS_SITE_REFERENCE) goshenite $< $(VIEWS_NAME) \
+	  | tee $(VIEWS_DIR)/logs/site.rpt; test $${PIPESTATUS[0]} -eq 0
+
 views-compare: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	$(PYTHON) scripts/compare_views.py $(VIEWS_BASE_DIR) $(VIEWS_DIR) | tee $(VIEWS_DIR)/logs/compare.rpt; \
 	  test $${PIPESTATUS[0]} -eq 0

@@ -12,7 +12,7 @@ L-shaped outline and full scan.
 
 ## Levels
 
-The repository builds three levels, each a flat block with its own
+The repository builds four levels, each a flat block with its own
 sign-off configuration in `signoff/`. Their state is given below.
 
 | Level | What it is | State |
@@ -20,6 +20,7 @@ sign-off configuration in `signoff/`. Their state is given below.
 | `goshenite` | the design at RANK 1 in an L of 2,045.76 x 1,368.36 um | release 1.3 (run route-14), signed off; the layout of releases 1.0 to 1.2 |
 | `goshenite_eco1` | `goshenite`'s routed block with one functional change carried in as an ECO: a host write granted in the last cycle of a step no longer sets CANCEL (`eco/`) | release 1.3 (run eco1-4), signed off; the layout of release 1.2 |
 | `goshenite_r2` | the same RTL at RANK 2 in an L of 2,177.28 x 1,451.52 um | release 1.3 (run r2-route-6), signed off; a new, lower-power clock tree (below) |
+| `goshenite_s150` | the speed grade: `goshenite` at a 150 MHz core clock (6.666 ns) on `goshenite`'s L and pins, with its own module files in `rtl/s150/` | in progress for release 1.4: RTL frozen at commit 4ec0204, function checks passing, placed (run s150-place-3); not yet routed or signed off (below) |
 
 **Release 1.3 is commit 414cdc2.** Its layouts are those of one clean
 `make signoff SIGNOFF_FLAGS=--release` of that commit in a fresh clone,
@@ -69,6 +70,27 @@ routed rows' vias, about 20 ohm each and 15 to 20 to a net, which the
 placement estimate does not count. A root for each half beside the gate
 (r2-trial-8) gives no row net both halves' wire.
 
+## The speed grade `goshenite_s150`
+
+`goshenite_s150` hardens `goshenite` at 150 MHz for the tile's
+wider-band variant, on the same outline and pin positions, so that the
+chip can place it at `goshenite`'s site (doc/plan.rst, section Speed grade
+goshenite_s150; doc/interface.rst, section Level goshenite_s150). It
+edits no file that a released level elaborates: `make release-guard` and
+`make netlist-check-release` compare the released levels' files and
+synthesized netlists with release 1.3 in CI. Its state at commit 83cc244
+and the runs that gave each figure:
+
+| Item | Figure | Run |
+|---|---|---|
+| Release 1.3's `goshenite` at 6.666 ns, before any change | 140 endpoints failing, worst -0.623 ns | s150-measure-1 |
+| First synthesis, starting utilization over the L | 29,994 logic cells, 45.99% (bound: rounds to 46%, at most 46.5%) | s150-place-1 |
+| Frozen RTL (commit 4ec0204), utilization | 29,703 logic cells, 46.31% | s150-place-3 |
+| Placed setup, slow corner, fitted estimate | -0.022 ns (freeze bound -0.333 ns) | s150-place-3 |
+| Throughput, latency, bit-exact | 2,176 cycles a burst; 2,959 nominal, 3,593 back to back over 32 bursts; 12 of 12 runs | bench of commit 4ec0204 |
+| Coverage, mutants | 96.6% lines, 92.8% branches; 28 of 30, control 18 of 20 (three survivors open) | bench of commit 4ec0204 |
+| Layout, sign-off, power, spread, clock-pin slew | not yet | |
+
 ## Targets and results
 
 The figures come from the release run of commit 414cdc2, one `make
@@ -117,6 +139,7 @@ Closed:
 
 Open:
 
+- `goshenite_s150` (release 1.4): clock tree, routing, the repair stage, sign-off and the final reports; the power (at most 52.6 mW), spread (at most 0.40 ns) and slew targets; its views and integration notes; gate-level runs, scan shift and the four-state run; better tests for its three surviving mutants (read port 2's bypass of write port 2, `retry_q` inverted, the preload hazard term); the release run of four levels
 - the repair stage's clock repeaters take a net's sinks by their distance along the wire from the driver, not by branch, so a repeater on one branch can be given sinks of another. Read with `odb` in the routed databases after the runs: in r2-trial-6 row 41's first repeater stands at x 1,149 um, west of its spine at 1,389 um, and drives a leaf at 1,847 um; in r2-trial-7 six of the seven first-round repeaters drive both spines of their row, and row 43's needed a second repeater, which took the spread to 0.476 ns. It did not act in r2-trial-8 or in the release run r2-route-6, whose one repaired net had one sink, and it is not changed in release 1.3's flow
 - `goshenite` and `goshenite_eco1` keep the platform's wire estimate, whose Metal5 capacitance is 0.086 fF/um where sign-off extracts about 0.20 fF/um, because a change would move their layouts and the ECO built on them; `goshenite_r2` uses values fitted on r2-route-5 from the clock tree on (`flow/layer_rc.tcl`)
 - the repair stage of `goshenite_r2` leaves out the resizer's buffer removal, which crashed (signal 11) in release 1.2's flow; with the fitted estimate it ran in four rounds of a trial without a crash but removed nothing, so it is still left out; no database of each round is kept
