@@ -90,6 +90,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/clock_estimate.mk
 include formal/formal.mk
+include formal/s150.mk
 include flow/integration.mk
 include eco/eco.mk
 include flow/eco1.mk

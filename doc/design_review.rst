@@ -188,7 +188,7 @@ The findings are listed in the following table.
      - With a partial-sum stage the accumulate is one cycle later. If the preload read were also issued one cycle earlier, a reduction's preload would reach the accumulator in the cycle of the previous reduction's last term, one cycle before its own first partial sum, and both results would be wrong.
      - minor
      - The specification gives one cycle table for the MAC, with the preload's issue cycle, and the preload reaches the accumulator's input with the partial sums of the term that carries it. The bench checks that alignment in every run.
-     - the MAC checker of the speed grade's bench in every run, seen to fail on a copy whose preload enters one cycle early
+     - assertion ``preload_with_its_term`` of the speed grade in every run, seen to fail on a copy whose preload enters one cycle early
    * - DR-16
      - The plan let the grid change if a run showed a cause, but the TopMetal1 straps are the block's supply pins, so moving one changes the abstract and the chip's connection at ``goshenite``'s site.
      - minor
@@ -208,7 +208,7 @@ The findings are listed in the following table.
      - The cycle of a projected entry's scaled covariance word was not given. Its path from the cov RAM's bank select into the MAC fails at 6.666 ns (-0.524 ns), and a word registered one cycle later without a new alignment breaks every entry from the second on (a scratch bench run of the review failed at burst 0, beat 0).
      - serious
      - The MAC registers the covariance words on arrival. The scaled word's cycle is stated against the entry's first term, it enters the preload stage of the entry's second term directly and is held if that term stalls, and the W line is three cycles deep.
-     - the bench's MAC checker in every run; placed timing of the covariance class in run s150-place-2
+     - assertion ``preload_with_its_term`` in every run, seen to fail on a copy whose covariance word comes one cycle late; placed timing of the covariance class in run s150-place-2
    * - SG-3
      - The read addresses of ports 0 and 1 one cycle ahead would follow the issue decision, which settles about 4.2 ns after the clock on route-14 and already fails into the issue fields (-0.222 ns), and then feed a 35-row decode. Placement of the first RTL showed the store start, which also followed the decision, into port 2's selects at -0.077 ns.
      - moderate
@@ -228,7 +228,7 @@ The findings are listed in the following table.
      - The preload was said to reach the accumulator with a reduction's first partial sum, which is false for every projected entry, whose preload comes with its second term, so a check written from the sentence would fire on all 136 entries or be loosened until it missed a preload one term early.
      - minor
      - The preload reaches the accumulator at c + 4 of the term that carries it: the first term for Y, the second term and never the first for a projected entry.
-     - the bench's MAC checker in every run, seen to fail on a copy whose preload enters one cycle early
+     - assertion ``preload_with_its_term`` in every run, seen to fail on a copy whose preload enters one cycle early
    * - SG-7
      - Several figures were overstated or unnamed: about 1 ns of SRAM read margin where route-14 has +0.384 ns, an area estimate without the new pipeline registers, two latency bounds for one requirement, a nominal latency without a run, and no step length.
      - minor

@@ -1170,7 +1170,6 @@ File                               Content
 ``tb/goshenite_s150_tb.sv``        bench top, generated from
                                    ``tb/goshenite_tb.sv`` by
                                    ``scripts/derive_s150.py``
-``tb/s150/s150_mac_checker.sv``    preload and accumulate checks
 ================================== ==========================================
 
 The speed grade is a RANK 1 design. Its step runs the load, W, G, the
@@ -1394,9 +1393,10 @@ port 2's read one cycle after the preload's address is presented. An
 assertion in ``rtl/s150/tracker_seq_s150.sv`` checks that the store starts
 only with an issued term.
 
-The bench's MAC checker (``tb/s150/s150_mac_checker.sv``) follows every
-issued term through the stages of section MAC pipeline with a shadow of
-the register file, written from the file's write ports alone. In the
+Further assertions in ``rtl/s150/tracker_s150.sv`` follow every issued
+term through the stages of section MAC pipeline with a shadow of the
+register file, written from the file's write ports alone. Synthesis
+removes them, because they drive nothing. In the
 accumulate cycle of each term it requires the preload stage register to
 hold that term's own preload, shifted (the file's value at the preload
 address in the term's multiply cycle, bypass included, or the oldest

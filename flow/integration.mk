@@ -31,6 +31,7 @@ INTEGRATION_STEPS = lef layout netlist gds \
 
 INTEGRATION_ENV = DESIGN_NAME=$(VIEWS_NAME) \
                   PROJECT_ROOT=$(CURDIR) \
+                  CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
                   PLATFORM_DIR=$(VIEWS_PLATFORM) \
                   SRAM_LIB_DIR=$(VIEWS_SRAM_LIBS) \
                   VIEWS_DB=$(abspath $(FINAL_DB)) \

@@ -16,7 +16,7 @@ proc set_driving_cell {args} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 
 rename set_driving_cell {}
