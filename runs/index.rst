@@ -197,6 +197,31 @@ passed every final report. They are release 1.3 (record release-1.3).
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.
 
+The runs of the speed grade ``goshenite_s150`` are listed in the following
+table. Figures of placement are at the slow corner with the fitted
+placement estimate and ideal clocks, those of the clock tree after its
+repair with propagated clocks, and those of sign-off over both modes.
+
+================ ================= ================ ================ ========= ======== ==== ============
+Run              Stage reached     WNS (ns)         TNS (ns)         Hold (ns) Overflow DRC  Area (um2)
+================ ================= ================ ================ ========= ======== ==== ============
+s150-measure-1   route-14 timed    -0.623           -26.853          0.091     --       --   --
+s150-rcfit-1     wire fit          --               --               --        --       --   --
+s150-place-1     placement         -0.555           --               --        --       --   --
+s150-place-2     placement         -0.273           --               --        --       --   --
+s150-place-3     placement         -0.022 (-1.030)  -0.022           --        0        --   974,887
+s150-cts-1       global route      0.117            0.000            0.081     0        --   --
+================ ================= ================ ================ ========= ======== ==== ============
+
+s150-measure-1 timed release 1.3's routed ``goshenite`` with the speed
+grade's constraints and sign-off's extraction before its RTL (record
+s150-measure-1). s150-rcfit-1 fitted the wire values on route-14 and
+compared them with r2-route-5's (record s150-rcfit-1). s150-place-1 to
+s150-place-3 placed the speed grade's three RTL versions, and the third is
+the frozen RTL of commit 4ec0204 (record s150-place-3). s150-cts-1 built
+its clock tree and routed it globally, and its row gives the figures after
+the tree's repair (record s150-cts-1).
+
 Floorplan
 =========
 
