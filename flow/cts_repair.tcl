@@ -97,6 +97,79 @@ foreach driver [[ord::get_db_block] getInsts] {
 }
 
 # ============================================================================
+# Clock buffer fanout
+# ============================================================================
+
+# Where the tree builder needs no buffer between a net's driver and its
+# last level, as over the lane gate's 81 sinks in the arm's east column of
+# run s150-cts-1 (16 loads on one sg13g2_buf_16), the driver can exceed the
+# Liberty fanout limit of 8. Where CLOCK_FANOUT_LIMIT is set, such a
+# buffer is cloned on its own input, and its loads are split by position
+# between the clones, so that no level is added to the tree.
+if {[info exists ::env(CLOCK_FANOUT_LIMIT)] && $::env(CLOCK_FANOUT_LIMIT) ne ""} {
+  set limit $::env(CLOCK_FANOUT_LIMIT)
+  set block [ord::get_db_block]
+  set cloned 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+
+    # Loads in order along the wider side of their box, in groups of at
+    # most the limit
+    set points {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set groups [expr {([llength $points] + $limit - 1) / $limit}]
+    set size   [expr {([llength $points] + $groups - 1) / $groups}]
+    set input  [[$driver findITerm A] getNet]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach point $members {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      set name clkfan_${cloned}
+      set clone [odb::dbInst_create $block [$driver getMaster] $name]
+      $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $clone setPlacementStatus PLACED
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      [$clone findITerm A] connect $input
+      [$clone findITerm X] connect $out
+      foreach point $members {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      incr cloned
+    }
+    utl::info FLW 999 "[$driver getName]: [llength $loads] loads split over $groups buffers"
+  }
+  utl::info FLW 999 "$cloned clock buffers cloned for fanout over $limit"
+  if {$cloned} {
+    estimate_parasitics -placement
+  }
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 

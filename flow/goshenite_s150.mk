@@ -76,3 +76,12 @@ export ECO_ESTIMATE     = placement
 # trades left 613 to 616 flops in run s150-place-3, over the floorplan
 # check's spread of two (flow/scan.tcl).
 export SCAN_BALANCE = 1
+
+# ============================================================================
+# Clock buffer fanout
+# ============================================================================
+
+# A tree buffer over the Liberty fanout limit of 8 is cloned after the tree
+# (flow/cts_repair.tcl), because the lane gate's arm column buffer drove 16
+# leaf buffers in run s150-trial-1 and sign-off's electrical check failed.
+export CLOCK_FANOUT_LIMIT = 8
