@@ -155,6 +155,80 @@ proc eco_macro_outputs {} {
   return $near
 }
 
+# ============================================================================
+# Port cells of another level's site
+# ============================================================================
+
+# A level placed at another level's site must give the same abstract,
+# whose antenna figures follow the cells on each port's net. With
+# ECO_PORT_CELLS naming a table of those cells (scripts/port_cells.py), a
+# port whose net carries other cells gets the table's cell beside its pin,
+# in front of the cells it had, and the table's number of diodes. The new
+# cells and the port's net are left alone by every later repair. Repair at
+# 6.666 ns put delay cells, larger buffers and diodes on 21 input nets of
+# goshenite_s150 where goshenite has others (run s150-trial-1).
+proc eco_port_table {} {
+  set table {}
+  if {![env_var_exists_and_non_empty ECO_PORT_CELLS]} {
+    return $table
+  }
+  set stream [open $::env(ECO_PORT_CELLS)]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  set lines [lsearch -all -inline -not -glob $lines "#*"]
+  if {[lindex $lines 0] ne "port\tdirection\tcells\tdiodes"} {
+    utl::error FLW 881 "No header in $::env(ECO_PORT_CELLS)"
+  }
+  foreach line [lrange $lines 1 end] {
+    lassign [split $line \t] port direction cells diodes
+    if {[llength [split $line \t]] != 4 || ![string is integer -strict $diodes]} {
+      utl::error FLW 881 "Line not understood in $::env(ECO_PORT_CELLS): $line"
+    }
+    dict set table $port [list $direction $cells $diodes]
+  }
+  return $table
+}
+
+proc eco_port_now {bterm} {
+  set cells {}
+  set diodes 0
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      } else {
+        lappend cells [$master getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set cells [join [lsort $cells] ,]
+  return [list [expr {$cells eq "" ? "-" : $cells}] $diodes]
+}
+
+proc eco_port_mismatches {table} {
+  set block [ord::get_db_block]
+  set ports {}
+  dict for {port entry} $table {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 881 "No port $port for the table's row"
+    }
+    lassign $entry direction cells diodes
+    if {[eco_port_now $bterm] ne [list $cells $diodes]} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+set port_table [eco_port_table]
+set port_mismatches [eco_port_mismatches $port_table]
+if {[dict size $port_table]} {
+  utl::info FLW 882 "[llength $port_mismatches] of [dict size $port_table] ports carry other cells than $::env(ECO_PORT_CELLS)"
+}
+
 eco_report "before"
 set macro_outputs [eco_macro_outputs]
 utl::info FLW 974 "[llength $macro_outputs] SRAM outputs within $::env(ECO_MACRO_CAP_MARGIN)% of their capacitance limit"
@@ -170,7 +244,7 @@ file delete $::env(RESULTS_DIR)/6_eco.clean
 if {[sta::worst_slack -max -corner slow] >= $setup_target && [sta::worst_slack -min -corner fast] >= 0 &&
     [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
     ![llength [eco_worst -max_slew]] && ![llength [eco_worst -max_capacitance]] &&
-    $slow_clock_pins == 0 && ![llength $macro_outputs]} {
+    $slow_clock_pins == 0 && ![llength $macro_outputs] && ![llength $port_mismatches]} {
   utl::info FLW 971 "Nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_eco.sdc
@@ -191,6 +265,68 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# ============================================================================
+# Port cells
+# ============================================================================
+
+# Each port in the list gets the table's one cell beside its pin, between
+# the pin and the cells on its net, and the table's diodes on the pin's new
+# net. Ports whose table row has no cell or more than one, or a cell
+# without pins A and X, stop the round.
+proc eco_port_cell {bterm master_pin diodes index} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [split $master_pin /] master_name pin
+  set master [[ord::get_db] findMaster $master_name]
+  set wanted [expr {[$bterm getIoType] eq "INPUT" ? "A" : "X"}]
+  if {$master eq "NULL" || $pin ne $wanted || [$master findMTerm A] eq "NULL" || [$master findMTerm X] eq "NULL"} {
+    utl::error FLW 883 "Port [$bterm getName]: cannot place $master_pin"
+  }
+  set old [$bterm getNet]
+  set inner [odb::dbNet_create $block eco_port_net_$index]
+  foreach iterm [$old getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set cell [odb::dbInst_create $block $master eco_port_$index]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$cell findITerm A] connect $old
+    [$cell findITerm X] connect $inner
+  } else {
+    [$cell findITerm A] connect $inner
+    [$cell findITerm X] connect $old
+  }
+  set core [$block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+  for {set diode 0} {$diode < $diodes} {incr diode} {
+    set cap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_port_${index}_diode_$diode]
+    [$cap findITerm A] connect $old
+    $cap setLocation $x $y
+    $cap setPlacementStatus PLACED
+    $cap setDoNotTouch 1
+  }
+  $old setDoNotTouch 1
+}
+
+set port_index 0
+foreach port $port_mismatches {
+  lassign [dict get $port_table $port] direction cells diodes
+  if {$cells eq "-" || [llength [split $cells ,]] != 1} {
+    utl::error FLW 883 "Port $port: the table's cells '$cells' cannot be placed beside the pin"
+  }
+  eco_port_cell [$block findBTerm $port] $cells $diodes $port_index
+  incr port_index
+}
+if {$port_index} {
+  global_connect
+  utl::info FLW 882 "$port_index ports given the table's cell beside their pin"
+}
 
 # ============================================================================
 # Clock nets with slow edges

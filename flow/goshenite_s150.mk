@@ -85,3 +85,13 @@ export SCAN_BALANCE = 1
 # (flow/cts_repair.tcl), because the lane gate's arm column buffer drove 16
 # leaf buffers in run s150-trial-1 and sign-off's electrical check failed.
 export CLOCK_FANOUT_LIMIT = 8
+
+# ============================================================================
+# Port cells
+# ============================================================================
+
+# goshenite's cells on each port's net, so that the abstract's antenna
+# figures equal goshenite's (flow/eco.tcl). Repair at 6.666 ns left other
+# cells on 21 input nets in run s150-trial-1. The table is generated from
+# route-14's final database by scripts/port_cells.py.
+export ECO_PORT_CELLS = $(FLOW_DIR)/goshenite_ports.tsv
