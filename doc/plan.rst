@@ -1420,6 +1420,18 @@ becomes about 0.10%, within the 3% allowed. The regions and SRAM strips of
 section Floorplan stay unless a run shows a cause to move one. Signals use
 Metal1 to Metal5.
 
+The abstract also carries each pin's antenna figures, the gate area and
+diffusion on the pin's net inside the block. These follow the cells that
+repair leaves on each port's net, and repair at 6.666 ns chose other cells
+than at 7.5 ns: in run s150-trial-1, 21 input pins carried a delay cell
+where ``goshenite`` has a buffer, or the reverse, a larger buffer, or a
+diode. The repair stage therefore gives each port whose net differs
+``goshenite``'s cell beside its pin, in front of the cells the net had,
+with ``goshenite``'s diodes, and leaves that cell and the pin's net alone
+in every later repair. The cells come from a table generated from
+``goshenite``'s final database of route-14 (``flow/goshenite_ports.tsv``,
+``scripts/port_cells.py``).
+
 The starting utilization is measured on the floorplan of the first
 synthesis and must round to 46%, at most 46.5% (design review, item
 DR-13). Above that, area is recovered in the level's RTL or mapping before
@@ -1455,7 +1467,11 @@ The tree of ``goshenite`` is ``sg13g2_buf_16`` throughout and would draw
 about 21 mW at 150 MHz (18.76 mW times 1.125). The speed grade builds its
 tree by the method of section Clock tree at RANK 2 (buffers sized to their
 loads, regional buffers for the large clock gates, a root for each half of
-a register-file row) on its own placement.
+a register-file row) on its own placement. Where the tree builder leaves a
+buffer driving more than the Liberty fanout limit of 8, as over the lane
+gate's 81 sinks in the arm's east column in run s150-trial-1 (16 loads),
+the buffer is cloned on its own input after the tree and its loads are
+split by position, so that no level is added.
 
 The level's targets are given in the following table.
 

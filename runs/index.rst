@@ -211,6 +211,7 @@ s150-place-1     placement         -0.555           --               --        -
 s150-place-2     placement         -0.273           --               --        --       --   --
 s150-place-3     placement         -0.022 (-1.030)  -0.022           --        0        --   974,887
 s150-cts-1       global route      0.117            0.000            0.081     0        --   --
+s150-trial-1     GDS, sign-off     0.087            0.000            0.094     0        0    1,027,168
 ================ ================= ================ ================ ========= ======== ==== ============
 
 s150-measure-1 timed release 1.3's routed ``goshenite`` with the speed
@@ -220,7 +221,11 @@ compared them with r2-route-5's (record s150-rcfit-1). s150-place-1 to
 s150-place-3 placed the speed grade's three RTL versions, and the third is
 the frozen RTL of commit 4ec0204 (record s150-place-3). s150-cts-1 built
 its clock tree and routed it globally, and its row gives the figures after
-the tree's repair (record s150-cts-1).
+the tree's repair (record s150-cts-1). s150-trial-1 took that database
+through routing, the repair stage and the whole sign-off in the checkout,
+which failed one clock buffer's fanout and the record, and its final
+reports the site check on 21 input pins' antenna figures (record
+s150-trial-1).
 
 Floorplan
 =========
