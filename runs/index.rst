@@ -211,7 +211,7 @@ s150-place-1     placement         -0.555           --               --        -
 s150-place-2     placement         -0.273           --               --        --       --   --
 s150-place-3     placement         -0.022 (-1.030)  -0.022           --        0        --   974,887
 s150-cts-1       global route      0.117            0.000            0.081     0        --   --
-s150-trial-1     GDS, sign-off     0.087            0.000            0.094     0        0    1,027,168
+s150-trial-1     GDS, sign-off     0.087            0.000            0.094     0        0    1,027,369
 ================ ================= ================ ================ ========= ======== ==== ============
 
 s150-measure-1 timed release 1.3's routed ``goshenite`` with the speed
