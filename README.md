@@ -166,16 +166,19 @@ The build needs these installed tools and copies none of their files:
 
 ## Build, test and sign-off
 
-The test command, which CI runs on every landing, takes about 23 minutes:
+The test command, which CI runs on every landing, takes about 26 minutes:
 
     bash .ci/run
 
-It runs the model's tests, the case and derived-source checks, the bench,
-coverage and mutants of every level under `signoff`, the RANK 2 runs, the
-four-state simulation, the formal proofs, the ECO test on the released
-RTL (which must fail), and `goshenite`'s flow through global placement
-with `signoff run --early`. `goshenite_r2` is synthesized in CI but not
-placed, for time.
+It runs the model's tests, the case and derived-source checks, the
+release guard (the released levels' files and synthesized netlists
+against release 1.3), the bench, coverage and mutants of every level
+under `signoff`, the RANK 2 runs, the four-state simulation, the formal
+proofs, the ECO test on the released RTL (which must fail), and
+`goshenite`'s flow through global placement with `signoff run --early`.
+`goshenite_r2`, `goshenite_eco1`'s patched copy and `goshenite_s150` are
+synthesized in CI but not placed, for time, and the first and last are
+judged by `signoff run --early`.
 
 Every level is rebuilt from a clean checkout and signed off by one
 command:
@@ -183,8 +186,8 @@ command:
     make signoff SIGNOFF_FLAGS=--release
 
 It builds `goshenite` and then `goshenite_eco1` at 8 threads beside
-`goshenite_r2` at 7, the thread counts their layouts were made with, and
-ends with one line for each level. The logs are in `build/signoff-logs/`.
+`goshenite_r2` and then `goshenite_s150` at 7, the thread counts their
+layouts were made with, and ends with one line for each level. The logs are in `build/signoff-logs/`.
 One level alone is `make LEVEL=goshenite_r2 signoff THREADS=7
 FLOW_CORES=7`. The flow's stages (`make synth`, `floorplan`, `place`,
 `cts`, `route`, `finish`, `eco`), `make views` and `make final-reports`
