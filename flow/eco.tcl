@@ -314,18 +314,33 @@ proc eco_port_cell {bterm master_pin diodes index} {
   $old setDoNotTouch 1
 }
 
+# Every port of the table, matched or not, then keeps its net and cells
+# through the repair below, because the hold repair of run s150-trial-3
+# put delay cells on five port nets that the round had left matched.
 set port_index 0
+set placed 0
 foreach port $port_mismatches {
   lassign [dict get $port_table $port] direction cells diodes
   if {$cells eq "-" || [llength [split $cells ,]] != 1} {
     utl::error FLW 883 "Port $port: the table's cells '$cells' cannot be placed beside the pin"
   }
+  while {[$block findInst eco_port_$port_index] ne "NULL" || [$block findNet eco_port_net_$port_index] ne "NULL"} {
+    incr port_index
+  }
   eco_port_cell [$block findBTerm $port] $cells $diodes $port_index
-  incr port_index
+  incr placed
 }
-if {$port_index} {
+dict for {port entry} $port_table {
+  set net [[$block findBTerm $port] getNet]
+  if {$net eq "NULL"} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+if {$placed} {
   global_connect
-  utl::info FLW 882 "$port_index ports given the table's cell beside their pin"
+  utl::info FLW 882 "$placed ports given the table's cell beside their pin"
 }
 
 # ============================================================================
