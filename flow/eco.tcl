@@ -740,6 +740,17 @@ if {[env_var_exists_and_non_empty ECO_ESTIMATE]} {
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
+# A port's net held for its cells takes no diode, so the held nets are
+# freed for the antenna repair, which needed a diode on one of them in run
+# s150-trial-4. A diode left on a port's net is met by the next round.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [llength [$net getBTerms]]} {
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+}
+
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
@@ -747,6 +758,10 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
 
 if {![design_is_routed]} {
   utl::error FLW 963 "The repaired design has unrouted nets"
