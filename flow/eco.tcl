@@ -207,6 +207,26 @@ proc eco_port_now {bterm} {
   return [list [expr {$cells eq "" ? "-" : $cells}] $diodes]
 }
 
+# An input port also counts as differing where one of its cells stands
+# more than 20 um from the pin, because the long net to a matching delay
+# cell 100 um away needed a diode after rerouting in run s150-trial-6. An
+# output's net carries its driver's diffusion and needs none.
+proc eco_port_far {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 20 * $dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_port_mismatches {table} {
   set block [ord::get_db_block]
   set ports {}
@@ -216,14 +236,25 @@ proc eco_port_mismatches {table} {
       utl::error FLW 881 "No port $port for the table's row"
     }
     lassign $entry direction cells diodes
-    if {[eco_port_now $bterm] ne [list $cells $diodes]} {
+    if {[eco_port_now $bterm] ne [list $cells $diodes] ||
+        ($direction eq "INPUT" && $cells ne "-" && [eco_port_far $bterm])} {
       lappend ports $port
     }
   }
   return $ports
 }
 
+# An earlier round held the ports' nets and cells, which the repair below
+# must be free to change again.
 set port_table [eco_port_table]
+dict for {port entry} $port_table {
+  set net [[$block findBTerm $port] getNet]
+  if {$net eq "NULL"} continue
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 0
+  }
+}
 set port_mismatches [eco_port_mismatches $port_table]
 if {[dict size $port_table]} {
   utl::info FLW 882 "[llength $port_mismatches] of [dict size $port_table] ports carry other cells than $::env(ECO_PORT_CELLS)"
