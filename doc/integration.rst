@@ -1048,6 +1048,105 @@ no metal fill, and its drawn density over the L lies between 12.5%
 (Metal4) and 25.5% (Metal1), below the kit's minimum on every layer, as in
 ``goshenite``.
 
+Level goshenite_s150
+====================
+
+``goshenite_s150`` is ``goshenite`` at RANK 1 with a core clock of 150 MHz
+(Goshenite-RFN interface, section Level goshenite_s150), hardened on
+``goshenite``'s outline with its pins at the same positions, so that the
+chip can place it at ``goshenite``'s site. Its ports, resets, modes and
+register map are those of ``goshenite``, and the sections above hold for it
+where this section gives no other figure. Its views carry the name
+``goshenite_s150`` and are written by ``make LEVEL=goshenite_s150 views``
+into ``build/views-goshenite_s150``. The level is not released yet. The
+figures of this section come from trial s150-trial-5, the layout of the
+flow of commit bd2b319 without the port cells of section Site (run record
+s150-trial-7), as read by ``make LEVEL=goshenite_s150 final-integration``
+and sign-off in that run.
+
+Site
+----
+
+The outline, the notch, the keep-outs, the pins and the TopMetal1 supply
+straps are those of ``goshenite`` (sections Outline and placement, Signal
+pins and Supply pins), and the hand-off LEF gives the same shapes and
+positions for all 263 pins and the same obstructions. The pins' antenna
+figures follow the cells on each port's net inside the block, and the
+speed grade's repair chose other cells on about 21 input nets than
+``goshenite``'s, so ``make LEVEL=goshenite_s150 views-site`` fails on those
+figures. The flow that puts ``goshenite``'s cell beside each pin is given
+in the plan (section Size, outline and floorplan) and is still on trial,
+so an abstract of this level must not yet be taken for ``goshenite``'s in
+the chip's antenna check.
+
+Clocks
+------
+
+The tree is built by release 1.3's method (Goshenite-RFN plan, section
+Clock tree and power). The insertion delay from each clock port is given
+in the following table, in ns, with sign-off's parasitics, the
+constraints' ``sg13g2_buf_4`` driving the port, and the driver's own delay
+in the last column.
+
+========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
+Clock      Sinks Count Slow min Slow mean Slow max Fast min Fast mean Fast max Driver slow
+========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
+core_clk   flops 4,302 2.743    2.976     3.112    1.193    1.297     1.346    0.075
+core_clk   SRAMs 7     1.464    2.597     2.890    0.643    1.154     1.285    0.075
+fabric_clk flops 72    0.458    0.465     0.471    0.192    0.198     0.202    0.113
+========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
+
+The mean over the ``core_clk`` flops is 0.19 ns later than in ``goshenite``
+at the slow corner (2.791 ns), and the spread over them is 0.369 ns,
+within the level's bound of 0.40 ns. ``make final-clock-slew`` found all
+7,541 clock-tree pins within 150 ps in both modes and at both corners; the
+worst, a register-file row gate's clock input, reads 0.150 ns at the slow
+corner.
+
+Timing models
+-------------
+
+The hand-off models ``goshenite_s150_slow.lib`` and
+``goshenite_s150_fast.lib`` are written from the constraints of
+``constraints/s150``, so their clock is 6.666 ns and their port arcs are
+those of the speed grade's budgets. ``make LEVEL=goshenite_s150
+views-models`` found 0 failures against the flat netlist and sign-off at
+both corners. Without the on-chip variation correction the setup arcs of
+the snapshot stream would be up to 0.255 ns more optimistic at the slow
+corner (``s_snap_tvalid``), and the correction is kept in the hand-off
+model.
+
+Power
+-----
+
+The power on the testbench's workload run (``case=workload``), in function
+mode at the typical corner, is given in the following table, from
+sign-off's power check.
+
+=============================== ===========
+Group                           Power (mW)
+=============================== ===========
+clock network                   14.41
+flops                           15.77
+combinational logic             4.84
+SRAM macros                     11.64
+total                           46.66
+of which leakage                0.01
+=============================== ===========
+
+The total is within the level's bound of 52.6 mW and below ``goshenite``'s
+46.77 mW scaled by the clock, because the sized tree takes 14.41 mW where
+``goshenite``'s would take about 21 mW at 150 MHz. The static IR drop is
+1.28 mV (0.107%), with every TopMetal1 pin held at the ideal supply.
+
+Scan
+----
+
+The eight chains hold 4,374 flops: 614 or 615 in each of chains 0 to 6 on
+``core_clk`` and 72 in chain 7 on ``fabric_clk``, 14,478 shift cycles in
+all for the scan shift check of ``make final-scan``, which every chain
+passed.
+
 Level goshenite_eco1
 ====================
 

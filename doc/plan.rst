@@ -1430,7 +1430,12 @@ diode. The repair stage therefore gives each port whose net differs
 with ``goshenite``'s diodes, and leaves that cell and the pin's net alone
 in every later repair. The cells come from a table generated from
 ``goshenite``'s final database of route-14 (``flow/goshenite_ports.tsv``,
-``scripts/port_cells.py``).
+``scripts/port_cells.py``). On s150-trial-1's routed database one round
+matched all 261 ports, but from a new route the rounds did not converge,
+because each reroute left cells or diodes on a few more port nets (runs
+s150-trial-3 to s150-trial-7), so the setting is off and the abstract's
+antenna figures of 19 input pins still differ from ``goshenite``'s. This
+target is open.
 
 The starting utilization is measured on the floorplan of the first
 synthesis and must round to 46%, at most 46.5% (design review, item
@@ -1486,6 +1491,21 @@ clock-tree pin slew, both modes and corners      at most 150 ps
 starting utilization over the L                  rounds to 46%, at most
                                                  46.5%
 repair rounds that change the layout             at most 2
+================================================ =====================
+
+The figures of the committed flow's layout (run s150-trial-5, run record
+s150-trial-7) are given in the following table.
+
+================================================ =====================
+Figure                                           s150-trial-5
+================================================ =====================
+setup, slow corner                               +0.096 ns
+hold, fast corner                                +0.100 ns
+power on the workload                            46.66 mW
+clock network power                              14.41 mW
+``core_clk`` spread                              0.369 ns
+worst clock-tree pin                             0.150 ns, none over
+repair rounds that changed the layout            1
 ================================================ =====================
 
 The power bound is ``goshenite``'s 46.77 mW of run route-9 scaled by

@@ -90,8 +90,9 @@ export CLOCK_FANOUT_LIMIT = 8
 # Port cells
 # ============================================================================
 
-# goshenite's cells on each port's net, so that the abstract's antenna
-# figures equal goshenite's (flow/eco.tcl). Repair at 6.666 ns left other
-# cells on 21 input nets in run s150-trial-1. The table is generated from
-# route-14's final database by scripts/port_cells.py.
-export ECO_PORT_CELLS = $(FLOW_DIR)/goshenite_ports.tsv
+# The repair stage can give each port goshenite's cells from a table
+# (ECO_PORT_CELLS, flow/eco.tcl, flow/goshenite_ports.tsv), so that the
+# abstract's antenna figures equal goshenite's. It is not set, because in
+# runs s150-trial-3 to s150-trial-7 it did not converge: each round's
+# reroute put diodes or cells on a few more port nets (5 of 261 in the
+# third round of s150-trial-7), and the third round read -0.534 ns.

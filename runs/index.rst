@@ -212,6 +212,12 @@ s150-place-2     placement         -0.273           --               --        -
 s150-place-3     placement         -0.022 (-1.030)  -0.022           --        0        --   974,887
 s150-cts-1       global route      0.117            0.000            0.081     0        --   --
 s150-trial-1     GDS, sign-off     0.087            0.000            0.094     0        0    1,027,369
+s150-trial-2     routing, stopped  --               --               --        --       --   --
+s150-trial-3     repair, failed    --               --               --        --       --   --
+s150-trial-4     repair, failed    --               --               --        --       --   --
+s150-trial-5     GDS, sign-off     0.096            0.000            0.100     0        0    1,027,450
+s150-trial-6     repair, failed    --               --               --        --       --   --
+s150-trial-7     repair, stopped   --               --               --        --       --   --
 ================ ================= ================ ================ ========= ======== ==== ============
 
 s150-measure-1 timed release 1.3's routed ``goshenite`` with the speed
@@ -226,6 +232,11 @@ through routing, the repair stage and the whole sign-off in the checkout,
 which failed one clock buffer's fanout and the record, and its final
 reports the site check on 21 input pins' antenna figures (record
 s150-trial-1).
+s150-trial-2 to s150-trial-7 cleared the fanout and tried to give the
+ports ``goshenite``'s cells in the repair stage, which did not converge.
+s150-trial-5 is the layout of the committed flow without the port cells,
+which failed only the record and the site check, and whose figures were
+then recorded (record s150-trial-7).
 
 Floorplan
 =========

@@ -20,7 +20,7 @@ sign-off configuration in `signoff/`. Their state is given below.
 | `goshenite` | the design at RANK 1 in an L of 2,045.76 x 1,368.36 um | release 1.3 (run route-14), signed off; the layout of releases 1.0 to 1.2 |
 | `goshenite_eco1` | `goshenite`'s routed block with one functional change carried in as an ECO: a host write granted in the last cycle of a step no longer sets CANCEL (`eco/`) | release 1.3 (run eco1-4), signed off; the layout of release 1.2 |
 | `goshenite_r2` | the same RTL at RANK 2 in an L of 2,177.28 x 1,451.52 um | release 1.3 (run r2-route-6), signed off; a new, lower-power clock tree (below) |
-| `goshenite_s150` | the speed grade: `goshenite` at a 150 MHz core clock (6.666 ns) on `goshenite`'s L and pins, with its own module files in `rtl/s150/` | in progress for release 1.4: RTL frozen at commit 4ec0204, function checks passing, placed (run s150-place-3); not yet routed or signed off (below) |
+| `goshenite_s150` | the speed grade: `goshenite` at a 150 MHz core clock (6.666 ns) on `goshenite`'s L and pins, with its own module files in `rtl/s150/` | in progress for release 1.4: RTL frozen at commit 4ec0204; routed and signed off in trial s150-trial-5 but for its record, now written; the abstract's antenna figures of 19 input pins differ from `goshenite`'s; no release run yet (below) |
 
 **Release 1.3 is commit 414cdc2.** Its layouts are those of one clean
 `make signoff SIGNOFF_FLAGS=--release` of that commit in a fresh clone,
@@ -32,8 +32,13 @@ same MD5 sums, and `goshenite_r2` rebuilt, from synthesis on, the
 databases of trial r2-trial-8, whose figures its record holds. Lock does
 not apply in a clone; in the checkout at 414cdc2, `signoff lock` printed
 LOCK PASS, and `signoff run --release` on the clean run's results passed
-each level with lock included (30, 31 and 30 checks). The figures below come from that run; the commits after
-414cdc2 change only documents and run records.
+each level with lock included (30, 31 and 30 checks). The figures of the
+three released levels below come from that run. The commits after 414cdc2
+add the speed grade and change shared flow scripts only through settings
+that the released levels do not set; CI checks the released levels' files
+and synthesized netlists against release 1.3, and their layouts are rebuilt
+only by the next release run. The speed grade's figures come from the runs
+that its section names, at the commits its run records give.
 
 Releases 1.0 to 1.3, their runs, commits and changes are in
 doc/releases.rst, and every run in runs/index.rst.
@@ -78,18 +83,26 @@ chip can place it at `goshenite`'s site (doc/plan.rst, section Speed grade
 goshenite_s150; doc/interface.rst, section Level goshenite_s150). It
 edits no file that a released level elaborates: `make release-guard` and
 `make netlist-check-release` compare the released levels' files and
-synthesized netlists with release 1.3 in CI. Its state at commit 83cc244
-and the runs that gave each figure:
+synthesized netlists with release 1.3 in CI. Its figures and the runs
+that gave them:
 
 | Item | Figure | Run |
 |---|---|---|
 | Release 1.3's `goshenite` at 6.666 ns, before any change | 140 endpoints failing, worst -0.623 ns | s150-measure-1 |
 | First synthesis, starting utilization over the L | 29,994 logic cells, 45.99% (bound: rounds to 46%, at most 46.5%) | s150-place-1 |
-| Frozen RTL (commit 4ec0204), utilization | 29,703 logic cells, 46.31% | s150-place-3 |
-| Placed setup, slow corner, fitted estimate | -0.022 ns (freeze bound -0.333 ns) | s150-place-3 |
-| Throughput, latency, bit-exact | 2,176 cycles a burst; 2,959 nominal, 3,593 back to back over 32 bursts; 12 of 12 runs | bench of commit 4ec0204 |
-| Coverage, mutants | 96.6% lines, 92.8% branches; 28 of 30, control 18 of 20 (three survivors open) | bench of commit 4ec0204 |
-| Layout, sign-off, power, spread, clock-pin slew | not yet | |
+| Frozen RTL (commit 4ec0204) | 29,703 logic cells, 46.31%; placed setup -0.022 ns (freeze bound -0.333 ns) | s150-place-3 |
+| Setup, slow corner, 5% OCV, 0.2 ns uncertainty | +0.096 ns | s150-trial-5 |
+| Hold, fast corner, both modes | +0.100 ns | s150-trial-5 |
+| Register-file group, setup slow and hold fast | +0.176 / +0.100 ns | s150-trial-5 |
+| Throughput, latency, bit-exact | 2,176 cycles a burst; 2,959 nominal, 3,593 back to back over 32 bursts; 12 of 12 runs, gatesim 24 of 24 | s150-trial-5 |
+| Coverage, mutants | 96.6% lines, 93.0% branches; 28 of 30, control 18 of 20 by the design's runs; the three survivors each covered by a proof | s150-trial-5, `make proof-s150` |
+| Power on the workload, clock network | 46.66 mW (bound 52.6), clock 14.41 mW | s150-trial-5 |
+| `core_clk` spread, slow, `func` | 0.369 ns (bound 0.40) | s150-trial-5 |
+| Clock-tree pin slew, both modes and corners | 0.150 ns worst of 7,541, none over | s150-trial-5 |
+| Static IR drop | 0.107% | s150-trial-5 |
+| Repair rounds that changed the layout | 1 (bound 2) | s150-trial-5 |
+| Sign-off | all 28 checks passed but the record, which had no row; the row is now written from this layout | s150-trial-5 |
+| Abstract against `goshenite`'s | same outline, pins, positions and obstructions; antenna figures of 19 input pins differ, so `make views-site` fails | s150-trial-5 |
 
 ## Targets and results
 
@@ -136,10 +149,13 @@ Closed:
 - formal proofs of the preload hazard term, of mutant 3 of `goshenite_r2`'s draw, and that mutant 5's bypass is never selected while its data is read, each with a planted case that must fail, in CI
 - the CANCEL change of `goshenite_eco1`, specified, reviewed and tested on the patched RTL and netlists, the floored step's last cycle included, and carried into the routed block by a scripted ECO within its goals
 - `goshenite_r2`'s release 1.3: a clock tree built from its loads that meets the power, clock power, setup, spread, clock-pin slew and repair-round targets in the clean release run r2-route-6, whose databases are those of trial r2-trial-8
+- `goshenite_s150`'s specification and review, its RTL frozen at commit 4ec0204 with the pipeline assertions, its bench, coverage, mutants and the proofs for its three surviving mutants, in CI; the guard that keeps the released levels' files and netlists as in release 1.3, in CI; the level routed and signed off (s150-trial-5) with every check but its record, which is now written, and every final report but the site check
 
 Open:
 
-- `goshenite_s150` (release 1.4): clock tree, routing, the repair stage, sign-off and the final reports; the power (at most 52.6 mW), spread (at most 0.40 ns) and slew targets; its views and integration notes; gate-level runs, scan shift and the four-state run; better tests for its three surviving mutants (read port 2's bypass of write port 2, `retry_q` inverted, the preload hazard term); the release run of four levels
+- `goshenite_s150` (release 1.4): the abstract must differ from `goshenite`'s only in the cell name, and the antenna figures of 19 input pins differ, because repair at 6.666 ns leaves other cells on those ports' nets; giving each port `goshenite`'s cell in the repair stage (`ECO_PORT_CELLS`) matched all ports on one routed database but did not converge from a new route in s150-trial-3 to s150-trial-7, so it is off; the next attempt fixes the port cells before routing. Not yet made: a run of the committed flow from a clean clone that repeats s150-trial-5's databases, and the release run of four levels
+- the speed grade's placement estimate uses r2-route-5's wire values, chosen over route-14's own fit, which read its worst paths 0.30 ns early (run record s150-rcfit-1); a fit on the level's own routed layout is not made
+- the speed grade's port cells stage and the repair stage's freeing of held port nets are in `flow/eco.tcl` but not used by any level
 - the repair stage's clock repeaters take a net's sinks by their distance along the wire from the driver, not by branch, so a repeater on one branch can be given sinks of another. Read with `odb` in the routed databases after the runs: in r2-trial-6 row 41's first repeater stands at x 1,149 um, west of its spine at 1,389 um, and drives a leaf at 1,847 um; in r2-trial-7 six of the seven first-round repeaters drive both spines of their row, and row 43's needed a second repeater, which took the spread to 0.476 ns. It did not act in r2-trial-8 or in the release run r2-route-6, whose one repaired net had one sink, and it is not changed in release 1.3's flow
 - `goshenite` and `goshenite_eco1` keep the platform's wire estimate, whose Metal5 capacitance is 0.086 fF/um where sign-off extracts about 0.20 fF/um, because a change would move their layouts and the ECO built on them; `goshenite_r2` uses values fitted on r2-route-5 from the clock tree on (`flow/layer_rc.tcl`)
 - the repair stage of `goshenite_r2` leaves out the resizer's buffer removal, which crashed (signal 11) in release 1.2's flow; with the fitted estimate it ran in four rounds of a trial without a crash but removed nothing, so it is still left out; no database of each round is kept
