@@ -44,3 +44,18 @@ goshenite_r2,setup_slack_ns,0.252029
 goshenite_r2,synth_cells,46983
 goshenite_r2,timed_endpoints,23334
 goshenite_r2,wire_length_um,3.69481e+06
+goshenite_s150,bench_burst_cycles,2176
+goshenite_s150,bench_latency_cycles,2959
+goshenite_s150,cell_area_um2,633336
+goshenite_s150,core_area_um2,2.72581e+06
+goshenite_s150,die_area_um2,2.79934e+06
+goshenite_s150,excepted_endpoints,1212
+goshenite_s150,exceptions,16
+goshenite_s150,hold_slack_ns,0.099627
+goshenite_s150,max_delays_ns,6.666
+goshenite_s150,period_ns,6.666
+goshenite_s150,power_mw,46.6573
+goshenite_s150,setup_slack_ns,0.095663
+goshenite_s150,synth_cells,37891
+goshenite_s150,timed_endpoints,19748
+goshenite_s150,wire_length_um,2.21103e+06

@@ -20,7 +20,7 @@ sign-off configuration in `signoff/`. Their state is given below.
 | `goshenite` | the design at RANK 1 in an L of 2,045.76 x 1,368.36 um | release 1.3 (run route-14), signed off; the layout of releases 1.0 to 1.2 |
 | `goshenite_eco1` | `goshenite`'s routed block with one functional change carried in as an ECO: a host write granted in the last cycle of a step no longer sets CANCEL (`eco/`) | release 1.3 (run eco1-4), signed off; the layout of release 1.2 |
 | `goshenite_r2` | the same RTL at RANK 2 in an L of 2,177.28 x 1,451.52 um | release 1.3 (run r2-route-6), signed off; a new, lower-power clock tree (below) |
-| `goshenite_s150` | the speed grade: `goshenite` at a 150 MHz core clock (6.666 ns) on `goshenite`'s L and pins, with its own module files in `rtl/s150/` | in progress for release 1.4: RTL frozen at commit 4ec0204; routed and signed off in trial s150-trial-5 but for its record, now written; the abstract's antenna figures of 19 input pins differ from `goshenite`'s; no release run yet (below) |
+| `goshenite_s150` | the speed grade: `goshenite` at a 150 MHz core clock (6.666 ns) on `goshenite`'s L and pins, with its own module files in `rtl/s150/` | in progress for release 1.4: RTL frozen at commit 4ec0204; trial s150-trial-5 routed and **SIGNOFF PASS** (29 checks, without the release bars) once its record was written; the abstract's antenna figures of 19 input pins differ from `goshenite`'s; no release run yet (below) |
 
 **Release 1.3 is commit 414cdc2.** Its layouts are those of one clean
 `make signoff SIGNOFF_FLAGS=--release` of that commit in a fresh clone,
@@ -101,7 +101,7 @@ that gave them:
 | Clock-tree pin slew, both modes and corners | 0.150 ns worst of 7,541, none over | s150-trial-5 |
 | Static IR drop | 0.107% | s150-trial-5 |
 | Repair rounds that changed the layout | 1 (bound 2) | s150-trial-5 |
-| Sign-off | all 28 checks passed but the record, which had no row; the row is now written from this layout | s150-trial-5 |
+| Sign-off | in its own run, all 28 checks passed but the record, which had no row; `signoff run --record` in the checkout on its results then wrote the row and ended **SIGNOFF PASS**, 29 checks with lock, without the release bars | s150-trial-5 |
 | Abstract against `goshenite`'s | same outline, pins, positions and obstructions; antenna figures of 19 input pins differ, so `make views-site` fails | s150-trial-5 |
 
 ## Targets and results
@@ -149,7 +149,7 @@ Closed:
 - formal proofs of the preload hazard term, of mutant 3 of `goshenite_r2`'s draw, and that mutant 5's bypass is never selected while its data is read, each with a planted case that must fail, in CI
 - the CANCEL change of `goshenite_eco1`, specified, reviewed and tested on the patched RTL and netlists, the floored step's last cycle included, and carried into the routed block by a scripted ECO within its goals
 - `goshenite_r2`'s release 1.3: a clock tree built from its loads that meets the power, clock power, setup, spread, clock-pin slew and repair-round targets in the clean release run r2-route-6, whose databases are those of trial r2-trial-8
-- `goshenite_s150`'s specification and review, its RTL frozen at commit 4ec0204 with the pipeline assertions, its bench, coverage, mutants and the proofs for its three surviving mutants, in CI; the guard that keeps the released levels' files and netlists as in release 1.3, in CI; the level routed and signed off (s150-trial-5) with every check but its record, which is now written, and every final report but the site check
+- `goshenite_s150`'s specification and review, its RTL frozen at commit 4ec0204 with the pipeline assertions, its bench, coverage, mutants and the proofs for its three surviving mutants, in CI; the guard that keeps the released levels' files and netlists as in release 1.3, in CI; the level routed and signed off (s150-trial-5, SIGNOFF PASS in the checkout once its record was written) and every final report passed but the site check
 
 Open:
 
