@@ -105,8 +105,10 @@ shapes and positions equal). The routed layout is shown below
 .. image:: s150-trial-5.png
    :width: 600
 
-``signoff run signoff/goshenite_s150.toml --record`` in the checkout at
-commit d6f03e4, on s150-trial-5's results, wrote the level's 15 figures to
+``signoff run signoff/goshenite_s150.toml --record`` in the checkout, on
+s150-trial-5's results, started with commit adf3112 and the setting of the
+port cells taken out (committed as ba53cb8, with documents only after it
+during the run), wrote the level's 15 figures to
 ``runs/signoff.csv`` and ended SIGNOFF PASS with 29 checks, lock included,
 at 8 threads (00:04 to 00:16 UTC on 28 December). The release bars were
 not applied.
