@@ -1370,7 +1370,9 @@ takes at most about 816 cycles, far within the 2,176 of a burst period.
 The latency at the nominal rate becomes 2,888 + 71 = 2,959 cycles. A
 source that runs ahead adds at most the admission part, which the ingest
 holds to 640 cycles (section Latency at RANK 2), so the worst case is
-about 3,600 cycles. The sum 3,588 + 71 = 3,659, which takes the whole
+about 3,600 cycles. The bench of the RTL of commit 4ec0204 measured 2,959
+cycles in its workload run and 3,593 in its back-to-back run (verification
+plan, section Level goshenite_s150). The sum 3,588 + 71 = 3,659, which takes the whole
 700-cycle admission window, bounds it from above and leaves 741 cycles to
 the 4,400 required.
 
