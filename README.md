@@ -109,31 +109,34 @@ that gave them:
 The figures come from the release run of commit 414cdc2, one `make
 signoff SIGNOFF_FLAGS=--release` in a fresh clone: run route-14 for
 `goshenite`, eco1-4 for `goshenite_eco1` and r2-route-6 for
-`goshenite_r2` (runs/release-1.3.rst). Setup is at the slow corner
+`goshenite_r2` (runs/release-1.3.rst). The column of `goshenite_s150`
+comes from trial s150-trial-5, not a release run, whose routing stages ran
+at commit 56e50bb and whose repair stage and sign-off at the flow of
+commit ba53cb8 (runs/s150-trial-7.rst). Setup is at the slow corner
 (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with
 extracted parasitics and 5% OCV.
 
-| Target | Specification | `goshenite` (route-14) | `goshenite_eco1` (eco1-4) | `goshenite_r2` (r2-route-6) |
-|---|---|---|---|---|
-| Setup, `core_clk` 7.5 ns | WNS >= 0 | +0.211 ns | +0.211 ns | +0.252 ns |
-| Hold, both modes | >= 0 | +0.091 ns | +0.092 ns | +0.098 ns |
-| Register-file group, setup slow and hold fast | reported | +0.211 / +0.100 ns | +0.211 / +0.100 ns | +0.252 / +0.100 ns |
-| `fabric_clk` 15 ns | met | met | met | met |
-| Clock-pin slew, every tree pin, both modes and corners | at most 150 ps | 138 ps worst of 6,814 pins | 138 ps of 6,814 | 150 ps of 9,260, none over |
-| Throughput | one burst per 2,176 cycles | 2,176 | 2,176 | 2,176 |
-| Latency, last snapshot to last beat | at most 4,400 cycles | 2,888; 3,522 back to back | 2,888; 3,522 | 3,387; 4,021 |
-| Bit-exact output, RTL and both netlists | every run | 12 of 12, gatesim 24 of 24 | 12 of 12, gatesim 24 of 24 | 12 of 12, gatesim 24 of 24 |
-| Coverage, lines and branches | 90% | 96.8% and 93.0% | 96.8% and 93.0% | 99.4% and 98.6% |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| Logic cells | about 31,000 (RANK 2 at most 78,000) | 29,812 | 30,121 | 36,886 |
-| Die area | at most 2,800,000 um2 (RANK 2 3,161,000 um2) | 2,799,336 um2 | 2,799,336 um2 | 3,160,365 um2 |
-| Scan | 8 chains, none across clocks | 7 core chains and 1 fabric, each shifts its pattern | as `goshenite`, no flop added | 7 core chains of 737 to 738 flops and 1 fabric of 72, each shifts its pattern |
-| Power on the workload | reported | 46.8 mW | 46.8 mW | 46.3 mW, of which clock 14.4 mW (target at most 48.5 and 15.7) |
-| Static IR drop | 3% a rail | 0.09% | 0.09% | 0.12% |
-| Routing, DRC, LVS, antennas | clean | 0 overflow, 0 router violations; all pass | all pass | 0 overflow, 0 router violations; all pass |
-| ECO goals | cells added at most 140, moved 0, resized 0, nets rerouted at most 300 | | 56, 0, 0, 224 | |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, constraints | built and checked, models 0 failures, integration 0 failures | the same, cell name `goshenite` | built and checked, models 0 failures, integration 0 failures |
-| Sign-off, release bars | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks |
+| Target | Specification | `goshenite` (route-14) | `goshenite_eco1` (eco1-4) | `goshenite_r2` (r2-route-6) | `goshenite_s150` (s150-trial-5, flow of commit ba53cb8) |
+|---|---|---|---|---|---|
+| Setup, `core_clk` 7.5 ns | WNS >= 0 | +0.211 ns | +0.211 ns | +0.252 ns | +0.096 ns at 6.666 ns |
+| Hold, both modes | >= 0 | +0.091 ns | +0.092 ns | +0.098 ns | +0.100 ns |
+| Register-file group, setup slow and hold fast | reported | +0.211 / +0.100 ns | +0.211 / +0.100 ns | +0.252 / +0.100 ns | +0.176 / +0.100 ns |
+| `fabric_clk` 15 ns | met | met | met | met | met |
+| Clock-pin slew, every tree pin, both modes and corners | at most 150 ps | 138 ps worst of 6,814 pins | 138 ps of 6,814 | 150 ps of 9,260, none over | 150 ps of 7,541, none over |
+| Throughput | one burst per 2,176 cycles | 2,176 | 2,176 | 2,176 | 2,176 |
+| Latency, last snapshot to last beat | at most 4,400 cycles | 2,888; 3,522 back to back | 2,888; 3,522 | 3,387; 4,021 | 2,959; 3,593 back to back |
+| Bit-exact output, RTL and both netlists | every run | 12 of 12, gatesim 24 of 24 | 12 of 12, gatesim 24 of 24 | 12 of 12, gatesim 24 of 24 | 12 of 12, gatesim 24 of 24 |
+| Coverage, lines and branches | 90% | 96.8% and 93.0% | 96.8% and 93.0% | 99.4% and 98.6% | 96.6% and 93.0% |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Logic cells | about 31,000 (RANK 2 at most 78,000) | 29,812 | 30,121 | 36,886 | 29,703 |
+| Die area | at most 2,800,000 um2 (RANK 2 3,161,000 um2) | 2,799,336 um2 | 2,799,336 um2 | 3,160,365 um2 | 2,799,336 um2 |
+| Scan | 8 chains, none across clocks | 7 core chains and 1 fabric, each shifts its pattern | as `goshenite`, no flop added | 7 core chains of 737 to 738 flops and 1 fabric of 72, each shifts its pattern | 7 core chains of 614 to 615 flops and 1 fabric of 72, each shifts its pattern |
+| Power on the workload | reported | 46.8 mW | 46.8 mW | 46.3 mW, of which clock 14.4 mW (target at most 48.5 and 15.7) | 46.7 mW, of which clock 14.4 mW (target at most 52.6) |
+| Static IR drop | 3% a rail | 0.09% | 0.09% | 0.12% | 0.11% |
+| Routing, DRC, LVS, antennas | clean | 0 overflow, 0 router violations; all pass | all pass | 0 overflow, 0 router violations; all pass | 0 overflow, 0 router violations; all pass |
+| ECO goals | cells added at most 140, moved 0, resized 0, nets rerouted at most 300 | | 56, 0, 0, 224 | |  |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, constraints | built and checked, models 0 failures, integration 0 failures | the same, cell name `goshenite` | built and checked, models 0 failures, integration 0 failures | built and checked, models 0 failures, integration 0 failures; abstract differs from `goshenite`'s in 19 pins' antenna figures |
+| Sign-off, release bars | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks, in the checkout without the release bars |
 
 The main rules of DRC run at a release; the kit's extra rules are left out
 above 10,000 cells, and LVS takes the SRAMs as the kit's black boxes.
