@@ -148,10 +148,12 @@ module host_ahb (
   // Crossing and read data
   // ==========================================================================
 
-  // No reset on these, so that a fabric reset during a request cannot change
-  // what the core captures.
+  // The payload has no reset, and is not loaded while the slave is in reset,
+  // so that a fabric reset during a request leaves what the core captures
+  // unchanged. The bus still completes its next transfer in reset, with
+  // hreadyout high, and that transfer is ignored.
   always_ff @(posedge fabric_clk) begin
-    if (state == READY && transfer && word_size && core_ready) begin
+    if (fabric_rst_n && state == READY && transfer && word_size && core_ready) begin
       host_addr  <= haddr[11:2];
       host_write <= hwrite;
     end

@@ -36,6 +36,7 @@ module ingest (
   logic [63:0] beat_data;
   logic [3:0]  beat_user;
   logic        beat_last;
+  logic        beat_enabled;
 
   logic [6:0]  beat_index;
   logic        discarding;
@@ -49,7 +50,6 @@ module ingest (
   logic        wait_lanes;
   logic        accept;
   logic        framed;
-  logic        channel_enabled;
   logic        enabled;
   logic [3:0]  channel;
   logic        early_last;
@@ -59,6 +59,8 @@ module ingest (
   logic        drop;
 
   logic        port_accept;
+  logic        port_first;
+  logic        port_channel_enabled;
   logic [7:0]  port_index;
   logic [7:0]  port_index_next;
   logic        port_enabled;
@@ -69,18 +71,23 @@ module ingest (
   // Input slice
   // ==========================================================================
 
+  // The channel's enable is sampled once, as each beat is accepted at the
+  // port, and travels with the beat. At beat 0 that sample decides the whole
+  // burst, because the ingest may take the beat from the slice much later.
+  assign port_channel_enabled = enable[s_snap_tuser];
+
   axis_slice #(
-    .WIDTH (69)
+    .WIDTH (70)
   ) input_slice (
     .clk       (clk),
     .rst_n     (rst_n),
     .hold      (port_hold),
     .in_valid  (s_snap_tvalid),
     .in_ready  (s_snap_tready),
-    .in_data   ({s_snap_tlast, s_snap_tuser, s_snap_tdata}),
+    .in_data   ({s_snap_tlast, port_channel_enabled, s_snap_tuser, s_snap_tdata}),
     .out_valid (beat_valid),
     .out_ready (beat_ready),
-    .out_data  ({beat_last, beat_user, beat_data})
+    .out_data  ({beat_last, beat_enabled, beat_user, beat_data})
   );
 
   // ==========================================================================
@@ -92,13 +99,14 @@ module ingest (
   // port index counts beats since the last tlast and stops at 128, so a
   // missing tlast is never held.
   assign port_accept = s_snap_tvalid & s_snap_tready;
+  assign port_first  = port_accept & (port_index == 8'd0);
 
   always_comb begin
     port_index_next   = port_index;
     port_enabled_next = port_enabled;
     if (port_accept) begin
-      if (port_index == 8'd0) begin
-        port_enabled_next = enable[s_snap_tuser];
+      if (port_first) begin
+        port_enabled_next = port_channel_enabled;
       end
       if (s_snap_tlast) begin
         port_index_next = 8'd0;
@@ -143,8 +151,7 @@ module ingest (
   // Framing checks
   // ==========================================================================
 
-  assign channel_enabled = enable[beat_user];
-  assign enabled         = first_beat ? channel_enabled : burst_enabled;
+  assign enabled         = first_beat ? beat_enabled : burst_enabled;
   assign channel         = first_beat ? beat_user : burst_channel;
 
   assign early_last      = beat_last & ~final_beat;
@@ -172,7 +179,7 @@ module ingest (
 
       if (framed && first_beat) begin
         burst_channel <= beat_user;
-        burst_enabled <= channel_enabled;
+        burst_enabled <= beat_enabled;
       end
     end
   end
@@ -181,20 +188,22 @@ module ingest (
   // Host counters
   // ==========================================================================
 
+  // BUSY counts a burst from the port's acceptance of its beat 0, and a drop
+  // ends the count when the ingest takes the malformed beat.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_inc      <= 1'b0;
       busy_dec_drop <= 1'b0;
       drop_pulse    <= 1'b0;
     end else begin
-      busy_inc      <= framed & first_beat & channel_enabled;
+      busy_inc      <= port_first & port_channel_enabled;
       busy_dec_drop <= drop & enabled;
       drop_pulse    <= drop;
     end
   end
 
   always_ff @(posedge clk) begin
-    busy_inc_channel <= beat_user;
+    busy_inc_channel <= s_snap_tuser;
     busy_dec_channel <= channel;
   end
 
