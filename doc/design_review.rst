@@ -57,7 +57,7 @@ The findings are listed in the following table.
    * - DR-3
      - Beats back to back. Burst n+1 was accepted long before the lanes could start it, so its latency was about 5,500 cycles.
      - serious
-     - Beat 127 is accepted only once the lanes are within 700 cycles of finishing their current burst.
+     - Beat 127 is accepted only once the lanes are idle or have at most ten groups (640 cycles) of their current burst left.
      - ``case=backtoback`` latency_cycles
    * - DR-4
      - A host write to the subspace of the channel in step waited for the store, which backpressure can delay without limit. A fabric reset in that wait let a stale acknowledge end the next access.

@@ -77,17 +77,22 @@ burst in any of these cases:
 
 The stream may stall at any beat. ``s_snap_tready`` falls when both
 snapshot banks are in use, and on beat 127 of a burst until the lanes are
-idle or within 700 cycles of finishing their current burst.
+idle or have at most ten groups (640 cycles) of their current burst left.
 
 Malformed bursts
 ----------------
 
 A burst is dropped when ``s_snap_tlast`` comes on a beat other than 127,
 when beat 127 has no ``s_snap_tlast``, or when ``s_snap_tuser`` changes
-within the burst. DROPS counts it. After a drop that was not caused by an
-early ``s_snap_tlast``, beats are discarded up to and including the next
-beat with ``s_snap_tlast``. The next beat is beat 0 of a new burst. A
-dropped burst leaves no output, and its channel's subspace is unchanged.
+within the burst. DROPS counts it. A drop is counted in DROPS, and ends
+the burst's BUSY count, when the ingest takes the malformed beat, which
+waits while both snapshot banks are in use. After a drop that was not
+caused by an early ``s_snap_tlast``, beats are discarded up to and including
+the next beat with ``s_snap_tlast``. A malformed beat that carries
+``s_snap_tlast``, such as a change of ``s_snap_tuser`` on it, ends its burst
+itself, so the next beat is beat 0. The next beat after a discard is beat 0
+of a new burst. A dropped burst leaves no output, and its channel's
+subspace is unchanged.
 
 Projected stream
 ================
@@ -157,7 +162,7 @@ Addresses 0x800 to 0xFFF give the subspaces of all channels. Address bits
 10 to 2 are {channel[3:0], row[3:0], column}, where column 0 is the first
 column and 1 the second. A read returns {8'b0, imag[11:0], real[11:0]} of
 that entry. A write sets the entry from ``hwdata[23:0]`` and ignores bits 31
-to 24. At RANK = 1 the second column reads 0 and ignores writes.
+to 24. Every 12-bit part, -2,048 included, is used as written. At RANK = 1 the second column reads 0 and ignores writes.
 
 A write takes effect on the projector RAM, and the tracker uses it from its
 next load of that channel. After core reset, and once the fill has ended,
@@ -177,7 +182,9 @@ Outcomes where requests meet
 ============================
 
 The outcome of every case in which two requests meet on one address or
-resource is given in the following table.
+resource is given in the following table. A register write acts in one core
+cycle within its data phase, so its order against a core event in that time
+is free, and the table gives the outcome where both fall in one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +242,8 @@ core_rst_n    Bursts in flight are discarded, so a projected burst can end witho
               STATUS bit 0 set. Host accesses end with ERROR while the core is in reset. The
               fabric side keeps running.
 fabric_rst_n  The AHB slave returns to idle with ``hreadyout`` high and ``hresp`` OKAY, and
-              ignores the bus until two fabric cycles after release. The core keeps running and
+              ignores the bus, transfers completed during the reset included, until two
+              fabric cycles after release. The core keeps running and
               keeps its registers. The first access after release waits until the acknowledge
               of any earlier access is seen low.
 ============= ====================================================================================
@@ -327,7 +335,8 @@ Host writes during a step at RANK 2
 
 The tracker holds the projector RAM during the load of a step, from the
 cycle after it takes the burst until it has read all 16 rows, and during
-the store, which writes both columns of all 16 rows. A host access waits
+the store, from the cycle before its first write until its last write,
+which writes both columns of all 16 rows. A host access waits
 while the RAM is held, so no host write falls inside either window.
 
 The outcome of a host write to either column of channel c, against a step

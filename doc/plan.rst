@@ -337,8 +337,12 @@ Ingest
 The ingest takes ``s_snap`` through a register slice, so that
 ``s_snap_tready`` comes from a flop and every input lands in a flop. It holds
 beat 0 of a snapshot and writes both halves at one address in the cycle
-after beat 1. The channel is ``s_snap_tuser[3:0]`` of beat 0, and the
-channel's enable is sampled then.
+after beat 1. The channel is ``s_snap_tuser[3:0]`` of beat 0. The
+channel's enable is sampled once, as the port accepts beat 0, and travels
+with the beat through the slice. That sample decides whether the burst is
+written, whether its beat 127 waits for the lanes, and its BUSY count, which
+starts at the same acceptance. The ingest may take beat 0 from the slice
+much later, while an odd beat ahead of it waits for a free bank.
 
 A burst of an enabled channel is written into the free bank. A burst of a
 disabled channel is accepted and written nowhere. A burst is dropped, counted
@@ -348,8 +352,8 @@ drop the ingest discards beats up to and including the next beat with
 ``s_snap_tlast``, and the beat after it is beat 0 of a new burst. A burst
 dropped on its own early ``s_snap_tlast`` needs no discard.
 
-The ingest accepts a burst's beat 127 only once the lanes are idle or
-within 700 cycles of finishing their current burst. At the nominal rate
+The ingest accepts a burst's beat 127 only once the lanes are idle or have
+at most ten groups (640 cycles) of their current burst left. At the nominal rate
 this never holds a beat back. It bounds the latency when the source runs
 ahead.
 
@@ -390,8 +394,12 @@ Host port
 The AHB-Lite slave runs on ``fabric_clk``. Registers and the subspace window
 live in the core domain. Each host access crosses by a four-phase request
 and acknowledge handshake. The fabric side holds address, direction and
-write data in flops without reset, loaded only when a new access starts, and
-raises the request. The core side captures them into its own registers on
+write data in flops without reset, loaded only when it takes a new access
+and never while it is in reset, and raises the request. The bus may complete
+its next transfer while the slave is held in reset, and that transfer is
+ignored, so a request cut by a fabric reset leaves the payload unchanged
+until two fabric cycles after release, long after the core has captured
+it. The core side captures them into its own registers on
 the edge where the synchronized request rises, performs the access, holds
 read data in flops without reset, and raises the acknowledge. The fabric
 raises a new request only after it has seen the acknowledge low through its
@@ -515,8 +523,8 @@ the next buffer up stands within 400 um of the driver. The read spends
 read flops, which also moves the hold of its inputs further from failing.
 Every clock pin, tree buffers and gates included, is held to 150 ps by the
 constraints. The repair stage after routing still gives a clock net a
-repeater where a register or SRAM clock pin exceeds 150 ps at the slow
-corner, or a tree buffer's input 300 ps, but only as a guard (run record
+repeater where any clock pin, a tree buffer's input included, exceeds
+150 ps at the slow corner, but only as a guard (run record
 route-5). On the final layout ``make final-clock-slew`` reads the worse of
 rise and fall slew at every pin of both trees, in each mode and at the slow
 and fast corners with sign-off's parasitics, and fails ``make signoff``
@@ -660,7 +668,8 @@ says, each for the reason given.
    * - Subspace accesses wait for the fill after core reset
      - The fill would otherwise overwrite an accepted host write (design
        review, item SR-4).
-   * - Payload and read-data flops of the host crossing have no reset
+   * - Payload and read-data flops of the host crossing have no reset, and
+       the payload is not loaded while the fabric side is in reset
      - A reset asserted during an access cannot then change what the other
        side captures (design review, item SR-2).
    * - The subspace load uses write ports 1 and 2, one column each
@@ -745,9 +754,9 @@ Tracker step with all eight rules of section Gram-Schmidt and the floor.
 The step's phases at RANK 2 are given in the following table, counted in
 core cycles from the cycle in which the tracker takes the burst (cycle 0).
 
-======================================= ========= ==================
+======================================= ========= ================================================
 Phase                                   MAC terms Cycles
-======================================= ========= ==================
+======================================= ========= ================================================
 take, load request                                0 to 1
 W = R U                                 512       2 to 513
 cov RAM read latency                              514 to 515
@@ -762,9 +771,9 @@ V                                       16        1,272 to 1,287
 n_v                                     16        1,288 to 1,303
 rsqrt of n_v                                      1,309 to 1,318
 Q_s                                     16        1,318 to 1,333
-store, 16 rows of two columns                     1,325 to 1,340
+store, 16 rows of two columns                     RAM held from 1,324, rows written 1,325 to 1,340
 last cycle of the step                            1,341
-======================================= ========= ==================
+======================================= ========= ================================================
 
 The load reads rows 0 to 15 in cycles 2 to 17, and each W term uses its row
 in the cycle that the row is written to the register file. The projection
@@ -773,7 +782,8 @@ and one for Y of row 0, column 2 before entry (0, 0) reads it. V waits four
 cycles for p. A reduction's result is written 6 cycles after its last term
 issues. A step floored by rule 1 ends in cycle 1,237, when the
 normalization unit returns. A step in which rule 7 replaces column s runs p, V, n_v, rsqrt and
-Q_s once more and ends in cycle 1,408. Every case ends within the 2,176
+Q_s once more, holds the RAM for its store from cycle 1,391 and ends in
+cycle 1,408. Every case ends within the 2,176
 cycles of a burst period, and the longest leaves 768 cycles. These counts
 replace the estimate of section Cycle budget at RANK 2, and they agree with
 a cycle trace of runs R1 and R2 (verification plan, section RANK 2 runs).

@@ -151,7 +151,7 @@ reason = "four-phase request and acknowledge of the host port, each through a tw
 scheme = "qualified"
 from   = ["host_ahb.host_addr", "host_ahb.host_write", "host_ahb.host_wdata"]
 to     = ["host_regs.access_addr", "host_regs.access_write", "host_regs.access_wdata"]
-reason = "access payload, held in the fabric flops from before the request rises until the acknowledge is seen, and captured on the synchronized request"
+reason = "access payload, loaded only as the slave takes an access and never while it is in fabric reset, so it is held from before the request rises until the acknowledge is seen, or after a fabric reset that cuts the request until two fabric cycles after release, when the core has long captured it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
