@@ -234,3 +234,11 @@ estimate_parasitics -placement
 
 # Tree and repair buffers join the supply nets.
 global_connect
+
+# ============================================================================
+# Port cells of another level's site
+# ============================================================================
+
+if {[env_var_exists_and_non_empty PORT_CELLS]} {
+  source [file join [file dirname [info script]] port_cells.tcl]
+}
