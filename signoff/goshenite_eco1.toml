@@ -180,6 +180,15 @@ plusargs = ["+test=scan_reset +case=host +proj_reads",
             "+test=fabric_reset +access=read +case=workload +fabric_ns=15.023",
             "+test=host_race +case=single +proj_reads"]
 
+# An ENABLE write swept one core cycle at a time across the acceptance of
+# beat 0, in both directions, with beat 0 taken at once or waiting in the
+# input slice behind a malformed beat that waits for a bank.
+[[extra_bench]]
+top      = "enable_sample_tb"
+files    = ["build/eco1/src/tb/axis_checker.sv", "build/eco1/src/tb/ahb_checker.sv",
+            "build/eco1/src/tb/enable_sample_tb.sv"]
+plusargs = ["+case=direct", "+case=queued"]
+
 [[coverage.exclude]]
 module = "tracker_seq"
 text   = ["ST_P: begin", "ST_V: begin", "ST_NV: begin", "ST_NV_END: begin", "ST_QS: begin", "TAG_NV: begin"]

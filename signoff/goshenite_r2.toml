@@ -180,6 +180,14 @@ plusargs = ["+test=scan_reset +case=host +proj_reads",
             "+case=track +ready=random +seed=3 +fabric_ns=15.011 +proj_reads",
             "+test=host_race +case=track +proj_reads"]
 
+# An ENABLE write swept one core cycle at a time across the acceptance of
+# beat 0, in both directions, with beat 0 taken at once or waiting in the
+# input slice behind a malformed beat that waits for a bank.
+[[extra_bench]]
+top      = "enable_sample_r2_tb"
+files    = ["tb/axis_checker.sv", "tb/ahb_checker.sv", "tb/enable_sample_r2_tb.sv"]
+plusargs = ["+case=direct", "+case=queued"]
+
 [[coverage.exclude]]
 module = "host_regs"
 text   = ["default: begin"]
