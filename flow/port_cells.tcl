@@ -8,9 +8,10 @@
 # end of the tree stage. Every port of the table (scripts/port_cells.py)
 # whose net carries other cells, or whose input cell stands more than 20 um
 # from the pin, gets the table's cell beside its pin in front of the cells
-# it had, and the table's diodes. Every port net of the table and the cells
-# on it are then held, so that no repair, reroute or antenna repair later
-# in the flow changes them. Clock ports are left to the tree.
+# it had, and the table's diodes. Every port net of the table, its diodes
+# and each input's cell are then held, so that no repair, reroute or
+# antenna repair later in the flow changes them. Clock ports are left to
+# the tree.
 
 set block [ord::get_db_block]
 
@@ -155,14 +156,21 @@ global_connect
 # Held port nets
 # ============================================================================
 
+# An output's driver is not held, because repair must be free to buffer
+# the driver's own input net: holding its loads stopped the global route
+# stage (RSZ-3006 on the scan outputs, run s150-trial-8).
 set held 0
 dict for {port entry} $table {
   if {$port in $clock_ports} continue
-  set net [[$block findBTerm $port] getNet]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
   if {$net eq "NULL"} continue
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch 1
+    set inst [$iterm getInst]
+    if {[$bterm getIoType] eq "INPUT" || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      $inst setDoNotTouch 1
+    }
   }
   incr held
 }
@@ -176,5 +184,5 @@ dict for {port entry} $table {
 if {$mismatched} {
   utl::error FLW 886 "$mismatched ports still carry other cells than $::env(PORT_CELLS)"
 }
-utl::info FLW 885 "$held port nets and their cells held for the rest of the flow"
+utl::info FLW 885 "$held port nets, their diodes and input cells held for the rest of the flow"
 estimate_parasitics -placement
