@@ -188,6 +188,13 @@ top      = "enable_sample_tb"
 files    = ["tb/axis_checker.sv", "tb/ahb_checker.sv", "tb/enable_sample_tb.sv"]
 plusargs = ["+case=direct", "+case=queued"]
 
+# A fabric reset in each eighth of a fabric cycle across a host request's
+# crossing, with the next write held in its address phase
+[[extra_bench]]
+top      = "host_cut_tb"
+files    = ["tb/ahb_checker.sv", "tb/host_cut_tb.sv"]
+plusargs = ["+fabric_phase_ns=3.3", "+fabric_phase_ns=6.1", "+fabric_ns=15.011 +fabric_phase_ns=1.9"]
+
 [[coverage.exclude]]
 module = "tracker_seq"
 text   = ["ST_P: begin", "ST_V: begin", "ST_NV: begin", "ST_NV_END: begin", "ST_QS: begin", "TAG_NV: begin"]
