@@ -58,7 +58,7 @@ The findings are listed in the following table.
      - Beats back to back. Burst n+1 was accepted long before the lanes could start it, so its latency was about 5,500 cycles.
      - serious
      - Beat 127 is accepted only once the lanes are idle or have at most ten groups (640 cycles) of their current burst left.
-     - ``case=backtoback`` latency_cycles
+     - ``case=backtoback`` latency_cycles; ``enable_sample_tb``
    * - DR-4
      - A host write to the subspace of the channel in step waited for the store, which backpressure can delay without limit. A fabric reset in that wait let a stale acknowledge end the next access.
      - serious
@@ -77,8 +77,8 @@ The findings are listed in the following table.
    * - DR-7
      - A fabric reset while the core waited for the RAM changed the address and data of the access.
      - moderate
-     - The core captures address, data and direction when the synchronized request rises.
-     - ``test=fabric_reset``
+     - The core captures address, data and direction when the synchronized request rises, and the fabric side loads no new payload while its reset is asserted.
+     - ``test=fabric_reset``; ``host_cut_tb``
    * - DR-8
      - The area budget left out ties, hold cells and growth.
      - moderate
@@ -92,13 +92,13 @@ The findings are listed in the following table.
    * - SR-2
      - A fabric reset asserted while the core's synchronizer held the request cleared the payload under the core's capture, so a wrong word could be written.
      - serious
-     - Address, data, direction and read data sit in flops without reset, loaded only at the start of an access.
-     - ``test=fabric_reset``; ``test=core_reset``
+     - Address, data, direction and read data sit in flops without reset, loaded only at the start of an access. The payload is never loaded while the fabric side is in reset, so a transfer that the bus completes during the reset is ignored.
+     - ``test=fabric_reset``; ``test=core_reset``; ``host_cut_tb``
    * - SR-3
      - Software could not tell when a disabled channel had drained, so a subspace replaced in pieces could meet a load.
      - moderate
-     - BUSY counts each channel's bursts in flight, and the interface specifies the update sequence.
-     - ``case=host``
+     - BUSY counts each channel's bursts in flight from the acceptance of beat 0, and the interface specifies the update sequence.
+     - ``case=host``; ``enable_sample_tb``
    * - SR-4
      - The default fill after core reset could overwrite a host write accepted during the fill.
      - moderate
