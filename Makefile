@@ -60,12 +60,8 @@ derive:
 check-derived:
 	$(PYTHON) scripts/derive_r2.py --check
 
-# The synthesized netlist of goshenite against release 1.0.1
-RELEASED_NETLIST_SHA256 = 714277ba6a3d7807fac6a5326806e3145221a5ced37c309d75d4bd5e5a3610d0
-
-netlist-check:
-	$(PYTHON) scripts/netlist_checksum.py build/flow/results/ihp-sg13g2/goshenite/base/1_2_yosys.v \
-	  --expect $(RELEASED_NETLIST_SHA256)
+# The synthesized netlist of goshenite against its release
+netlist-check: netlist-check-goshenite
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants

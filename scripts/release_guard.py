@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # release_guard.py
-# Released levels' sources against release 1.3
+# Released levels' sources against release 1.4
 # ============================================================================
 
 import argparse
@@ -14,8 +14,8 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-MANIFEST = "tests/cases/release-1.3.sha256"
-RELEASE = "release 1.3"
+MANIFEST = "tests/cases/release-1.4.sha256"
+RELEASE = "release 1.4"
 
 # ----------------------------------------------------------------------------
 # Files of the released levels
@@ -27,18 +27,26 @@ GUARDED = [
     "design.json",
     "designs/goshenite_eco1.json",
     "designs/goshenite_r2.json",
+    "designs/goshenite_s150.json",
     "flow/goshenite_eco1.mk",
     "flow/goshenite_r2.mk",
+    "flow/goshenite_s150.mk",
+    "flow/goshenite_ports.tsv",
+    "flow/layer_rc_s150.tcl",
     "flow/eco1.mk",
     "rtl/*.sv",
+    "rtl/s150/*.sv",
     "tb/*",
     "eco/*",
     "tests/cases/*/*.hex",
     "tests/cases/goshenite_r2/*/*.hex",
+    "tests/cases/goshenite_s150/*/*.hex",
     "constraints/*.sdc",
+    "constraints/s150/*.sdc",
     "signoff/goshenite.toml",
     "signoff/goshenite_eco1.toml",
     "signoff/goshenite_r2.toml",
+    "signoff/goshenite_s150.toml",
 ]
 
 # The flow settings that select each level's RTL
@@ -46,22 +54,19 @@ LEVEL_CONFIGS = {
     "goshenite": "flow/config.mk",
     "goshenite_r2": "flow/goshenite_r2.mk",
     "goshenite_eco1": "flow/goshenite_eco1.mk",
+    "goshenite_s150": "flow/goshenite_s150.mk",
 }
 ECO1_COPY = "build/eco1/src/rtl"
 
 # A new HDL file in these folders fails the check, because rtl/*.sv is read
 # by wildcard into the synthesis of every level and tb/ is copied whole into
 # the ECO level's patched tree.
-WATCHED_FOLDERS = ["rtl", "tb"]
+WATCHED_FOLDERS = ["rtl", "rtl/s150", "tb"]
 HDL_SUFFIXES = (".sv", ".svh", ".v", ".vh")
 
-# Files that may be added to the watched folders, each with its reason
-ALLOWED_NEW = {
-    "tb/goshenite_s150_tb.sv":
-        "bench of the speed grade, read by no released level: their benches "
-        "name each file in design.json, designs/*.json and signoff/*.toml, and "
-        "the ECO level's copy of tb/ is read only by those names",
-}
+# Files that may be added to a watched folder after the release, with the
+# reason that no released level reads them
+ALLOWED_NEW = {}
 
 
 def matches(path, pattern):
