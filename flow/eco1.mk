@@ -13,6 +13,10 @@ ECO1_LIBERTY   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdce
 # register of the result with the patched RTL, so one left out here fails.
 ECO1_REGISTERS = host_regs.cancel_status* host_regs.step_cancel*
 
+# The change adds one term to the cancel condition, so a single net of the
+# layout gated by the patched design's step_last may carry it.
+ECO1_GATE = host_regs.step_last
+
 .PHONY: eco1-base eco1-synth eco1-cones eco1-layout
 
 # goshenite's routed database, built by its own flow from the released RTL.
@@ -33,7 +37,7 @@ eco1-synth: eco1-src
 
 eco1-cones:
 	$(PYTHON) scripts/eco_cone.py $(ECO1_RESULTS)/1_2_yosys.v --liberty $(ECO1_LIBERTY) \
-	  --registers $(ECO1_REGISTERS) --layout-netlist $(ECO1_BASE)/6_final.v --out $(ECO1_PATCH)
+	  --registers $(ECO1_REGISTERS) --gate $(ECO1_GATE) --layout-netlist $(ECO1_BASE)/6_final.v --out $(ECO1_PATCH)
 
 # The start database is copied, so that the flow's own steps find it in the
 # level's results, and goshenite's files are never written.

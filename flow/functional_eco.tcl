@@ -150,8 +150,14 @@ foreach cell [dict get $patch cells] {
 # Registers
 # ============================================================================
 
+# A patch that gates one net of the layout moves that net's loads to the
+# gate's output in the same way.
+set moves [dict get $patch registers]
+if {[dict exists $patch loads]} {
+  lappend moves {*}[dict get $patch loads]
+}
 set released {}
-foreach item [dict get $patch registers] {
+foreach item $moves {
   set iterm [eco_iterm [eco_inst [dict get $item inst]] [dict get $item pin]]
   set old [$iterm getNet]
   $iterm disconnect
@@ -163,7 +169,7 @@ foreach item [dict get $patch registers] {
     lappend released $old
   }
 }
-utl::info FLW 990 "[llength $added] cells added, [llength [dict get $patch registers]] register inputs joined to them"
+utl::info FLW 990 "[llength $added] cells added, [llength [dict get $patch registers]] register inputs and [expr {[llength $moves] - [llength [dict get $patch registers]]}] other loads joined to them"
 
 # ============================================================================
 # Dead logic

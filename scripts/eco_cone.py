@@ -327,6 +327,73 @@ def prove_equal(new_cone, new_net, layout_cone, layout_net, work):
     return result.returncode == 0
 
 
+def layout_cone_nets(cells, driver, sequential, functions, roots):
+    """Combinational nets in front of the roots, each after its inputs."""
+    seen = set()
+    order = []
+    stack = [(root, False) for root in roots]
+    while stack:
+        net, done = stack.pop()
+        if done:
+            order.append(net)
+            continue
+        if net in seen or net not in driver:
+            continue
+        inst, pin = driver[net]
+        master, pins = cells[inst]
+        if master.startswith("RM_") or master in sequential:
+            continue
+        seen.add(net)
+        stack.append((net, True))
+        for variable in set(re.findall(r"[A-Za-z_]\w*", functions[master][pin])):
+            source = pins.get(variable)
+            if source is not None and not CONSTANT.match(source):
+                stack.append((net_name(source), False))
+    return order
+
+
+def prove_gated(new_cone, new_roots, gate_net, layout_cone, layout_roots, net, mode, work):
+    """Every new root equals its layout root once the layout net is gated."""
+    import subprocess
+    inputs = set()
+    lines = []
+    names = {}
+    for new_root, layout_root in zip(new_roots, layout_roots):
+        new_cone.write(new_root, inputs, lines, names)
+        layout_cone.write(layout_root, inputs, lines, names)
+    new_cone.write(gate_net, inputs, lines, names)
+    gated = names[("old", net)]
+    gate = names[("new", gate_net)]
+    operator = f"& ~{gate}" if mode == "and" else f"| {gate}"
+    body = []
+    for line in lines:
+        if isinstance(line, tuple):
+            identifier, expression = line
+            tag = identifier.split("_", 1)[0]
+            expression = re.sub(r"@\{(.*?)\}@", lambda m: names[(tag, m.group(1))], expression)
+        else:
+            identifier, expression = line.split()[1], line.split("=", 1)[1].strip().rstrip(";")
+        if identifier == gated:
+            body.append(f"  assign {identifier}_ungated = {expression};")
+            body.append(f"  assign {identifier} = {identifier}_ungated {operator};")
+        else:
+            body.append(f"  assign {identifier} = {expression};")
+    wires = [f"  wire {identifier};" for identifier in names.values()] + [f"  wire {gated}_ungated;"]
+    difference = " | ".join(f"({names[('new', net_name(a))]} ^ {names[('old', b)]})"
+                            for a, b in zip(new_roots, layout_roots))
+    ports = sorted(inputs)
+    text = ["module check(" + ", ".join(ports + ["difference"]) + ");"]
+    text += [f"  input {port};" for port in ports]
+    text += ["  output difference;"] + wires + body
+    text += [f"  assign difference = {difference};", "endmodule", ""]
+    with open(work + ".v", "w") as handle:
+        handle.write("\n".join(text))
+    result = subprocess.run(["yosys", "-q", "-p",
+                             f"read_verilog {work}.v; prep -top check; sat -prove difference 0 -verify"],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, timeout=300)
+    return result.returncode == 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -335,6 +402,7 @@ def main():
     parser.add_argument("--layout-netlist")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--no-match", action="store_true")
+    parser.add_argument("--gate", help="patched net that gates the change, for a single-net rewire")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -428,6 +496,62 @@ def main():
                     pins[cell_pin] = resolve(cell_net)
             cone[inst] = {"name": args.prefix + inst, "master": master, "pins": pins}
         return "new:" + args.prefix + "net_" + name
+
+    # Single-net rewire
+    # Where one net of the layout, gated by the patched design's new signal,
+    # gives every register its patched next state, the patch is that one
+    # gate and the signal's own cone. Candidates are the nets in front of the
+    # registers whose every load lies in front of them too, fewest loads
+    # first, and each is proved by SAT with both gate polarities.
+    if args.gate and args.layout_netlist and not args.no_match:
+        layout_registers = [register for register in registers if register in layout_cells]
+        if len(layout_registers) != len(registers):
+            fail("registers missing from the layout: "
+                 + " ".join(sorted(set(registers) - set(layout_registers))))
+        layout_roots = [net_name(layout_cells[register][1]["D"]) for register in registers]
+        new_roots = [net_name(cells[register]["pins"]["D"]) for register in registers]
+        order = layout_cone_nets(layout_cells, layout_driver, layout_sequential, functions, layout_roots)
+        inside = set(order)
+        layout_loads = {}
+        for inst, (master, pins) in layout_cells.items():
+            for pin, net in pins.items():
+                if pin in liberty_inputs.get(master, set()):
+                    layout_loads.setdefault(net_name(net), []).append((inst, pin))
+        candidates = []
+        for net in order:
+            loads = layout_loads.get(net, [])
+            outputs_of_loads = [net_name(pins[pin]) for inst, _ in loads
+                                for master, pins in [layout_cells[inst]]
+                                for pin in pins if pin not in liberty_inputs.get(master, set())]
+            if loads and all(output in inside for output in outputs_of_loads):
+                candidates.append((len(loads), net))
+        gate_net = net_name(args.gate)
+        for _, net in sorted(candidates):
+            for mode in ("and", "or"):
+                proofs[0] += 1
+                if not prove_gated(new_cone, new_roots, gate_net, layout_cone, layout_roots, net, mode,
+                                   f"{args.out}.proof"):
+                    continue
+                gated = "new:" + args.prefix + "net_gated"
+                signal = resolve(gate_net)
+                if mode == "and":
+                    cone["gate"] = {"name": args.prefix + "gate", "master": "sg13g2_nor2b_1",
+                                    "pins": {"A": signal, "B_N": net, "Y": gated}}
+                else:
+                    cone["gate"] = {"name": args.prefix + "gate", "master": "sg13g2_or2_1",
+                                    "pins": {"A": net, "B": signal, "X": gated}}
+                boundary[net] = {"kind": "net", "name": net}
+                loads = [{"inst": inst, "pin": pin, "net": gated}
+                         for inst, pin in sorted(layout_loads[net])]
+                patch = {"registers": [], "loads": loads, "cells": list(cone.values()), "boundary": boundary}
+                with open(args.out, "w") as handle:
+                    json.dump(patch, handle, indent=1, sort_keys=True)
+                print(f"ECO-CONE {net} gated ({mode}) by {gate_net} gives all {len(registers)} registers "
+                      f"their patched next state, {len(candidates)} candidates, {proofs[0]} proofs")
+                print(f"ECO-CONE {len(cone)} cells, {len(loads)} loads moved, "
+                      f"{len(boundary)} boundary points")
+                return
+        print(f"ECO-CONE no single net of {len(candidates)} candidates can be gated; the cones are carried")
 
     connections = []
     for register in registers:
