@@ -215,20 +215,13 @@ reason = "The access state takes only the six codes from IDLE to ACKNOWLEDGE, wh
 # Functional ECO
 # ----------------------------------------------------------------------------
 
-# The layout is goshenite's routed database with the fan-in cones of the
-# CANCEL bits and of the step's cancel flag carried in from the patched
-# RTL's synthesis, and the gates that they replace removed.
+# The layout is goshenite's routed database with one net in front of the
+# CANCEL bits and the step's cancel flag gated by step_last, which SAT
+# proves equal to the patched RTL's synthesis (scripts/eco_cone.py).
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/goshenite/base/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO changes only the logic in front of 17 registers, so every other cell, the clock tree and the pins stay where goshenite's layout put them; the cells under except are the gates of the released cones that the patched cones leave without a load, which the ECO removes"
-except = ["_51509_", "_51511_", "_51512_", "_51514_", "_51515_", "_51517_", "_51518_", "_51519_",
-          "_51521_", "_51523_", "_51526_", "_51527_", "_51528_", "_51530_", "_51531_", "_51532_",
-          "_51534_", "_51535_", "_51536_", "_51537_", "_51539_", "_51541_", "_51542_", "_51543_",
-          "_51544_", "_51545_", "_51546_", "_51547_", "_51548_", "_51549_", "_51552_", "_51553_",
-          "_51554_", "_51555_", "_51556_", "_51557_", "_51558_", "_51559_", "_51560_", "_51562_",
-          "_51563_", "_51564_", "_51565_", "_51566_", "_51567_", "_51568_", "_51569_", "_57728_",
-          "_57729_", "place14719", "place14720"]
+reason = "the ECO changes only the logic in front of 17 registers, by one gate on one net, so every other cell, the clock tree and the pins stay where goshenite's layout put them, and no cell is removed"
 
 # The patched synthesis gives a cone of 125 cells in front of the 17
 # registers (scripts/eco_cone.py without its matching), so up to 15 antenna
