@@ -501,7 +501,7 @@ def main():
     # Where one net of the layout, gated by the patched design's new signal,
     # gives every register its patched next state, the patch is that one
     # gate and the signal's own cone. Candidates are the nets in front of the
-    # registers whose every load lies in front of them too, fewest loads
+    # registers whose every path ends at one of their D pins, fewest loads
     # first, and each is proved by SAT with both gate polarities.
     if args.gate and args.layout_netlist and not args.no_match:
         layout_registers = [register for register in registers if register in layout_cells]
@@ -517,13 +517,35 @@ def main():
             for pin, net in pins.items():
                 if pin in liberty_inputs.get(master, set()):
                     layout_loads.setdefault(net_name(net), []).append((inst, pin))
+        register_inputs = {(register, "D") for register in registers}
+
+        # Every path from the net must end at a register's D pin, through
+        # cells whose outputs lie in front of the registers.
+        def reaches_registers_only(start):
+            stack = [start]
+            seen = set()
+            while stack:
+                net = stack.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                for inst, pin in layout_loads.get(net, []):
+                    if (inst, pin) in register_inputs:
+                        continue
+                    master, pins = layout_cells[inst]
+                    if master.startswith("RM_") or master in layout_sequential:
+                        return False
+                    outputs = [net_name(pins[name]) for name in pins
+                               if name not in liberty_inputs.get(master, set())]
+                    if not outputs or any(output not in inside for output in outputs):
+                        return False
+                    stack.extend(outputs)
+            return True
+
         candidates = []
         for net in order:
             loads = layout_loads.get(net, [])
-            outputs_of_loads = [net_name(pins[pin]) for inst, _ in loads
-                                for master, pins in [layout_cells[inst]]
-                                for pin in pins if pin not in liberty_inputs.get(master, set())]
-            if loads and all(output in inside for output in outputs_of_loads):
+            if loads and reaches_registers_only(net):
                 candidates.append((len(loads), net))
         gate_net = net_name(args.gate)
         for _, net in sorted(candidates):
