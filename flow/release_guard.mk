@@ -15,7 +15,7 @@ release-guard:
 # ----------------------------------------------------------------------------
 
 # SHA-256 of each level's 1_2_yosys.v in the runs of the repaired RTL
-# (route-15, r2-route-7, eco1-5 and s150-trial-8), attribute lines left
+# (route-15, r2-route-7, eco1-6 and s150-trial-9), attribute lines left
 # out. goshenite_eco1's is the synthesis of the patched copy (make
 # eco1-synth). The targets read the netlists that synthesis left in
 # FLOW_WORK and synthesize nothing themselves.
