@@ -37,19 +37,27 @@ Method
 
 ``make eco1-layout`` rebuilds ``goshenite``'s routed database with its own
 flow, synthesizes the patched copy with ``goshenite``'s settings, and
-carries the cones into a copy of the routed database.
+carries the patch into a copy of the routed database.
 
-1. ``scripts/eco_cone.py`` walks back from the D pin of each changed
-   register in the patched synthesis to flops, macros and ports. Where a
-   net of the cone has the same value as a net of the routed netlist on
-   4,096 random vectors of every register and port, a SAT run in Yosys over
-   both fan-in cones decides whether the two are equal, and an equal net of
-   the layout ends the cone. Buffers of the synthesis are left out.
-2. ``flow/functional_eco.tcl`` creates the cone's cells, joins the
-   registers' D pins to them, and removes every gate of the released cones
-   that is left without a load, with its antenna diodes. A net with more
-   loads than the fanout limit of 8 moves the new cells' loads to a
-   ``sg13g2_buf_2``.
+1. ``scripts/eco_cone.py`` first looks for one net of the layout in front
+   of the 17 registers that, gated by the patched design's ``step_last``,
+   gives every register its patched next state. A candidate must reach
+   only the registers' D pins, and every load of it must lie in front of
+   them. Candidates are tried with the fewest loads first, and each is
+   proved by SAT in Yosys with both gate polarities. Where a net passes,
+   the patch is that one gate and the new signal's cone, which ends at
+   ``step_last`` where the layout has that net.
+2. Where no net passes, the script walks back from the D pin of each
+   changed register in the patched synthesis to flops, macros and ports.
+   Where a net of the cone has the same value as a net of the routed
+   netlist on 4,096 random vectors of every register and port, a SAT run
+   over both fan-in cones decides whether the two are equal, and an equal
+   net of the layout ends the cone. Buffers of the synthesis are left out.
+   ``flow/functional_eco.tcl`` creates the patch's cells, joins the
+   registers' D pins or the gated net's loads to them, and removes every
+   gate of the released cones that is left without a load, with its
+   antenna diodes. A net with more loads than the fanout limit of 8 moves
+   the new cells' loads to a ``sg13g2_buf_2``.
 3. The new cells start at the mean of the pins that they join and are
    legalized with every other cell held (status FIRM) and one free site
    either side. The stage stops if any cell of the start database moved.
@@ -246,11 +254,85 @@ ns, and the port delays of the constraints moved with it. The model tables
 changed by at most 11 ps. The target was seen to fail on a copy of the LEF
 with one pin moved by 0.5 um.
 
+Runs eco1-5 and eco1-6 on the repaired RTL
+==========================================
+
+The ingest and host port repairs of commit dfbdee3 gave ``goshenite`` a
+new layout (route-15), so the ECO was carried again. In run eco1-5, the
+ECO level of the clean build at that commit (8 threads, 08:20 to 09:02 UTC
+on 28 December), the cone method added 86 cells, removed 51 and routed 158
+nets again. Sign-off counted 325 rerouted nets against the goal of 300, and
+its frozen check failed on the 51 removals, which the list of release 1.3
+did not name:
+
+.. code-block:: text
+
+   fail nets_rerouted: 325 (at most 300)
+
+One free site more either side of each new cell gave 326. The change adds
+one term to the cancel condition, so the single-net rewire of step 1 was
+added (commits a710c8e and a01eb29). Its first candidate, ``_24724_``,
+passed the SAT run on the 17 registers but also reached the access state,
+and ``equiv`` failed on ``host_ack`` and ``state[1:2]``. A candidate must
+since reach only the registers' D pins.
+
+Run eco1-6 is ``make LEVEL=goshenite_eco1 eco1-layout`` at commit a01eb29
+and 8 threads on route-15's final database, in a clone of the clean build.
+The cone step and the stage printed these lines:
+
+.. code-block:: text
+
+   ECO-CONE simulated 41180 layout nets and 38091 patched nets on 4096 random vectors
+   ECO-CONE _24938_ gated (and) by host_regs.step_last gives all 17 registers their patched next state, 52 candidates, 36 proofs
+   ECO-CONE 1 cells, 1 loads moved, 2 boundary points
+   [INFO FLW-0990] 1 cells added, 0 register inputs and 1 other loads joined to them
+   [INFO FLW-0991] 0 dead cells removed:
+   [INFO FLW-0994] 3 nets to route
+   [INFO DRT-0199]   Number of violations = 0.
+
+The patch is one ``sg13g2_nor2b_1`` (``eco1_gate``) whose inputs are the
+layout's net ``_24938_`` and ``step_last`` (layout net ``_21566_``), and
+which takes the one load of ``_24938_``. The frozen figures and goals of
+the two runs are given in the following table.
+
+================ ======== ======== =====================================================
+Figure           eco1-5   eco1-6   Goal
+================ ======== ======== =====================================================
+cells_added      88       1        at most 140
+cells_removed    51       0        none listed under ``[frozen] except``
+cells_moved      0        0        0
+cells_resized    0        0        0
+nets_rerouted    325      98       at most 300
+setup, slow      +0.199   +0.199   WNS >= 0
+hold, fast       +0.096   +0.096   >= 0
+================ ======== ======== =====================================================
+
+Sign-off counts 98 rerouted nets where the stage released the wires of 3.
+Detailed routing reported 198 violations after its first pass, 191 after
+the next two and none after the fourth, and it reroutes neighbouring nets
+to clear them, which is the likely source of the other 95. The rerouted
+nets were not listed, so this was not checked. Sign-off of eco1-6 in
+its clone (``signoff run signoff/goshenite_eco1.toml --record -j 4``, after
+``make eco1-src`` had copied the new benches into the patched tree) ended
+as follows, and wrote the level's record:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 136 s
+   PASS  equiv        6 of 6 items passed, 118 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS goshenite_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Lock does not apply in a clone. The first sign-off of eco1-6 in that clone
+ended with coverage and mutants in error, because its patched tree had been
+copied before the two benches of the repairs were added. No final report
+was run on eco1-6; the release run makes them.
+
 Layout
 ======
 
-The new cells lie in a box of 256 x 65 um round the host registers, in
-red in ``runs/eco1-cells.png``.
+The new cell lies beside the host registers, in red in
+``runs/eco1-cells.png`` (a box of 2.4 x 4.2 um, eco1-6).
 
 .. image:: eco1-cells.png
-   :alt: Routed layout of goshenite_eco1 with the cells added by the ECO in red
+   :alt: Routed layout of goshenite_eco1 around the cell added by the ECO, in red
