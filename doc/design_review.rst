@@ -21,9 +21,9 @@ named as in ``designs/goshenite_eco1.json``. Items CT-1 to CT-9 come from
 a reading of the clock-tree plan of ``goshenite_r2`` for release 1.3 (plan,
 section Clock tree at RANK 2) before its first trial. They are covered by
 the trials at the clock tree stage (run records r2-cts-1 to r2-cts-4) and
-the full trials r2-trial-6 to r2-trial-8. The release run r2-route-6
-rebuilt r2-trial-8's layout with the same MD5 sums and ran the same
-checks and final reports on it (run record release-1.3).
+the full trials r2-trial-6 to r2-trial-8. The layout of the repaired RTL,
+run r2-route-7, keeps that tree, passed every final report and, once its
+record was written, sign-off.
 
 Items DR-12 to DR-17 are the faults found in the plan of the speed grade
 ``goshenite_s150`` (plan, section Speed grade goshenite_s150), and items
@@ -117,13 +117,13 @@ The findings are listed in the following table.
    * - DR-11
      - A read-address decode change for RANK 2 in the shared sequencer and register file would rebuild ``goshenite`` with a new netlist, so a chip library could hold two different views named ``goshenite``.
      - serious
-     - RANK 2 changes live in generate branches on RANK or in module files of their own. CI compares the synthesized netlist of ``goshenite`` with release 1.0.1's checksum, leaving out attribute lines, which hold the checkout path and line numbers. A change that ``goshenite`` would need is a separate ECO job.
+     - RANK 2 changes live in generate branches on RANK or in module files of their own. CI compares the synthesized netlist of ``goshenite`` with the checksum of its current layout (route-15), leaving out attribute lines, which hold the checkout path and line numbers. A functional change that ``goshenite`` would need is a separate ECO job.
      - CI step ``make netlist-check``, seen to fail once on a netlist with one cell changed
    * - EC-1
-     - A host write to channel c that arrives while the store window of a step on c is open waits for it and is granted in the step's last cycle, after the store has been made. Release 1.0.1 sets CANCEL bit c, so software that reads it takes the previous subspace to stand where the step's new one was stored.
+     - A host write to channel c that arrives while the store window of a step on c is open waits for it and is granted in the step's last cycle, after the store has been made. ``goshenite`` sets CANCEL bit c, as it has since release 1.0.1, so software that reads it takes the previous subspace to stand where the step's new one was stored.
      - moderate
-     - In ``goshenite_eco1`` the tracker tells the host registers of its last cycle, and a write granted in that cycle sets no CANCEL, in a floored step too. The release's RTL and testbench are kept, and the change is a patch applied to a copy of them.
-     - ``test=host_race,case=single`` of ``goshenite_eco1``, whose writes to both columns wait for the store window, and which fails on the RTL of release 1.0.1 (``make eco1-test-released``); the same run with the read probe, which sees the write at the macro in the cycle after the store; run R4 at RANK 2 (``make eco1-rank2``)
+     - In ``goshenite_eco1`` the tracker tells the host registers of its last cycle, and a write granted in that cycle sets no CANCEL, in a floored step too. The shared RTL and testbench are kept, and the change is a patch applied to a copy of them.
+     - ``test=host_race,case=single`` of ``goshenite_eco1``, whose writes to both columns wait for the store window, and which failed on the RTL of release 1.0.1 (``make eco1-test-released``, which CI runs on the unpatched RTL); the same run with the read probe, which sees the write at the macro in the cycle after the store; run R4 at RANK 2 (``make eco1-rank2``)
    * - CT-1
      - A register-file row gate (``sg13g2_slgcp_1``) driving a ``sg13g2_buf_16`` directly reaches about 160 ps at the slow corner, as the release's own comment in the tree script records.
      - serious
@@ -172,8 +172,8 @@ The findings are listed in the following table.
    * - DR-12
      - A speed grade built by parameters in the shared modules would move the lines that the patch of ``goshenite_eco1`` matches, since that level is built by applying the patch to a copy of the RTL. The patch would then fail or apply at an offset, and the released ECO database would no longer rebuild. The netlist guard of DR-11 covered ``goshenite`` alone, so CI would not see it, and ``make signoff`` would fail hours in.
      - serious
-     - The speed grade changes no file that a released level elaborates. Its modules are its own files in ``rtl/s150/``, and CI checks the released files against release 1.3 and the synthesized netlists of all three released levels, ``goshenite_eco1``'s after its patch, against release 1.3's checksums.
-     - CI steps ``make release-guard`` and ``make netlist-check-release``, each seen to fail once on a changed input; the release run's MD5 sums of the three released levels
+     - The speed grade changes no file that another level elaborates. Its modules are its own files in ``rtl/s150/``, and CI checks the files of every level against release 1.4 and the synthesized netlists of all four levels, ``goshenite_eco1``'s after its patch, against the checksums of their layouts of the repaired RTL.
+     - CI steps ``make release-guard`` and ``make netlist-check-release``, each seen to fail on a changed input (verification plan, section Released levels against release 1.4)
    * - DR-13
      - The plan kept ``goshenite``'s outline but gave no starting utilization for the speed grade. ``goshenite`` started at 45.35% over the L with 524,694 um2 of cells, the speed grade's registers add about 14,000 um2, and mapping for 6.666 ns can add more, while the requirements fix the start at 46%.
      - moderate
@@ -193,7 +193,7 @@ The findings are listed in the following table.
      - The plan let the grid change if a run showed a cause, but the TopMetal1 straps are the block's supply pins, so moving one changes the abstract and the chip's connection at ``goshenite``'s site.
      - minor
      - The straps stay where ``goshenite`` has them. At 1.125 times the power the static drop of 0.09% becomes about 0.10%, far within 3%.
-     - ``make views-compare`` of the level against ``goshenite`` (LEF differing only in the cell name); sign-off's IR check
+     - ``make views-site`` of the level against ``goshenite`` (LEF differing only in the cell name), which fails in s150-trial-9 on antenna figures and obstructions and is open (plan, section Size, outline and floorplan); sign-off's IR check
    * - DR-17
      - The plan stated that every port's internal budget falls by 0.834 ns, but the ``h*`` ports are timed on ``fabric_clk``, which stays at 15 ns.
      - minor

@@ -12,7 +12,7 @@ flat in IHP SG13G2 and delivered to the chip as one hard macro. Its outline
 is an L, a rectangle whose north-east quarter is left to the chip for the
 channelizer's corner-turn memory. The block runs ``core_clk`` at 7.5 ns and
 ``fabric_clk`` at 15.0 ns, asynchronous to each other. It contains seven
-SRAMs and 29,812 logic cells (run route-9), and every flop is on one of
+SRAMs and 30,021 logic cells (run route-15), and every flop is on one of
 eight scan chains. Signals use Metal1 to Metal5, the supply pins are
 TopMetal1 straps, and TopMetal2 belongs to the chip.
 
@@ -21,21 +21,16 @@ The ports and their protocols are specified in the interface document
 clocking are derived in the specification (Goshenite-RFN interference
 spatial nuller, sections Floorplan and Clocks, resets and modes).
 
-The figures come from run route-9, which is ``make signoff`` with the
-release bars (``SIGNOFF_FLAGS=--release``) on a clean checkout of commit
-f53d48c. Its RTL, constraints and flow up to detailed routing are those of
-run route-8 (commit 1da19c3). The repair stage now also reads the worst
-pin of each slew and capacitance check from OpenSTA's full report, and in
-its second round it buffered one more driver than in run route-8. Its
-sign-off failed only the record check, whose figures came from run
-route-7. The figures were then recorded from its layout. Run route-10,
-the same command on the release commit 54f5ec6, rebuilt that layout bit
-for bit and ended SIGNOFF PASS, so the figures are those of release 1.0.
-Each table names the report that gave its figures. The figures that
-neither sign-off nor the other final reports give are read from the final
-layout by ``make final-integration`` (section Integration report), which
-was run on the layout of run route-10. Only the comparison of the LEF with
-those of earlier runs was made outside the flow.
+The figures come from one ``make signoff`` with the release bars
+(``SIGNOFF_FLAGS=--release``) on a clean clone of commit dfbdee3 (runs
+route-15, r2-route-7 and s150-trial-9), and from the ECO layout eco1-6 at
+commit a01eb29. Sign-off of route-15 and r2-route-7 failed only the record
+check, whose recorded figures are those of the earlier layouts, and every
+final report of those two runs passed. Each table names the report that
+gave its figures. The figures that neither sign-off nor the other final
+reports give are read from the final layout by ``make final-integration``
+(section Integration report), which was run on the layout of route-15 in
+the same build.
 
 Outline and placement
 =====================
@@ -44,8 +39,8 @@ Outline
 -------
 
 The corners of the L are listed in the following table, counterclockwise
-from the origin, as given by the hand-off LEF of run route-9 and listed by
-``make final-integration`` for run route-10.
+from the origin, as given by the hand-off LEF of run route-15 and listed
+by ``make final-integration``.
 
 ====== =========== ===========
 Corner x (um)      y (um)
@@ -64,15 +59,7 @@ is 2,099,502 um2.
 
 The flow holds this outline as frozen (Goshenite-RFN interference spatial
 nuller, section Floorplan), so a change of the RTL changes the utilization
-and moves no pin, strap or macro. Run route-7, an intermediate run of the
-change that removed the RANK 2 state, was built before the outline was
-frozen in the flow (run record route-7). Its die was derived from the
-smaller netlist and measured 2,035.20 x 1,360.80 um, and its pins and
-strap ends moved with it. The outline, every pin and every strap of run
-route-9 are again those of runs route-5 and route-8, as compared shape by
-shape in the hand-off LEFs with a script outside the flow. No make target
-repeats that comparison, because the LEFs of earlier runs are not inputs
-of the build.
+and moves no pin, strap or macro.
 
 Notch
 -----
@@ -81,7 +68,7 @@ The notch spans x 1,022.88 to 2,045.76 um and y 684.18 to 1,368.36 um. The
 block has no row, cell, wire, grid shape or obstruction in it, and the LEF
 declares none there. ``make final-integration`` fails on any row or shape
 of the final database or the GDS that reaches into the notch, and found
-none in run route-10. The chip may place any cell or macro in the notch and
+none in run route-15. The chip may place any cell or macro in the notch and
 route through it on every layer. The chip's placer must honour the
 ``OVERLAP`` polygon, or the notch's contents must be placed as fixed,
 because a tool that reads only ``SIZE`` treats the notch as part of the
@@ -102,7 +89,7 @@ the block. The chip's shapes must still keep the kit's spacing rules from
 the block's shapes at the edges. The nearest distance from each edge to a
 block shape on each layer is given in the following table, in um, leaving
 out the signal pins, which reach their edges. The metal rows were read from
-the GDS of run route-10 by ``make final-integration``, with the vias and
+the GDS of run route-15 by ``make final-integration``, with the vias and
 the shapes inside the cells and SRAMs, and the cell row from the outlines
 in the final database. For a shape south-west of the notch, the larger of
 its distances from the notch's corner in x and y is given, under the notch
@@ -113,17 +100,12 @@ Layer     West    South   East    North   Notch west Notch floor
 ========= ======= ======= ======= ======= ========== ===========
 cells     10.08   11.34   10.08   11.34   10.08      11.34
 Metal1    10.08   11.12   10.08   11.12   9.10       11.12
-Metal2    0.38    0.28    10.51   11.20   0.38       10.78
-Metal3    0.34    0.32    10.40   11.24   0.34       2.83
-Metal4    0.38    0.28    14.66   11.20   0.86       2.79
-Metal5    2.25    0.32    14.66   11.03   1.29       11.03
+Metal2    0.85    0.70    10.46   11.20   0.38       10.78
+Metal3    0.34    0.74    10.40   11.24   0.34       3.68
+Metal4    0.38    11.20   14.66   11.20   0.38       3.64
+Metal5    1.29    11.03   14.66   11.03   3.21       11.03
 TopMetal1 22.58   10.71   49.18   10.71   9.10       1.64
 ========= ======= ======= ======= ======= ========== ===========
-
-The table given with run route-9 was read from the database without the
-vias and the SRAMs' own shapes. Its Metal2 to Metal5 figures were up to
-209 um larger (Metal4 at the east edge), and a chip floorplan must not
-rest on them.
 
 The east edge is that of the south-east arm and the north edge that of the
 west half. The notch west edge is the east-facing edge at x = 1,022.88 um,
@@ -135,11 +117,11 @@ the notch floor, which is exactly the kit's minimum TopMetal1 spacing
 Every wire and via within 1 um of the west, south or notch west edge
 belongs to a port's net, and ``make final-integration`` fails on any other
 net there. Most of them meet their pin there, but some run along the edge
-away from it, for up to 430 um (``s_snap_tuser[0]`` on Metal3 and Metal4
-along the notch west edge). On Metal4 and Metal5 the wires of
-``m_proj_tdata[8]`` and ``m_proj_tdata[12]`` run along the south edge for
-up to 120 um from their pins, and come within 0.28 um of it on Metal4 and
-0.32 um on Metal5.
+away from it, for up to 329 um (``s_snap_tuser[0]`` on Metal4 along the
+notch west edge). Along the south edge the Metal3 wires of
+``m_proj_tdata[24]`` and ``m_proj_tuser[4]`` reach up to 73 um from their
+pins and come within 0.74 um of the edge. No Metal4 or Metal5 shape lies
+within 1 um of the south edge.
 
 Routing over the block
 ----------------------
@@ -148,15 +130,14 @@ The LEF obstructs Metal1 to TopMetal1 over the whole L, so the chip routes
 over the block on TopMetal2 only. The obstruction stops 10.08 um short of
 the east edge and 10.71 um short of the north edge, and the block has no
 shape in either band (section Edges and halo). These margins are read from
-the hand-off LEF of run route-10 by ``make final-integration``.
+the hand-off LEF of run route-15 by ``make final-integration``.
 
 Signal pins
 ===========
 
 The 261 signal pins are listed by interface in the following table. The
-positions are pin centres from the hand-off LEF of run route-10, as ``make
-final-integration`` lists them, and they equal those of runs route-5 and
-route-8 (section Outline). Bit 0 of every bus lies at its lowest
+positions are pin centres from the hand-off LEF of run route-15, as ``make
+final-integration`` lists them. Bit 0 of every bus lies at its lowest
 coordinate.
 
 ====================== ================= === ==== ===== ====== ======================
@@ -202,15 +183,15 @@ tracks, 5.04 or 5.46 um apart on the west edge (115 pins), 5.28 or
 
 Every pin carries the gate and diffusion area of the cell pins on its net
 (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so the chip's antenna check
-sees what lies behind it. In run route-10 the 18 inputs that the slave
+sees what lies behind it. In run route-15 the 18 inputs that the slave
 ignores (``hburst``, ``hprot``, ``haddr[1:0]``, ``htrans[0]`` and
 ``hwdata[31:24]``) reach no cell, and the constant bits 24, 26, 27, 29 and
 31 of ``hrdata`` are driven by tie cells. Every other port meets a buffer
-first, which on 62 inputs sits behind a hold delay cell
-(``sg13g2_dlygate4sd3_1``). ``s_snap_tuser[3]`` also has an antenna diode
-beside its buffer, which its ``ANTENNADIFFAREA`` includes. ``make
-final-integration`` reads these cells from the final database and from the
-hand-off netlist. It fails if the two differ, or if the unread inputs and
+first, which on 32 inputs sits behind a hold delay cell
+(``sg13g2_dlygate4sd3_1``). Each of ``s_snap_tuser[3:0]`` also has an
+antenna diode beside its buffer, which its ``ANTENNADIFFAREA`` includes.
+``make final-integration`` reads these cells from the final database and
+from the hand-off netlist. It fails if the two differ, or if the unread inputs and
 the outputs driven by tie cells are not those that the sign-off
 configuration lists.
 
@@ -222,7 +203,7 @@ Supply pins
 
 The supply pins ``VDD`` and ``VSS`` are the core grid's TopMetal1 straps,
 which run north to south. They are listed in the following table, from the
-hand-off LEF of run route-10, as ``make final-integration`` lists them.
+hand-off LEF of run route-15, as ``make final-integration`` lists them.
 Every strap is 2.20 um wide, the straps of one net repeat every 75.60 um,
 and each ``VDD`` strap lies 4.00 um east of a ``VSS`` strap, edge to edge.
 
@@ -244,7 +225,7 @@ and 125 C, and the fast corner 1.32 V and -40 C.
 TopMetal2 over the block
 ------------------------
 
-The block draws nothing on TopVia2 or TopMetal2. The GDS of run route-10
+The block draws nothing on TopVia2 or TopMetal2. The GDS of run route-15
 holds no shape of any datatype on either layer, and ``make
 final-integration`` fails on one. It also measures TM2.bR on the block's
 TopMetal2, which finds no line to measure. The chip's grid should land on
@@ -280,14 +261,14 @@ Static IR drop
 The specification limits static IR drop to 3% of the supply on each rail,
 for the block and the chip's grid together. The block's share is its drop
 from the TopMetal1 pins to the cells. It is given in the following table,
-from sign-off's ir check of run route-9, with the workload's power at
+from sign-off's ir check of run route-15, with the workload's power at
 1.20 V and every TopMetal1 pin held at the ideal supply.
 
 ==== ======= ===== ================================================= =============== ================
 Rail Drop    Share Worst point                                       At (um)         Left to the chip
 ==== ======= ===== ================================================= =============== ================
-VDD  1.12 mV 0.09% ``clkbuf_1_1_0_clktrunk_arm_column_net``          (803.8, 1118.4) 2.91%, 34.9 mV
-VSS  1.07 mV 0.09% ``clkbuf_5_4__f_clktrunk_arm_channel_1_net_regs`` (346.8, 1168.4) 2.91%, 34.9 mV
+VDD  0.99 mV 0.08% ``clkbuf_5_7__f_clktrunk_arm_channel_1_net_regs`` (314.6, 1171.3) 2.92%, 35.0 mV
+VSS  1.30 mV 0.11% ``wire19254``                                     (907.2, 1024.1) 2.89%, 34.7 mV
 ==== ======= ===== ================================================= =============== ================
 
 The analysis holds each strap at the supply over its whole length. The
@@ -299,29 +280,29 @@ Power on the workload
 
 The power on the testbench's workload run (``case=workload``, 229.7 us at
 the function periods) is given in the following table, from sign-off's
-power check of run route-9. It is the mean over the run, in function mode
+power check of run route-15. It is the mean over the run, in function mode
 at the typical corner (1.20 V, 25 C). The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 =============================== ===========
 Group                           Power (mW)
 =============================== ===========
-clock network                   18.76
-flops                           13.19
-combinational logic             4.47
-SRAM macros                     10.34
-total                           46.77
+clock network                   18.75
+flops                           13.22
+combinational logic             4.63
+SRAM macros                     10.35
+total                           46.95
 of which leakage                0.01
 =============================== ===========
 
-The total draws a mean current of 39.0 mA from the 1.20 V supply.
+The total draws a mean current of 39.1 mA from the 1.20 V supply.
 
 Metal density
 -------------
 
 The block carries no metal fill. Its drawn density over the L is given in
 the following table beside the kit's minimum global density. The densities
-were read from the GDS of run route-10 by ``make final-integration``,
+were read from the GDS of run route-15 by ``make final-integration``,
 which reports a layer below the minimum without failing, and sign-off did
 not check density.
 
@@ -330,9 +311,9 @@ Layer     Density over the L Kit minimum (rule)
 ========= ================== ===================
 Metal1    25.0%              35% (M1.j)
 Metal2    12.2%              35% (M2.j)
-Metal3    15.1%              35% (M3.j)
-Metal4    11.3%              35% (M4.j)
-Metal5    9.0%               35% (M5.j)
+Metal3    15.2%              35% (M3.j)
+Metal4    11.4%              35% (M4.j)
+Metal5    8.9%               35% (M5.j)
 TopMetal1 5.8%               25% (TM1.c)
 ========= ================== ===================
 
@@ -357,8 +338,8 @@ core_clk     7.5 ns           40 ns         0.20 ns           0.05 ns
 fabric_clk   15.0 ns          40 ns         0.40 ns           0.05 ns
 ============ ================ ============= ================= ================
 
-The block was closed with these uncertainties. Run route-9 met setup with
-+0.211 ns at the slow corner and hold with +0.091 ns at the fast corner.
+The block was closed with these uncertainties. Run route-15 met setup with
++0.194 ns at the slow corner and hold with +0.095 ns at the fast corner.
 The setup slack leaves little beyond the uncertainty, so the jitter of the
 chip's ``core_clk`` must stay within the 0.20 ns setup uncertainty.
 
@@ -369,17 +350,17 @@ The top of each clock tree is placed by script before the tree is built,
 with a trunk buffer for each region of the arms, a driver beside each
 SRAM, a buffer beside each large clock gate and a chain of buffers from
 the port's own buffer to the root (Goshenite-RFN interference spatial
-nuller, section Clocks, resets and modes). On the layout of run route-10,
-``make final-clock-slew`` found all 6,814 clock-tree pins within 150 ps in
-``func`` and ``shift`` at both corners. The worst is 138 ps at the slow
+nuller, section Clocks, resets and modes). On the layout of run route-15,
+``make final-clock-slew`` found all 6,732 clock-tree pins within 150 ps in
+``func`` and ``shift`` at both corners. The worst is 140 ps at the slow
 corner, at the output of the clock gate ahead of the covariance lanes and
-the input of the buffer that it drives, and 81 ps at the fast corner. The
-skew over the ``core_clk`` flops was 0.333 ns at the slow corner and
-0.167 ns at the fast corner in run route-9.
+the input of the buffer that it drives, and 76 ps at the fast corner. The
+skew over the ``core_clk`` flops is 0.377 ns at the slow corner and
+0.179 ns at the fast corner.
 
 The insertion delay from each clock port to the block's clock pins is
 given in the following table, in ns, from the final clock tree report of
-run route-9 (``make final-clocks``), which times the routed database with
+run route-15 (``make final-clocks``), which times the routed database with
 sign-off's parasitics. Every value lies midway between the early and the
 late arrival, with the constraints' ``sg13g2_buf_4`` driving the clock
 port. The mean over the flops equals sign-off's clock arrival, from which
@@ -388,16 +369,16 @@ every port budget counts (section Port timing).
 ========== ===== ===== ======== ========= ======== ======== ========= ========
 Clock      Sinks Count Slow min Slow mean Slow max Fast min Fast mean Fast max
 ========== ===== ===== ======== ========= ======== ======== ========= ========
-core_clk   flops 3,933 2.574    2.791     2.907    1.153    1.244     1.320
-core_clk   SRAMs 7     1.424    2.443     2.693    0.637    1.094     1.206
-fabric_clk flops 72    0.455    0.462     0.467    0.191    0.199     0.204
+core_clk   flops 3,935 2.511    2.778     2.889    1.121    1.241     1.301
+core_clk   SRAMs 7     1.614    2.403     2.598    0.718    1.082     1.175
+fabric_clk flops 72    0.499    0.502     0.505    0.208    0.211     0.215
 ========== ===== ===== ======== ========= ======== ======== ========= ========
 
 An SRAM's clock may lead its read flops, so the SRAMs' minimum lies well
 below the flops'. The driver's own delay is part of these figures. Read in
-the same way without it by ``make final-integration`` (run route-10), the
-mean is 0.075 ns lower for ``core_clk`` and 0.112 ns lower for
-``fabric_clk`` at the slow corner, and 0.027 ns and 0.037 ns lower at the
+the same way without it by ``make final-integration`` (run route-15), the
+mean is 0.076 ns lower for ``core_clk`` and 0.131 ns lower for
+``fabric_clk`` at the slow corner, and 0.028 ns and 0.043 ns lower at the
 fast corner. The chip's tree should deliver each clock to the block's pin
 earlier than to its own registers at the block's ports by the mean
 insertion delay, so that both ends of every port path are clocked at the
@@ -472,18 +453,18 @@ inside the block by a 7.5 ns maximum delay from the pin. ``scan_mode`` and
 The registers behind the ports lie close to the mean arrival, so the
 budgets hold at each of them. The largest distance of a port register from
 the mean is given in the following table, from sign-off's clocks check of
-run route-9, against sign-off's window of 0.5 ns.
+run route-15, against sign-off's window of 0.5 ns.
 
 ============ ============== ============ ============ ============
 Clock        Port registers Slow (ns)    Typical (ns) Fast (ns)
 ============ ============== ============ ============ ============
-core_clk     236            0.194        0.124        0.082
-fabric_clk   65             0.007        0.008        0.008
+core_clk     247            0.266        0.176        0.119
+fabric_clk   64             0.003        0.003        0.004
 ============ ============== ============ ============ ============
 
-With these budgets the worst output path had +2.43 ns of setup slack at
-the slow corner (``m_proj_tuser[6]``) and +0.16 ns of hold slack at the
-fast corner (``m_proj_tdata[21]``) in run route-9.
+With these budgets the worst output path had +2.37 ns of setup slack at
+the slow corner (``m_proj_tuser[5]``) and +0.17 ns of hold slack at the
+fast corner (``m_proj_tdata[15]``) in run route-15.
 
 Scan
 ====
@@ -503,27 +484,27 @@ clock gate through its test input. ``scan_mode`` bypasses the reset
 synchronizers (section Resets).
 
 The chains are listed in the following table, from the scan shift
-simulation of the final reports of run route-9, which shifted a pattern
+simulation of the final reports of run route-15, which shifted a pattern
 through every chain of the routed database.
 
 ===== ================= ================== ========== =====
 Chain Input             Output             Clock      Flops
 ===== ================= ================== ========== =====
-0     ``scan_in[0]``    ``scan_out[0]``    core_clk   561
+0     ``scan_in[0]``    ``scan_out[0]``    core_clk   562
 1     ``scan_in[1]``    ``scan_out[1]``    core_clk   562
 2     ``scan_in[2]``    ``scan_out[2]``    core_clk   562
 3     ``scan_in[3]``    ``scan_out[3]``    core_clk   562
 4     ``scan_in[4]``    ``scan_out[4]``    core_clk   562
 5     ``scan_in[5]``    ``scan_out[5]``    core_clk   562
-6     ``scan_in[6]``    ``scan_out[6]``    core_clk   562
+6     ``scan_in[6]``    ``scan_out[6]``    core_clk   563
 7     ``scan_in[7]``    ``scan_out[7]``    fabric_clk 72
 ===== ================= ================== ========== =====
 
-A full load takes 562 shift cycles (22.48 us at 40 ns), and the pattern of
+A full load takes 563 shift cycles (22.52 us at 40 ns), and the pattern of
 chain 7 is padded to that length. No chain inverts, so ``scan_out[n]``
 shows the bit that entered ``scan_in[n]`` one chain length earlier. No
 chain crosses between the clocks, so both clocks can shift together. Each
-scan port has its own buffer at the pin, and ``scan_in[6:3]`` and
+scan port has its own buffer at the pin, and ``scan_in[4:2]`` and
 ``scan_in[0]`` pass a hold delay cell before it.
 
 Timing models and constraints
@@ -546,20 +527,20 @@ clock port. The mean clock arrival at the block's registers is added to
 every input delay and taken from every output delay, so each budget still
 counts from the mean arrival. That arrival differs by 1.5 ns between the
 corners, and an SDC file holds one delay for each port and clock, so each
-corner has a file of its own. The mean arrivals of run route-9 are given in
+corner has a file of its own. The mean arrivals of run route-15 are given in
 the following table. They are the same in both modes, and each file states
 its own in a comment.
 
 ========== ========= =========
 Clock      Slow (ns) Fast (ns)
 ========== ========= =========
-core_clk   2.791     1.244
-fabric_clk 0.462     0.199
+core_clk   2.778     1.241
+fabric_clk 0.502     0.211
 ========== ========= =========
 
 For example, ``func_slow.sdc`` gives the ``s_snap`` inputs a maximum input
-delay of 5.791 ns (the 3.0 ns budget after 2.791 ns) and ``s_snap_tready``
-a maximum output delay of 0.209 ns. The minimum delays are the mean arrival
+delay of 5.778 ns (the 3.0 ns budget after 2.778 ns) and ``s_snap_tready``
+a maximum output delay of 0.222 ns. The minimum delays are the mean arrival
 itself for inputs and its negative for outputs. The uncertainties, derates,
 clock slew limit, case analysis, driving cells, loads, crossing and reset
 exceptions and the ``regfile`` path group are those of the sign-off
@@ -580,7 +561,7 @@ measures the mean arrival again in that session and fails where a port
 delay, counted back from it, lies more than 5 ps from the budget that
 OpenSTA reads from the sign-off constraints. Every other command must equal
 the sign-off constraints as OpenSTA reads them. On the database of run
-route-9 the four files passed, with at most 0.4 ps between a budget and
+route-15 the four files passed, with at most 1.0 ps between a budget and
 the sign-off constraints' budget. A copy of ``func_slow.sdc`` with a
 misspelt port, the ``m_proj_tready`` budget counted from the clock port and
 ``fabric_clk`` left ideal fails the check (``tests/cases/views_sdc_bad``).
@@ -590,7 +571,7 @@ like every clock path, and not from the mean itself. On the same layout its
 ``core_clk`` input paths therefore have 0.14 ns less slack and its output
 paths 0.14 ns more than the hand-off constraints give at the slow corner,
 and 0.06 ns at the fast corner (section Models against sign-off). For
-``fabric_clk`` the difference is 0.02 ns at the slow corner. The hand-off
+``fabric_clk`` the difference is 0.03 ns at the slow corner. The hand-off
 constraints keep the budgets as specified.
 
 Parasitics
@@ -599,8 +580,8 @@ Parasitics
 The platform's extraction rules are nominal. The slow SPEF has every
 capacitance of the nominal extraction scaled by 1.12 and the fast SPEF by
 0.88, which is how sign-off derives its corners from the same rules. The
-views' parasitics of run route-10 equal sign-off's to within one unit of
-the last digit written, value by value on all 41,333 nets at each corner,
+views' parasitics of run route-15 equal sign-off's to within one unit of
+the last digit written, value by value on all 41,531 nets at each corner,
 as compared by ``make final-integration``. The target fails on a net, pin,
 node or value that differs.
 
@@ -616,8 +597,8 @@ tree's insertion delay from the clock pin inward.
 
 ``write_timing_model`` sets the derates aside, and a chip's derates never
 reach a setup or hold arc. Written as they are, the input arcs leave out
-the block's 5% on-chip variation. In run route-10 they were up to 0.285 ns
-optimistic on ``s_snap`` at the slow corner and 0.119 ns at the fast
+the block's 5% on-chip variation. In run route-15 they were up to 0.290 ns
+optimistic on ``s_snap`` at the slow corner and 0.120 ns at the fast
 corner, as ``make final-integration`` reads them from a model written
 without the correction. Every setup and hold arc is therefore measured
 again on the derated block, in the way the tool measures it (data delay
@@ -647,14 +628,12 @@ Models against sign-off
 -----------------------
 
 The models' worst port paths are compared with sign-off of the same layout
-in the following two tables, for run route-9. Each model is timed as the
+in the following two tables, for run route-15. Each model is timed as the
 only cell of a top level with the block's ports, under the commands of
 ``func_<corner>.sdc`` that name ports and clocks only. The flat column is
 ``goshenite.v`` with the corner's SPEF and the whole hand-off file in
 OpenSTA. The sign-off column is the worst slack that sign-off recorded at
-each interface. Sign-off keeps only the worst path of each endpoint, so an
-interface whose inputs never set an endpoint's worst path has no figure
-there (n/r). The model figures are estimates, because the model is an
+each interface. The model figures are estimates, because the model is an
 abstract of the block. The tables come from ``make views-models``
 (``scripts/views_models.py``) and all slacks are in ns.
 
@@ -663,23 +642,23 @@ The slow corner is given in the following table.
 ================== === ===== ======== ===== ===== ================ ============
 Interface          Dir Check Sign-off Flat  Model Model - sign-off Model - flat
 ================== === ===== ======== ===== ===== ================ ============
-channelizer stream in  setup 0.690    0.830 0.817 +0.126           -0.014
-channelizer stream in  hold  0.382    0.521 0.543 +0.160           +0.021
-channelizer stream out setup 3.229    3.089 3.130 -0.099           +0.041
-channelizer stream out hold  0.864    0.725 0.688 -0.176           -0.037
-projected stream   in  setup 0.735    0.875 0.859 +0.124           -0.016
-projected stream   in  hold  n/r      0.866 0.882 n/r              +0.017
-projected stream   out setup 2.434    2.294 2.335 -0.099           +0.041
-projected stream   out hold  0.472    0.333 0.296 -0.176           -0.037
-AHB-Lite           in  setup 5.706    5.729 5.710 +0.004           -0.019
-AHB-Lite           in  hold  0.402    0.426 0.453 +0.050           +0.027
-AHB-Lite           out setup 6.961    6.938 6.992 +0.032           +0.055
-AHB-Lite           out hold  0.528    0.505 0.455 -0.073           -0.050
-scan               in  setup 2.370    2.510 2.502 +0.131           -0.009
-scan               in  hold  0.528    0.597 0.632 +0.104           +0.035
-scan               out setup 2.746    2.606 2.647 -0.099           +0.041
-scan               out hold  0.629    0.606 0.556 -0.073           -0.049
-resets             in  setup 6.970    6.970 6.997 +0.027           +0.027
+channelizer stream in  setup 0.557    0.696 0.687 +0.130           -0.009
+channelizer stream in  hold  0.375    0.514 0.524 +0.150           +0.010
+channelizer stream out setup 3.295    3.157 3.198 -0.097           +0.041
+channelizer stream out hold  0.812    0.673 0.636 -0.176           -0.037
+projected stream   in  setup 0.328    0.467 0.453 +0.125           -0.014
+projected stream   in  hold  0.843    0.982 0.997 +0.153           +0.014
+projected stream   out setup 2.372    2.234 2.275 -0.097           +0.042
+projected stream   out hold  0.491    0.352 0.314 -0.176           -0.037
+AHB-Lite           in  setup 5.372    5.398 5.374 +0.002           -0.024
+AHB-Lite           in  hold  0.426    0.451 0.478 +0.052           +0.027
+AHB-Lite           out setup 6.923    6.897 6.958 +0.035           +0.061
+AHB-Lite           out hold  0.549    0.524 0.469 -0.079           -0.055
+scan               in  setup 2.218    2.357 2.346 +0.128           -0.011
+scan               in  hold  0.574    0.598 0.639 +0.065           +0.041
+scan               out setup 2.441    2.302 2.344 -0.097           +0.041
+scan               out hold  0.679    0.655 0.600 -0.079           -0.054
+resets             in  setup 6.922    6.922 6.961 +0.039           +0.039
 ================== === ===== ======== ===== ===== ================ ============
 
 The fast corner is given in the following table.
@@ -687,35 +666,35 @@ The fast corner is given in the following table.
 ================== === ===== ======== ===== ===== ================ ============
 Interface          Dir Check Sign-off Flat  Model Model - sign-off Model - flat
 ================== === ===== ======== ===== ===== ================ ============
-channelizer stream in  setup 2.944    3.006 3.003 +0.059           -0.003
-channelizer stream in  hold  0.091    0.154 0.159 +0.068           +0.005
-channelizer stream out setup 3.867    3.805 3.817 -0.050           +0.012
-channelizer stream out hold  0.322    0.260 0.249 -0.073           -0.011
-projected stream   in  setup 2.222    2.285 2.280 +0.057           -0.005
-projected stream   in  hold  0.231    0.293 0.299 +0.068           +0.006
-projected stream   out setup 2.891    2.829 2.841 -0.050           +0.012
-projected stream   out hold  0.162    0.100 0.090 -0.073           -0.011
-AHB-Lite           in  setup 6.969    6.977 6.973 +0.004           -0.005
-AHB-Lite           in  hold  0.135    0.146 0.153 +0.018           +0.007
-AHB-Lite           out setup 7.484    7.476 7.490 +0.005           +0.014
-AHB-Lite           out hold  0.181    0.169 0.156 -0.024           -0.013
-scan               in  setup 3.573    3.635 3.633 +0.060           -0.002
-scan               in  hold  0.105    0.167 0.174 +0.069           +0.007
-scan               out setup 3.709    3.647 3.659 -0.050           +0.012
-scan               out hold  0.214    0.202 0.190 -0.024           -0.012
-resets             in  setup 7.295    7.295 7.302 +0.007           +0.007
+channelizer stream in  setup 2.877    2.939 2.935 +0.058           -0.003
+channelizer stream in  hold  0.101    0.164 0.168 +0.067           +0.005
+channelizer stream out setup 3.909    3.848 3.860 -0.050           +0.012
+channelizer stream out hold  0.287    0.225 0.214 -0.073           -0.011
+projected stream   in  setup 2.044    2.106 2.104 +0.059           -0.002
+projected stream   in  hold  0.298    0.360 0.364 +0.066           +0.004
+projected stream   out setup 2.875    2.813 2.825 -0.050           +0.012
+projected stream   out hold  0.171    0.108 0.098 -0.073           -0.011
+AHB-Lite           in  setup 6.847    6.858 6.853 +0.006           -0.005
+AHB-Lite           in  hold  0.139    0.149 0.155 +0.017           +0.007
+AHB-Lite           out setup 7.470    7.459 7.474 +0.004           +0.015
+AHB-Lite           out hold  0.184    0.174 0.161 -0.024           -0.014
+scan               in  setup 3.522    3.584 3.580 +0.058           -0.004
+scan               in  hold  0.137    0.174 0.183 +0.046           +0.009
+scan               out setup 3.628    3.567 3.579 -0.050           +0.012
+scan               out hold  0.228    0.218 0.205 -0.023           -0.013
+resets             in  setup 7.280    7.280 7.290 +0.009           +0.009
 ================== === ===== ======== ===== ===== ================ ============
 
-Against the flat netlist the models are within 0.04 ns on every input at
-the slow corner and within 0.014 ns on every port at the fast corner. At
-the slow corner the clock-to-output arcs are up to 0.055 ns optimistic for
-setup and 0.050 ns pessimistic for hold, because a model is written with an
+Against the flat netlist the models are within 0.041 ns on every input at
+the slow corner and within 0.015 ns on every port at the fast corner. At
+the slow corner the clock-to-output arcs are up to 0.061 ns optimistic for
+setup and 0.055 ns pessimistic for hold, because a model is written with an
 ideal edge on its clock pin, where the first clock buffer behind a driver
 like ``sg13g2_buf_4`` is about 0.04 ns slower. The differences against
 sign-off also hold the offset between the mean arrival and sign-off's
 reference register (section Constraints). The largest optimism against
-sign-off, 0.160 ns on the hold of the channelizer inputs at the slow
-corner, comes mostly from that offset (0.14 ns), and 0.021 ns from the
+sign-off, 0.153 ns on the hold of the ``m_proj_tready`` input at the slow
+corner, comes mostly from that offset (0.14 ns), and 0.014 ns from the
 model against the flat netlist.
 
 The following is not covered by the views.
@@ -853,7 +832,7 @@ after sign-off. Each step keeps its report, log and exit status in
 Every input is checked before any step runs, and a missing or empty one
 fails the target. A step that crashes, times out (``INTEGRATION_TIMEOUT``,
 900 s) or leaves a report without its verdict fails it as well. On the
-layout of run route-10 the target took 221 s, with KLayout on four threads
+layout of run route-15 the target took 194 s, with KLayout on four threads
 (``INTEGRATION_THREADS``) and every other step on one. The figures of
 another build are read into a folder of their own, for example with
 ``make final-integration FLOW_RESULTS=/path/to/results VIEWS_DIR=/path/to/views
@@ -871,10 +850,8 @@ and are written by ``make LEVEL=goshenite_r2 views`` into
 ``build/views-goshenite_r2``, and ``make LEVEL=goshenite_r2
 final-integration`` writes its report to
 ``build/final-goshenite_r2/integration.rpt``. The figures of this section
-come from the layout of run r2-route-6, the release run of release 1.3,
-as read by that target in that run unless a table names another source
-(run record release-1.3). That layout is the one of trial r2-trial-8,
-with the same MD5 sums.
+come from the layout of run r2-route-7, as read by that target in that run
+unless the text names another source.
 
 Outline and pins
 ----------------
@@ -897,8 +874,11 @@ Corner  x (um)      y (um)
 The bounding box is 2,177.28 x 1,451.52 um (3,160,365 um2) and the L
 covers 2,370,274 um2. The notch spans x 1,088.64 to 2,177.28 um and y
 725.76 to 1,451.52 um, and holds no row, cell, wire, grid shape or
-obstruction. The LEF obstructs Metal1 to TopMetal1 over the L, 10.08 um
-short of the east edge and 10.71 um short of the north edge.
+obstruction. The LEF obstructs Metal1 to TopMetal1 over the whole L, up to
+the east and north edges, although the block has no shape within 10.08 um
+of the east edge or 10.71 um of the north edge (section Keep-outs). Unlike
+``goshenite``'s, this abstract therefore leaves the chip no routing on
+those layers along the two edges.
 
 The 261 signal pins keep the edges, layers, order and size of
 ``goshenite`` (section Signal pins), spread over the longer edges. Their
@@ -935,10 +915,10 @@ Layer     West    South   East    North   Notch west Notch floor
 ========= ======= ======= ======= ======= ========== ===========
 cells     10.08   11.34   10.08   11.34   10.08      11.34
 Metal1    10.08   11.12   10.08   11.12   10.08      11.12
-Metal2    1.81    0.84    10.51   11.20   1.81       1.96
-Metal3    0.96    2.00    10.40   11.24   0.96       2.00
-Metal4    1.81    1.96    14.66   11.20   1.82       11.20
-Metal5    1.78    7.88    14.66   11.03   12.34      11.03
+Metal2    1.81    0.84    10.51   11.20   8.54       2.38
+Metal3    0.96    2.00    10.40   11.24   0.96       2.42
+Metal4    1.82    1.96    14.66   11.20   12.38      11.20
+Metal5    2.25    9.98    14.66   11.03   19.54      11.03
 TopMetal1 22.58   10.71   29.50   10.71   5.46       1.64
 ========= ======= ======= ======= ======= ========== ===========
 
@@ -949,7 +929,7 @@ from the south edge on Metal2 and 0.96 um from the vertical edges on
 Metal3. No other net comes within 1 um of those edges: ``make
 final-integration`` found 97, 75 and 71 shapes there, each on its pin's
 net, and no wire that runs along an edge away from its pin. In
-``goshenite`` such wires run up to 430 um along the notch edge (section
+``goshenite`` such wires run up to 329 um along the notch edge (section
 Edges and halo). The TopMetal1 straps of the south-east arm end 1.64 um
 below the notch floor, as in ``goshenite``.
 
@@ -978,7 +958,7 @@ chip's.
 Clocks
 ------
 
-The tree is release 1.3's, built from its loads (Goshenite-RFN plan,
+The tree is built from its loads (Goshenite-RFN plan,
 section Clock tree at RANK 2): ``sg13g2_buf_4`` leaf buffers and
 ``sg13g2_buf_8`` branches under ``sg13g2_buf_16`` trunks, regional
 buffers for the lane gate's sinks in the arm's east column and the
@@ -991,23 +971,22 @@ delay at the slow corner in the last column.
 ========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
 Clock      Sinks Count Slow min Slow mean Slow max Fast min Fast mean Fast max Driver slow
 ========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
-core_clk   flops 5,163 3.335    3.491     3.651    1.463    1.528     1.595    0.077
-core_clk   SRAMs 7     2.544    3.264     3.590    1.121    1.455     1.591    0.077
-fabric_clk flops 72    0.459    0.465     0.474    0.194    0.199     0.205    0.110
+core_clk   flops 5,165 3.318    3.514     3.685    1.436    1.528     1.594    0.075
+core_clk   SRAMs 7     2.419    3.201     3.524    1.061    1.417     1.554    0.075
+fabric_clk flops 72    0.488    0.494     0.498    0.203    0.209     0.213    0.116
 ========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
 
-The mean over the ``core_clk`` flops is 0.70 ns later than in
-``goshenite`` at the slow corner (2.791 ns), because the tree crosses a
-larger die and the register-file rows hang behind their gates, and 0.10 ns
-later than in release 1.2's layout (3.390 ns in run r2-route-5). The
-spread over the flops is 0.316 ns between the earliest and the latest flop
-in sign-off's clocks check, against 0.708 ns at release 1.2 and 0.33 ns in
-``goshenite``. The chip's tree should still deliver each clock to the
-block's pin earlier than to its own port registers by the mean insertion
-delay. ``make final-clock-slew`` found all 9,260 clock-tree pins within
-150 ps in both modes and at both corners; the worst, a lane-gate tree
-buffer's input in the arm's east column, reads 0.150 ns at the slow
-corner, and the worst clock gate output 0.124 ns.
+The mean over the ``core_clk`` flops is 0.74 ns later than in
+``goshenite`` at the slow corner (2.778 ns), because the tree crosses a
+larger die and the register-file rows hang behind their gates. The spread
+over the flops is 0.366 ns between the earliest and the latest flop, within
+the level's bound of 0.45 ns (``make final-clock-spread``), against
+0.377 ns in ``goshenite``. The chip's tree should still deliver each clock
+to the block's pin earlier than to its own port registers by the mean
+insertion delay. ``make final-clock-slew`` found all 9,145 clock-tree pins
+within 150 ps in both modes and at both corners. The worst, a lane-gate
+tree buffer's input in the arm's east column, reads 0.145 ns at the slow
+corner, and the worst clock gate output 0.128 ns.
 
 Timing models
 -------------
@@ -1018,8 +997,8 @@ constraints), with the constraints of both modes for each corner.
 ``make LEVEL=goshenite_r2 views-models`` found 0 failures against the
 flat netlist and sign-off at both corners. Without the on-chip variation
 correction the setup arcs of the snapshot stream would be up to 0.323 ns
-more optimistic at the slow corner (``s_snap_tvalid``), against 0.298 ns
-in run r2-route-2, and the correction is kept in the hand-off model.
+more optimistic at the slow corner (``s_snap_tvalid``), and the
+correction is kept in the hand-off model.
 
 Power
 -----
@@ -1032,21 +1011,21 @@ Power on the workload).
 =============================== ===========
 Group                           Power (mW)
 =============================== ===========
-clock network                   14.39
-flops                           15.43
-combinational logic             5.80
-SRAM macros                     10.70
-total                           46.32
+clock network                   13.75
+flops                           15.51
+combinational logic             5.49
+SRAM macros                     10.71
+total                           45.46
 of which leakage                0.01
 =============================== ===========
 
-The static IR drop at the typical corner's power is 1.41 mV (0.12%) on
-``VDD`` and 1.25 mV (0.10%) on ``VSS``, with every TopMetal1 pin held at
-the ideal supply. The clock network takes 31.1% of the power, against
-41% at release 1.2 (22.44 of 54.48 mW, run r2-route-5). The block carries
-no metal fill, and its drawn density over the L lies between 12.5%
-(Metal4) and 25.5% (Metal1), below the kit's minimum on every layer, as in
-``goshenite``.
+The static IR drop at the typical corner's power is 1.48 mV (0.12%) on
+``VDD`` and 1.50 mV (0.12%) on ``VSS``, with every TopMetal1 pin held at
+the ideal supply. The clock network takes 30.2% of the power, within the
+level's bound of 15.7 mW (``make final-clock-power``). The block carries
+no metal fill, and its drawn density over the L lies between 12.4%
+(Metal4) and 25.4% (Metal1) on Metal1 to Metal5 and is 5.8% on TopMetal1,
+below the kit's minimum on every layer, as in ``goshenite``.
 
 Level goshenite_s150
 ====================
@@ -1059,49 +1038,69 @@ register map are those of ``goshenite``, and the sections above hold for it
 where this section gives no other figure. Its views carry the name
 ``goshenite_s150`` and are written by ``make LEVEL=goshenite_s150 views``
 into ``build/views-goshenite_s150``. The level is not released yet. The
-figures of this section come from trial s150-trial-5, the layout of the
-flow of commit bd2b319 without the port cells of section Site (run record
-s150-trial-7), as read by ``make LEVEL=goshenite_s150 final-integration``
-and sign-off in that run.
+figures of this section come from trial s150-trial-9, as read by ``make
+LEVEL=goshenite_s150 final-integration`` and sign-off in that run. Its
+sign-off failed only the record check, and its final reports failed on two
+counts, the site check (section Site) and the clock spread (section
+Clocks).
 
 Site
 ----
 
-The outline, the notch, the keep-outs, the pins and the TopMetal1 supply
-straps are those of ``goshenite`` (sections Outline and placement, Signal
-pins and Supply pins), and the hand-off LEF gives the same shapes and
-positions for all 263 pins and the same obstructions. The pins' antenna
-figures follow the cells on each port's net inside the block, and the
-speed grade's repair chose other cells on about 21 input nets than
-``goshenite``'s, so ``make LEVEL=goshenite_s150 views-site`` fails on those
-figures. The flow that puts ``goshenite``'s cell beside each pin is given
-in the plan (section Size, outline and floorplan) and is still on trial,
-so an abstract of this level must not yet be taken for ``goshenite``'s in
-the chip's antenna check.
+The outline, the notch, the cell keep-outs, the pins and the TopMetal1
+supply straps are those of ``goshenite`` (sections Outline and placement,
+Signal pins and Supply pins), and the hand-off LEF gives the same shapes
+and positions for all 263 pins. The abstract is not ``goshenite``'s,
+though. ``make LEVEL=goshenite_s150 views-site`` fails with
+``COMPARE-SITE FAIL 88 lines differ beyond the cell name``, and its report
+prints 20 of those lines. A diff of the two LEFs, made outside the flow,
+sorts the 88 lines into two groups:
+
+* 64 lines are antenna figures. ``ANTENNAGATEAREA`` differs on 31 input
+  pins (``m_proj_tready``, ``scan_in[4:2]``, ``s_snap_tuser[0]``,
+  ``s_snap_tuser[3]`` and 25 bits of ``s_snap_tdata``) and
+  ``ANTENNADIFFAREA`` on ``s_snap_tuser[0]``. The pins' antenna figures
+  follow the cells on each port's net inside the block, and the speed
+  grade's repair chose other cells than ``goshenite``'s. A hold delay cell
+  sits in front of the buffer on 47 inputs against 32, and
+  ``s_snap_tuser[0]`` and ``s_snap_tuser[3]`` meet an ``sg13g2_buf_4`` and
+  an ``sg13g2_buf_2``.
+* 24 lines are obstructions. The abstract obstructs Metal1 to TopMetal1 up
+  to the east and north edges, where ``goshenite``'s stops 10.08 um and
+  10.71 um short of them.
+
+The flow that puts ``goshenite``'s cell beside each pin is given in the
+plan (section Size, outline and floorplan) and is still on trial. An
+abstract of this level must therefore not be taken for ``goshenite``'s in
+the chip's antenna check. A chip router that reads this abstract will
+leave Metal1 to TopMetal1 unused along its east and north edges.
 
 Clocks
 ------
 
-The tree is built by release 1.3's method (Goshenite-RFN plan, section
-Clock tree and power). The insertion delay from each clock port is given
-in the following table, in ns, with sign-off's parasitics, the
+The tree is built by the method of ``goshenite_r2`` (Goshenite-RFN plan,
+section Clock tree and power). The insertion delay from each clock port is
+given in the following table, in ns, with sign-off's parasitics, the
 constraints' ``sg13g2_buf_4`` driving the port, and the driver's own delay
 in the last column.
 
 ========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
 Clock      Sinks Count Slow min Slow mean Slow max Fast min Fast mean Fast max Driver slow
 ========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
-core_clk   flops 4,302 2.743    2.976     3.112    1.193    1.297     1.346    0.075
-core_clk   SRAMs 7     1.464    2.597     2.890    0.643    1.154     1.285    0.075
-fabric_clk flops 72    0.458    0.465     0.471    0.192    0.198     0.202    0.113
+core_clk   flops 4,304 2.729    2.997     3.166    1.187    1.308     1.388    0.078
+core_clk   SRAMs 7     1.658    2.744     3.042    0.731    1.218     1.353    0.078
+fabric_clk flops 72    0.461    0.465     0.468    0.193    0.197     0.200    0.113
 ========== ===== ===== ======== ========= ======== ======== ========= ======== ===========
 
-The mean over the ``core_clk`` flops is 0.19 ns later than in ``goshenite``
-at the slow corner (2.791 ns), and the spread over them is 0.369 ns,
-within the level's bound of 0.40 ns. ``make final-clock-slew`` found all
-7,541 clock-tree pins within 150 ps in both modes and at both corners; the
-worst, a register-file row gate's clock input, reads 0.150 ns at the slow
-corner.
+The mean over the ``core_clk`` flops is 0.22 ns later than in ``goshenite``
+at the slow corner (2.778 ns). The spread over them is 0.437 ns, which is
+over the level's bound of 0.40 ns by 0.037 ns, so ``make
+LEVEL=goshenite_s150 final-clock-spread`` fails. Sign-off still met setup
+with +0.129 ns at the slow corner and hold with +0.036 ns at the fast
+corner with this tree. ``make final-clock-slew`` found all 7,443
+clock-tree pins within 150 ps in both modes and at both corners. The
+worst, a register-file row gate's clock input and a leaf buffer's output,
+read 0.112 ns at the slow corner.
 
 Timing models
 -------------
@@ -1112,8 +1111,8 @@ The hand-off models ``goshenite_s150_slow.lib`` and
 those of the speed grade's budgets. ``make LEVEL=goshenite_s150
 views-models`` found 0 failures against the flat netlist and sign-off at
 both corners. Without the on-chip variation correction the setup arcs of
-the snapshot stream would be up to 0.255 ns more optimistic at the slow
-corner (``s_snap_tvalid``), and the correction is kept in the hand-off
+the snapshot stream would be up to 0.258 ns more optimistic at the slow
+corner (``s_snap_tlast``), and the correction is kept in the hand-off
 model.
 
 Power
@@ -1126,40 +1125,43 @@ sign-off's power check.
 =============================== ===========
 Group                           Power (mW)
 =============================== ===========
-clock network                   14.41
-flops                           15.77
-combinational logic             4.84
-SRAM macros                     11.64
-total                           46.66
+clock network                   14.44
+flops                           15.74
+combinational logic             5.01
+SRAM macros                     11.63
+total                           46.82
 of which leakage                0.01
 =============================== ===========
 
 The total is within the level's bound of 52.6 mW and below ``goshenite``'s
-46.77 mW scaled by the clock, because the sized tree takes 14.41 mW where
+46.95 mW scaled by the clock, because the sized tree takes 14.44 mW where
 ``goshenite``'s would take about 21 mW at 150 MHz. The static IR drop is
-1.28 mV (0.107%), with every TopMetal1 pin held at the ideal supply.
+2.03 mV (0.169%) on ``VSS`` and 1.30 mV (0.108%) on ``VDD``, with every
+TopMetal1 pin held at the ideal supply.
 
 Scan
 ----
 
-The eight chains hold 4,374 flops: 614 or 615 in each of chains 0 to 6 on
-``core_clk`` and 72 in chain 7 on ``fabric_clk``, 14,478 shift cycles in
+The eight chains hold 4,376 flops: 614 or 615 in each of chains 0 to 6 on
+``core_clk`` and 72 in chain 7 on ``fabric_clk``, 14,482 shift cycles in
 all for the scan shift check of ``make final-scan``, which every chain
 passed.
 
 Level goshenite_eco1
 ====================
 
-``goshenite_eco1`` replaces ``goshenite`` in place. It is the routed block
-of release 1.0.1 with one functional change carried in as an ECO: a host
-write granted in the last cycle of a step no longer sets CANCEL
+``goshenite_eco1`` replaces ``goshenite`` in place. It is ``goshenite``'s
+routed block of run route-15 with one functional change carried in as an
+ECO: a host write granted in the last cycle of a step no longer sets CANCEL
 (Goshenite-RFN interface, section Level goshenite_eco1). Its views keep the
 cell and module name ``goshenite``, and are written by ``make
 LEVEL=goshenite_eco1 views`` into ``build/views-goshenite_eco1``. ``make
 LEVEL=goshenite_eco1 views-compare`` sets them against the views of
-``goshenite``. The figures of this section come from the layout of run
-eco1-1 (run record eco1), read by ``make final-integration`` and that
-target.
+``goshenite``. The figures of this section come from the ECO layout eco1-6
+and its sign-off, which was run without the release bars and ended
+SIGNOFF PASS with 29 checks. No views or final reports have been written
+from eco1-6 yet, so ``views-compare``, ``make final-integration`` and the
+other final reports have not been run on it.
 
 What changes
 ------------
@@ -1169,22 +1171,24 @@ store window of a step on its channel, and after a write in the last cycle
 of a floored step. Every other register, port and cycle count is that of
 ``goshenite``.
 
-Inside the block, 56 cells were added round the host registers and 44
-were removed, and 224 nets were routed again. No other cell moved or
-changed its size. The changes that an integrator sees in the views are
-given in the following table.
+Inside the block, one cell was added, an ``sg13g2_nor2b_1`` that gates one
+net in front of the 16 CANCEL bits and the step's cancel flag with the
+tracker's ``step_last``. No cell was removed, moved or resized. The ECO
+stage routed 3 nets again, and sign-off counts 98 nets whose wires
+changed. The changes that an integrator will see in the views are given in
+the following table, as far as sign-off of eco1-6 gives them.
 
-=================== ==========================================================
-View                Change against release 1.0.1
-=================== ==========================================================
-LEF                 none apart from comments; the 263 pins are unchanged
-Netlist             same module and ports; 41,187 cells against 41,175
-Liberty, slow       same pins, arcs and tables; values differ by at most 11 ps
-Liberty, fast       same pins, arcs and tables; values differ by at most 9 ps
-SPEF                41,345 nets against 41,333; 0.3 pF more wire over all
-Constraints         port delays follow the mean ``core_clk`` arrival, 2.792 ns against 2.791 ns (slow)
-GDS                 the ECO's cells and wires round the host registers
-=================== ==========================================================
+=================== =================================================================================
+View                Change against ``goshenite`` (route-15)
+=================== =================================================================================
+LEF                 not written yet; sign-off's frozen check found the outline, pins and pin order unchanged
+Netlist             one cell more, 41,345 placed cells against 41,344 (sign-off)
+Liberty, slow       not written yet
+Liberty, fast       not written yet
+SPEF                41,532 nets against 41,531 in sign-off's extraction; 0.05 pF more wire at the slow corner
+Constraints         not written yet; the mean ``core_clk`` arrival is 2.777 ns against 2.778 ns (slow)
+GDS                 the ECO's cell and the wires that were routed again
+=================== =================================================================================
 
 What stays
 ----------
@@ -1194,38 +1198,35 @@ chains, modes and port budgets are those of ``goshenite``, and the
 sections above hold for this level. The figures that moved are given in
 the following table.
 
-=============================== ============= ================
+=============================== ============= ==================
 Figure                          ``goshenite`` ``goshenite_eco1``
-=============================== ============= ================
-Setup slack, slow corner        +0.211 ns     +0.211 ns
-Hold slack, fast corner         +0.0915 ns    +0.0921 ns
-Mean ``core_clk`` arrival, slow 2.791 ns      2.792 ns
-``core_clk`` spread, slow       0.333 ns      0.334 ns
-Power on the workload           46.77 mW      46.77 mW
-Static IR drop                  0.09%         0.09%
-=============================== ============= ================
+=============================== ============= ==================
+Setup slack, slow corner        +0.194 ns     +0.199 ns
+Hold slack, fast corner         +0.0950 ns    +0.0958 ns
+Mean ``core_clk`` arrival, slow 2.778 ns      2.777 ns
+``core_clk`` spread, slow       0.377 ns      0.376 ns
+Power on the workload           46.95 mW      46.95 mW
+Static IR drop                  0.11%         0.11%
+=============================== ============= ==================
 
-The metal density over the L changes by less than 0.1 point on every
-layer. A chip that was built round release 1.0.1 takes the views of this
-level without a change of floorplan or grid, and its timing should be run
-again with the new models and parasitics.
+The figures of ``goshenite_eco1`` are sign-off's, including the spread,
+which for ``goshenite`` equals that of ``make final-clock-spread``. The
+metal density of eco1-6 was not measured, but sign-off's routed wire length
+differs from route-15's by less than 0.05% on every layer. A chip that was
+built round ``goshenite`` takes the views of this level without a change of
+floorplan or grid, and its timing should be run again with the new models
+and parasitics.
 
 Open points
 ===========
 
 The following points were not established, or were found short, for the
-figures of runs route-9 and route-10.
+figures of these notes.
 
-* The comparison of the hand-off LEF with those of runs route-5 and
-  route-8 was made outside the flow, and no make target repeats it,
-  because the LEFs of earlier runs are not inputs of the build.
-* The edge distances given with run route-9 left out the vias and the
-  SRAMs' own shapes, and were too large on Metal2 to Metal5 (section Edges
-  and halo).
-* The hand-off LEF of run route-7 had a smaller outline and other pin and
-  strap positions (section Outline). A chip floorplan that was started from
-  it must take the LEF of run route-9, which is identical to that of run
-  route-8.
+* No make target compares the hand-off LEF with those of earlier layouts,
+  because they are not inputs of the build. A chip floorplan must take the
+  LEF of route-15, whose pins' antenna figures follow its own port cells
+  (section Signal pins).
 * The block carries no metal fill, every metal layer lies below the kit's
   minimum global density over the L, and sign-off did not check density.
 * The block draws no TopMetal2, so it cannot break TM2.bR, but the rule is
@@ -1240,8 +1241,14 @@ figures of runs route-9 and route-10.
   test that switches it must allow for that.
 * The kit's extra DRC rules were not run on the block, and the SRAMs are
   the kit's black boxes in the block's DRC and LVS.
-* ``goshenite_r2``'s figures come from the layout of the clean release run
-  r2-route-6 (release 1.3). Its clock tree differs from release 1.2's, so
-  a chip built round release 1.2's views must take the new models,
-  parasitics and constraints; its outline, pins and supply straps are
-  unchanged.
+* Every level has a new layout (section Design), so a chip built round the
+  views of an earlier layout must take the new abstracts, models,
+  parasitics and constraints. The outlines, pin centres and supply straps
+  given here were checked against the ``make final-integration`` reports
+  of route-15 and r2-route-7.
+* ``goshenite_r2``'s abstract obstructs Metal1 to TopMetal1 up to its east
+  and north edges (section Outline and pins).
+* ``goshenite_s150`` fails two of its final reports, the site check and
+  the clock spread (section Level goshenite_s150).
+* No views or final reports of ``goshenite_eco1`` have been written from
+  eco1-6 (section Level goshenite_eco1).

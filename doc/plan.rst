@@ -704,7 +704,24 @@ Commit   Change                         Reason
                                         ``write2_data`` that differ, because
                                         synthesis removed the row's register
                                         and the RTL model kept it free
+dfbdee3  The ingest samples ENABLE      The ingest sampled ENABLE twice, and
+         once, as the port accepts      a write between the samples let a
+         beat 0, and the host port      projected burst skip beat 127's hold
+         loads no payload while the     (4,935 cycles of latency) or left
+         fabric side is in reset        BUSY clear. A fabric reset let the
+                                        core capture a new address with the
+                                        old data. The benches
+                                        ``enable_sample_tb`` and
+                                        ``host_cut_tb`` fail without the
+                                        change (verification plan, section
+                                        Run list)
 ======== ============================== ======================================
+
+Commit dfbdee3 changes two files that every level elaborates, so every
+level was laid out again from synthesis in the clean build of that commit:
+``goshenite`` in run route-15, ``goshenite_r2`` in r2-route-7 and
+``goshenite_s150`` in s150-trial-9. The change of ``goshenite_eco1`` was
+carried into route-15's routed database in run eco1-6 (run record eco1).
 
 Verification
 ============
@@ -739,9 +756,11 @@ What differs at the ports and registers is given in the interface document
 The units are shared. A change that RANK 2 needs is made in a generate
 branch on RANK or in a module file of its own, so that RANK 1 still
 elaborates to the released netlist. CI compares the synthesized netlist of
-``goshenite`` with the checksum of release 1.0.1, and a change that
-``goshenite`` would need is made as an ECO on its frozen database (design
-review, item DR-11).
+every level with the checksum of its current layout (verification plan,
+section Released levels against release 1.4). A functional change that
+``goshenite`` would need is made as an ECO on its routed database (design
+review, item DR-11). A defect of the shared RTL is repaired in the shared
+file, and every level is then laid out again (section RTL freeze).
 
 The function is that of sections Tracker step and Memories at RANK = 2.
 Each channel's subspace has two columns, and a projector word holds two
@@ -915,8 +934,8 @@ The read is therefore split across two cycles, at RANK 2 only:
 A read, including the bypass of a write in the same cycle, thus still
 reaches the MAC's operand registers in the cycle after its address is
 presented, and assertions check that in every run (verification plan,
-section Read path checks). The RANK 1 branches keep the released code, and
-the synthesized netlist of ``goshenite`` keeps release 1.0.1's checksum.
+section Read path checks). The RANK 1 branches keep the released code, so
+the synthesized netlist of ``goshenite`` did not change with it.
 
 The address decode then lies in the cycle before the read, behind the
 sequencer's issue decision. The slack of the worst path at the slow corner
@@ -960,13 +979,13 @@ RTL freeze at RANK 2
 The RTL of ``goshenite_r2`` is frozen at commit 0a18abf, with the
 register-file read of section Register-file timing at RANK 2 and the
 outline of section Outline and floorplan at RANK 2, which the flow sets as
-frozen (``FLOORPLAN_DIE`` in ``flow/goshenite_r2.mk``). The RTL of
-``goshenite`` is not changed by the freeze: its synthesized netlist keeps
-release 1.0.1's checksum (``make netlist-check``). From the freeze on, an
-RTL change of either level needs a reason from a report, a review or a
-failing test. A change that ``goshenite`` needs is an ECO on its frozen
-database, and a change of the shared RTL for ``goshenite_r2`` must keep
-that checksum.
+frozen (``FLOORPLAN_DIE`` in ``flow/goshenite_r2.mk``). The freeze
+changed no RTL of ``goshenite``, whose synthesized netlist kept its
+checksum. From the freeze on, an RTL change of either level needs a reason
+from a report, a review or a failing test. A functional change that
+``goshenite`` needs is an ECO on its routed database, and a change of the
+shared RTL made for ``goshenite_r2`` must leave the synthesized netlist of
+``goshenite`` unchanged (``make netlist-check``).
 
 Closure at RANK 2
 -----------------
@@ -974,7 +993,8 @@ Closure at RANK 2
 The first full pass, run r2-route-2, left four misses, each with a cause
 in the flow and not in the RTL or the outline. The fixes are given in the
 following table. Each applies to ``goshenite_r2`` alone where it would
-change the layout of ``goshenite``, which stays release 1.0.1's.
+change the layout of ``goshenite``, which was then frozen at release
+1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -1128,6 +1148,14 @@ r2-trial-8). The release run r2-route-6, from a clean clone of commit
 414cdc2, rebuilt that layout with the same MD5 sums and the same figures,
 and it is release 1.3 of the level (run record release-1.3).
 
+The layout of the repaired RTL (section RTL freeze), run r2-route-7, keeps
+this tree. Its figures at sign-off are 13.75 mW of clock power in
+45.46 mW, setup +0.375 ns, hold +0.101 ns, a ``core_clk`` spread of
+0.366 ns from 3.318 to 3.685 ns with a mean of 3.514 ns, and a worst clock
+pin of 145 ps of 9,145, none over 150 ps. Two repair rounds changed the
+layout, the most that the target allows, and the third found nothing to
+repair.
+
 Speed grade goshenite_s150
 ==========================
 
@@ -1149,20 +1177,20 @@ Throughput and latency are counted in core cycles. A burst period stays
 2,176 cycles, now 14.5 us, and the last projected beat of a burst must
 leave at most 4,400 cycles after its last snapshot beat is accepted.
 
-``goshenite``, ``goshenite_eco1`` and ``goshenite_r2`` stay as released in
-1.3. ``goshenite_eco1`` is built by applying its patch to a copy of the
-RTL, so a shared file that moved under the patch would stop that level from
-rebuilding its released database (design review, item DR-12). The speed
-grade therefore edits no file that a released level elaborates. Its
-modules live in ``rtl/s150/``, one module per file, and every other module
-is shared unchanged. Its constraints are in ``constraints/s150/``, its flow
-settings in ``flow/goshenite_s150.mk`` and its sign-off configuration in
+``goshenite_eco1`` is built by applying its patch to a copy of the RTL, so
+a shared file that moved under the patch would stop that level from
+rebuilding its database (design review, item DR-12). The speed grade
+therefore edits no file that another level elaborates. Its modules live
+in ``rtl/s150/``, one module per file, and every other module is shared
+unchanged. Its constraints are in ``constraints/s150/``, its flow settings
+in ``flow/goshenite_s150.mk`` and its sign-off configuration in
 ``signoff/goshenite_s150.toml``. Shared flow scripts change only through
-settings by level. CI fails when a file that a released level elaborates
-differs from release 1.3 (``make release-guard``), and compares the
-synthesized netlists of the three released levels, that of
-``goshenite_eco1`` after its patch, with release 1.3's checksums
-(``make netlist-check-release``).
+settings by level. CI fails when a file that any level elaborates, the
+speed grade's own included, differs from release 1.4 (``make
+release-guard``), and compares the synthesized netlist of every level with
+the checksum of its layout of the repaired RTL (``make
+netlist-check-release``). Both are described in the verification plan,
+section Released levels against release 1.4.
 
 The level's own files are listed in the following table.
 
@@ -1425,7 +1453,7 @@ Size, outline and floorplan
 The outline is the frozen L of ``goshenite``, 2,045.76 x 1,368.36 um. The
 pins are placed by the same queries at the same positions, and the
 TopMetal1 straps, which are the block's supply pins, stay where
-``goshenite`` has them, so ``make views-compare`` must show the LEF
+``goshenite`` has them, so ``make views-site`` must show the LEF
 abstract differing from ``goshenite``'s only in the cell name (design
 review, item DR-16). At 1.125 times the power, the static drop of 0.09%
 becomes about 0.10%, within the 3% allowed. The regions and SRAM strips of
@@ -1437,17 +1465,51 @@ diffusion on the pin's net inside the block. These follow the cells that
 repair leaves on each port's net, and repair at 6.666 ns chose other cells
 than at 7.5 ns: in run s150-trial-1, 21 input pins carried a delay cell
 where ``goshenite`` has a buffer, or the reverse, a larger buffer, or a
-diode. The repair stage therefore gives each port whose net differs
-``goshenite``'s cell beside its pin, in front of the cells the net had,
-with ``goshenite``'s diodes, and leaves that cell and the pin's net alone
-in every later repair. The cells come from a table generated from
-``goshenite``'s final database of route-14 (``flow/goshenite_ports.tsv``,
-``scripts/port_cells.py``). On s150-trial-1's routed database one round
-matched all 261 ports, but from a new route the rounds did not converge,
-because each reroute left cells or diodes on a few more port nets (runs
-s150-trial-3 to s150-trial-7), so the setting is off and the abstract's
-antenna figures of 19 input pins still differ from ``goshenite``'s. This
-target is open.
+diode. The flow can give each port whose net differs ``goshenite``'s cell
+beside its pin, in front of the cells the net had, with ``goshenite``'s
+diodes. The cells come from a table generated from ``goshenite``'s final
+database (``flow/goshenite_ports.tsv``, written by
+``scripts/port_cells.py``, now from route-15). Three ways of doing so were
+tried, and each failed, as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Where the cells are given
+     - Runs
+     - Outcome
+   * - repair stage after routing (``ECO_PORT_CELLS``, ``flow/eco.tcl``),
+       with the matched port nets held in later rounds from s150-trial-4 on
+     - s150-trial-3, s150-trial-4
+     - One round on s150-trial-1's routed database matched all 261 ports.
+       From a new route the rounds did not converge: round 2 of
+       s150-trial-3 found 5 more ports with delay cells, and s150-trial-4
+       stopped when antenna repair needed a diode on a held port net.
+   * - the same, with the held nets freed for antenna repair and far cells
+       replaced
+     - s150-trial-6, s150-trial-7
+     - s150-trial-6 could not move a diode off a held net. s150-trial-7
+       gave 104, 4 and 5 ports their cells in rounds 1 to 3 and read
+       -0.534 ns of setup after round 3 (run record s150-trial-7).
+   * - end of the clock tree stage, before routing, every port net held
+       for the rest of the flow (``PORT_CELLS``, ``flow/port_cells.tcl``)
+     - s150-trial-8
+     - 93 of 261 ports were given cells. The setup repair after routing,
+       which could no longer size the held cells, read -0.085 ns before
+       its first round and -0.057 ns before its second, which stopped with
+       RSZ-0074 (run record s150-trial-8).
+
+Neither setting is set for any level. The layout of the repaired RTL, run
+s150-trial-9, is built by the standard flow, and ``make views-site`` finds
+88 LEF lines that differ from the abstract of ``goshenite`` in route-15.
+They are the antenna figures of 31 input pins (``ANTENNAGATEAREA``, and
+``ANTENNADIFFAREA`` on ``s_snap_tuser[0]``) and obstructions that reach
+the east and north edges, where those of ``goshenite`` stop 10.08 and
+10.71 um short. The best figure so far is that of s150-trial-5, on the RTL
+before the repair, whose antenna figures of 19 input pins differed from
+route-14's. The target is open after three attempts and is listed in
+``signoff/pending``.
 
 The starting utilization is measured on the floorplan of the first
 synthesis and must round to 46%, at most 46.5% (design review, item
@@ -1505,20 +1567,35 @@ starting utilization over the L                  rounds to 46%, at most
 repair rounds that change the layout             at most 2
 ================================================ =====================
 
-The figures of the committed flow's layout (run s150-trial-5, run record
-s150-trial-7) are given in the following table.
+The figures of the level's layout of the repaired RTL (run s150-trial-9,
+in the clean build of commit dfbdee3) are given in the following table,
+beside those of run s150-trial-5 on the RTL before the repair (run record
+s150-trial-7), which holds the best site figure.
 
-================================================ =====================
-Figure                                           s150-trial-5
-================================================ =====================
-setup, slow corner                               +0.096 ns
-hold, fast corner                                +0.100 ns
-power on the workload                            46.66 mW
-clock network power                              14.41 mW
-``core_clk`` spread                              0.369 ns
-worst clock-tree pin                             0.150 ns, none over
-repair rounds that changed the layout            1
-================================================ =====================
+================================================ ===================== =====================
+Figure                                           s150-trial-9          s150-trial-5
+================================================ ===================== =====================
+setup, slow corner                               +0.129 ns             +0.096 ns
+hold, fast corner                                +0.036 ns             +0.100 ns
+power on the workload                            46.82 mW              46.66 mW
+clock network power                              14.44 mW              14.41 mW
+``core_clk`` spread                              0.437 ns, over the    0.369 ns
+                                                 bound by 0.037 ns
+worst clock-tree pin                             0.112 ns, none over   0.150 ns, none over
+static IR drop                                   0.169%                0.107%
+repair rounds that changed the layout            0 (round 1 found      1
+                                                 nothing to repair)
+input pins with other antenna figures            31, against route-15  19, against route-14
+================================================ ===================== =====================
+
+The spread of s150-trial-9 misses its bound. The ungated branch of
+``core_clk`` (1,732 flops) is balanced to the register-file rows by about
+12 balance buffers on each path, and its flops arrive at a mean of
+3.046 ns and at 3.166 ns for the latest, while the step gate's flops start
+at 2.729 ns (``clock_spread.rpt`` of the run's final reports). The spread
+target is open after one attempt on the repaired RTL and is listed in
+``signoff/pending`` with the site check of section Size, outline and
+floorplan. Until both are met the level is not released.
 
 The power bound is ``goshenite``'s 46.77 mW of run route-9 scaled by
 150 / 133.3, so a burst takes no more energy than in the release (763 nJ).
