@@ -30,7 +30,11 @@ final report of those two runs passed. Each table names the report that
 gave its figures. The figures that neither sign-off nor the other final
 reports give are read from the final layout by ``make final-integration``
 (section Integration report), which was run on the layout of route-15 in
-the same build.
+the same build. The release run of release 1.4, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit f43179d, repeated
+these databases by MD5 (runs route-16, eco1-7, r2-route-8 and
+s150-trial-10, run record release-1.4) and made the final reports of
+``goshenite_eco1``.
 
 Outline and placement
 =====================
@@ -1175,18 +1179,19 @@ Inside the block, one cell was added, an ``sg13g2_nor2b_1`` that gates one
 net in front of the 16 CANCEL bits and the step's cancel flag with the
 tracker's ``step_last``. No cell was removed, moved or resized. The ECO
 stage routed 3 nets again, and sign-off counts 98 nets whose wires
-changed. The changes that an integrator will see in the views are given in
-the following table, as far as sign-off of eco1-6 gives them.
+changed. The changes that an integrator will see in the views are given in the
+following table, as ``make LEVEL=goshenite_eco1 views-compare`` printed
+them for the views of the release run (eco1-7 against route-16).
 
 =================== =================================================================================
-View                Change against ``goshenite`` (route-15)
+View                Change against ``goshenite`` (route-16)
 =================== =================================================================================
-LEF                 not written yet; sign-off's frozen check found the outline, pins and pin order unchanged
-Netlist             one cell more, 41,345 placed cells against 41,344 (sign-off)
-Liberty, slow       not written yet
-Liberty, fast       not written yet
-SPEF                41,532 nets against 41,531 in sign-off's extraction; 0.05 pF more wire at the slow corner
-Constraints         not written yet; the mean ``core_clk`` arrival is 2.777 ns against 2.778 ns (slow)
+LEF                 identical apart from comments; 263 pins, none changed
+Netlist             one cell added, none removed, 41,351 to 41,352 cells, ports equal
+Liberty, slow       939 tables, 486 with other values, largest change 5.4 ps
+Liberty, fast       939 tables, 483 with other values, largest change 5.0 ps
+SPEF                one net added, 346.09 to 346.14 pF of capacitance at the slow corner
+Constraints         12 lines of each of the four files differ; the mean ``core_clk`` arrival is 2.777 ns against 2.778 ns (slow)
 GDS                 the ECO's cell and the wires that were routed again
 =================== =================================================================================
 

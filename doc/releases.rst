@@ -22,6 +22,8 @@ Release Commit   Levels                                      Sign-off runs
                  ``goshenite_r2``
 1.3     414cdc2  ``goshenite``, ``goshenite_eco1``,          route-14, eco1-4, r2-route-6
                  ``goshenite_r2``
+1.4     f43179d  ``goshenite``, ``goshenite_eco1``,          route-16, eco1-7, r2-route-8
+                 ``goshenite_r2``
 ======= ======== =========================================== ==============================
 
 Release 1.0
@@ -269,3 +271,46 @@ repeated that trial's layout (runs/r2-trial-6.rst to runs/r2-trial-8.rst).
 wire estimate. The resizer's buffer removal stays left out of the repair
 stage of ``goshenite_r2``, and the repair stage's clock repeaters still
 take sinks by distance rather than by branch (README, section Status).
+
+Release 1.4
+===========
+
+Release 1.4 is commit f43179d. Its run is ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with an empty
+build folder, nothing touched by hand, from 16:07 to 18:39 UTC on 28
+December (runs route-16, eco1-7, r2-route-8 and s150-trial-10,
+runs/release-1.4.rst). The results are given in the following table.
+
+================== ============= ================================================================
+Level              Run           Result
+================== ============= ================================================================
+``goshenite``      route-16      SIGNOFF PASS, 29 checks, every final report passed; databases,
+                                 DEF and netlist with route-15's MD5 sums
+``goshenite_eco1`` eco1-7        SIGNOFF PASS, 30 checks, every final report passed; eco1-6's
+                                 database, DEF and netlist with the same MD5 sums
+``goshenite_r2``   r2-route-8    SIGNOFF PASS, 29 checks, every final report passed; databases,
+                                 DEF and netlist with r2-route-7's MD5 sums
+``goshenite_s150`` s150-trial-10 SIGNOFF PASS, 29 checks; final reports failed
+                                 on the ``core_clk`` spread (0.437 ns) and the site
+                                 check; s150-trial-9's databases; not released
+================== ============= ================================================================
+
+Release 1.4 repairs two defects of the RTL that every level elaborates.
+The ingest samples ENABLE once, as the port accepts beat 0, and that
+sample decides the burst's hold at beat 127, its bank writes and BUSY,
+which counts from the acceptance. Before, a second sample as beat 0 left
+the input slice let a burst whose channel was disabled at acceptance be
+projected, up to 4,935 cycles after its last snapshot. The host port
+loads no payload while its slave is held in fabric reset, so a held
+transfer can no longer replace the address of an access in flight. Two
+further benches, ``enable_sample_tb`` and ``host_cut_tb``, fail on release
+1.3's RTL and pass on release 1.4's, at every level (verification plan).
+
+Every level was laid out again from synthesis, and the CANCEL change of
+``goshenite_eco1`` is carried into route-15's database as one
+``sg13g2_nor2b_1`` on one net, which the ECO script finds and proves by
+SAT (run record eco1). The release guard and the netlist checksums follow
+release 1.4. ``goshenite_s150`` is not in release 1.4, because two of its
+targets are not met, the abstract against ``goshenite``'s and the
+``core_clk`` spread (README, section Status).
+

@@ -42,6 +42,8 @@ route-11         GDS, sign-off     0.211            0.000            0.091     0
 route-12         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 route-13         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
 route-14         GDS, sign-off     0.211            0.000            0.091     0        0    1,016,319
+route-15         GDS, sign-off     0.194            0.000            0.095     0        0    1,016,756
+route-16         GDS, sign-off     0.194            0.000            0.095     0        0    1,016,756
 ================ ================= ================ ================ ========= ======== ==== ============
 
 The route-1 figures are from its global route, after repair, with the
@@ -116,6 +118,8 @@ r2-cts-4         clock tree        0.163            0.000            0.102     -
 r2-trial-7       GDS, sign-off     0.277            0.000            0.100     0        0    --
 r2-trial-8       GDS, sign-off     0.252            0.000            0.098     0        0    --
 r2-route-6       GDS, sign-off     0.252            0.000            0.098     0        0    --
+r2-route-7       GDS, sign-off     0.375            0.000            0.101     0        0    --
+r2-route-8       GDS, sign-off     0.375            0.000            0.101     0        0    --
 ================ ================= ================ ================ ========= ======== ==== ============
 
 r2-place-1 and r2-place-2 are the placements of the derivative's RTL
@@ -194,6 +198,19 @@ databases with the same checksums, and r2-route-6 rebuilt r2-trial-8's,
 from synthesis on. Every level ended SIGNOFF PASS with the release bars and
 passed every final report. They are release 1.3 (record release-1.3).
 
+route-15, eco1-5, r2-route-7 and s150-trial-9 are the same command on
+commit dfbdee3 in a fresh clone, the first build of the repaired ingest and
+host port. The sign-off of each failed only the record, which was then written from its
+layout, and passed in the checkout on that layout, except eco1-5, whose
+cone ECO failed its goal of rerouted nets. eco1-6 carried the change as
+one gate on route-15's database (record eco1).
+
+route-16, eco1-7, r2-route-8 and s150-trial-10 are ``make signoff
+SIGNOFF_FLAGS=--release`` on commit f43179d in a fresh clone. They
+repeated the databases of route-15, eco1-6, r2-route-7 and s150-trial-9
+by MD5, and the first three ended SIGNOFF PASS and passed every final
+report. They are release 1.4 (record release-1.4).
+
 A repair with global-route parasitics, outside the flow, brought the
 trial-route WNS to -0.001 ns in place-2 and to -0.172 ns in place-3.
 
@@ -218,6 +235,8 @@ s150-trial-4     repair, failed    --               --               --        -
 s150-trial-5     GDS, sign-off     0.096            0.000            0.100     0        0    1,027,450
 s150-trial-6     repair, failed    --               --               --        --       --   --
 s150-trial-7     repair, stopped   --               --               --        --       --   --
+s150-trial-8     repair, stopped   --               --               --        0        --   --
+s150-trial-9     GDS, sign-off     0.129            0.000            0.036     0        0    1,027,325
 ================ ================= ================ ================ ========= ======== ==== ============
 
 s150-measure-1 timed release 1.3's routed ``goshenite`` with the speed
@@ -237,6 +256,10 @@ ports ``goshenite``'s cells in the repair stage, which did not converge.
 s150-trial-5 is the layout of the committed flow without the port cells,
 which failed only the record and the site check, and whose figures were
 then recorded (record s150-trial-7).
+s150-trial-8 gave the ports their cells at the end of the tree stage, and
+its repair stage stopped short of setup (record s150-trial-8).
+s150-trial-9 is the speed grade's layout of the repaired RTL, in the clean
+build of commit dfbdee3 (record release-1.4).
 
 Floorplan
 =========
